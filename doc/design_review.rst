@@ -1,0 +1,205 @@
+.. =============================================================================
+.. design_review.rst: design review findings and their coverage
+.. =============================================================================
+
+=============================================
+IME Inline Memory Encryption: Design Review
+=============================================
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, by working concrete cases through it. Findings R1 to R13 come from that
+review. Findings R14 to R18 come from a second reading of the plan, in which
+nothing was run. Every finding was fixed in the plan and the specification
+before the affected RTL was written.
+
+1 Findings
+==========
+
+The findings are given in the following table, each with the failing case, its
+severity, the fix, and the testbench run or flow run that covers it. The
+testbench runs are those of the specification, section 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A read misses in set S. A request to the same line one cycle later reads
+       the miss table and tags before the first miss has updated them and
+       allocates a second way. A request to another line of S can take the
+       first miss's victim way, so a line is XORed with another line's pad.
+     - high
+     - A request whose set matches an older one in the lookup pipeline waits
+       until that one has updated tags, miss table, pins and pseudo-LRU. The
+       lookup pipeline has its own cycle-level model.
+     - ``test=ordering``, the lookup pipeline model (``make model``)
+   * - R2
+     - A miss evicts line V. V's tag stays valid until the new pads are in, so a
+       write-back of V in that window hits and leaves encrypted with the new
+       line's pad.
+     - high
+     - The victim's tag entry is written invalid when its way is allocated.
+     - ``test=ordering`` (eviction followed by V's write-back and read)
+   * - R3
+     - With pads read when data arrives, three beats are in flight when
+       ``n_rdata_ready`` falls, and the read-return buffer's one write port
+       cannot take them.
+     - medium
+     - Every beat is written into its reserved buffer entry, and the fast path
+       is a bypass with a two-entry output skid.
+     - ``test=rdata_stall``
+   * - R4
+     - Two misses into an idle ring give five finished blocks in five cycles,
+       against one fill write every other cycle, and blocks are lost.
+     - medium
+     - A four-entry fill FIFO, which writes in any cycle in which the target
+       macro is free.
+     - ``test=workload`` (miss streams from an idle ring), ``test=random``
+   * - R5
+     - With ``test_mode`` and ``scan_en`` rising together the first edge
+       already shifts, round keys are never cleared, and ``scan_en`` alone
+       moves key bits along the chains.
+     - high
+     - A forced clear on ``test_mode`` rising, a scan enable qualified by
+       ``test_mode`` and a non-scan clear-done flag, and a stated tester entry
+       sequence.
+     - ``test=test_mode``, scan shift simulation (not yet written)
+   * - R6
+     - A short ``rst_n`` pulse during an APB transfer resets half of the
+       bridge's handshake, so a rotate command can run twice or answer OKAY
+       with cleared data.
+     - medium
+     - Both bridge halves are reset by ``presetn`` only, the core half answers
+       ``apb_pslverr`` during a core reset, and the minimum ``rst_n`` covers
+       one whole handshake.
+     - ``test=core_reset`` (reset in every ``clk`` cycle of an APB transfer),
+       ``test=resets_together``
+   * - R7
+     - A read miss of line A under slot 1 is in flight when A's region moves to
+       slot 2. A write-back of A under slot 2 matches the miss table by line
+       and takes slot 1's pad.
+     - medium
+     - The miss table matches on line and slot, and a request keeps the slot
+       and bypass decision of its lookup.
+     - ``test=rotate`` (remap with a read and a write of one line), the message
+       model (``make model``)
+   * - R8
+     - Write data ahead of its request sits in the buffer while BIST starts, is
+       overwritten by March C-, and the pattern is later written to DRAM.
+       Closing the ports to reach idle deadlocks instead.
+     - medium
+     - BIST starts only after a drain that leaves no buffered data without its
+       request and empties every buffer (refined by R15).
+     - ``test=bist_entry``
+   * - R9
+     - ``n_wdata_ready`` is a synchronously reset flop and stays high at the
+       edge where the reset arrives, so a beat is taken by logic in reset and
+       every later line shifts.
+     - medium
+     - Ready and valid outputs are gated by the asynchronously asserted
+       synchronized reset, and ``rst_n`` is the channel reset shared with both
+       neighbours.
+     - ``test=core_reset``, ``test=apb_reset`` (access in the first cycle after
+       each reset)
+   * - R10
+     - The SRAM views charge 1.345 pJ on every clock edge, 186 mW for 48
+       ungated clock pins, on top of the stated SRAM power. The centre band
+       reaches about 3.5 W/mm2 and exceeds the IR limit.
+     - high
+     - Every macro clock is gated by its access enable, the power Liberty of
+       the macros drops internal power, feeds are spread over each bump, and
+       the band's M8 and M9 straps are doubled.
+     - sign-off power and IR (not yet run)
+   * - R11
+     - BIST multiplexers on every pad macro input, 32 comparators and two read
+       trees put the total near 89,000 cells, so the sizing rule picks four
+       units, which with entry at unit 0 only give 0.33 blocks per cycle.
+     - medium
+     - BIST multiplexers at the root of the broadcast write buses, entry at any
+       free unit (N/10 blocks per cycle), and a corrected estimate.
+     - first synthesis cell count (``runs/``), ``miss_pad_blocks_per_cycle``
+       in ``test=workload``
+   * - R12
+     - Pin channel rows of 6 to 8 um get no tap cells from the stock insertion,
+       which leaves about 14,000 cells beyond the tap distance.
+     - medium
+     - Back-to-back macros 1 um apart give 12 um channels, and the floorplan
+       script places a tap in every channel row segment.
+     - ``signoff run --early`` tap rule on the placed design, the floorplan
+       check's tap count
+   * - R13
+     - With the read stream first on the pad macros, a shared macro at the
+       write's edge 3 pushes the write hit to 7 cycles, about once in 32 lines.
+     - medium
+     - The read stream prefetches its pads, and the write stream has first
+       priority on the pad macros, fills second.
+     - ``test=latency`` (directed collisions), worst write hit latency in
+       ``test=workload``
+   * - R14
+     - The forced clear empties registers but not the SRAMs. After it, a tester
+       can capture a pad macro's output through scan and read out all 8,192
+       pad blocks, and the write-data buffer's plaintext likewise.
+     - high
+     - The clear overwrites every word of the 32 pad macros, four at a time,
+       and of both buffer stores before clear-done is set (2,048 cycles, 2,200
+       allowed).
+     - ``test=test_mode`` (every pad and buffer word zero after the clear),
+       scan shift simulation (not yet written)
+   * - R15
+     - BIST is requested after beat 0 of a write whose request is not yet
+       accepted. Its other beats are refused as data ahead of a request, and
+       its request as lacking data, so the drain never ends. A read ahead of a
+       fully buffered write blocks it the same way.
+     - medium
+     - During the drain all requests are accepted in order, reads included,
+       with the remaining beats of any started line, until no buffered data
+       lacks its request. Only then is the request channel closed.
+     - ``test=bist_entry`` (partly sent line, read ahead of a buffered write)
+   * - R16
+     - A lookup matches miss entry 3 while the entry's fill completes one cycle
+       later. The lookup then joins a released entry, or finds neither hit nor
+       match and allocates a second way for the line.
+     - high
+     - A lookup whose matched entry completes before the lookup updates the
+       tables becomes a hit in that entry's way. The rule is in the lookup
+       pipeline model.
+     - ``test=ordering`` (fill against lookup), the lookup pipeline model
+       (``make model``)
+   * - R17
+     - Read R0 misses and R1 and R2 hit. The prefetcher fills its two lines
+       with R1 and R2, which must wait for R0, and R0's pads never find room.
+       The read channel hangs.
+     - high
+     - Prefetch strictly in read order, stopping at the first read whose pads
+       are not resident.
+     - ``test=ordering`` (one miss followed by two hits), ``test=random``
+   * - R18
+     - The limits spread four active pad macros (3.5 mW each) over all 32. An
+       active macro draws about 2.5 W/mm2 for a whole BIST pass, while the
+       pad rows have half the band's strap density, so a grid that fails 2.5%
+       locally can pass.
+     - medium
+     - A static IR run for each BIST group with 3.5 mW on each of its four
+       macros and none on the other pads, and the pad-row grid sized to meet
+       2.5%.
+     - static IR per BIST group (planned, not run)
+
+2 Budgets found consistent
+==========================
+
+The review recomputed the following and found them sound: the write hit in 6
+cycles and the read hit in 3, 16 bytes per cycle each way on hits, BIST in
+about 21,000 cycles, the macro area of 48,876 um2 and the stacked height of 252
+um, the edge pin counts (314, 314 and 135), the M7 third (1,963 of 5,890
+tracks), the scan chain lengths, and the port budgets of 363 ps north and 423 ps
+south.
+
+Two stages are tight and must be shown by placed timing at the slow corner,
+recorded in ``runs/``. They are the pad read stage (about 410 ps for the read
+tree and its wire with the 40 ps SRAM clock offset) and one AES round in one
+stage within the SLVT share.

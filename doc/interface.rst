@@ -1,0 +1,554 @@
+.. =============================================================================
+.. interface.rst: ports, protocol and registers of the IME block
+.. =============================================================================
+
+=======================================
+IME Inline Memory Encryption: Interface
+=======================================
+
+The IME block sits between the system fabric (north) and one LPDDR5X channel
+controller (south). Every 64-byte line that passes through it is XORed, 16
+bytes at a time, with a pad computed from the line's physical address and a key
+slot. The ports and registers of the level ``ime`` are defined below, and its
+internal structure is described in the specification.
+
+1 Ports
+=======
+
+1.1 Channel ports
+-----------------
+
+The request and data channels are the same on both sides, with directions
+reversed. The port names are listed in the following table, with directions
+given for the north side.
+
+==================  ==================  =========  =====  ===========================================
+North port          South port          North dir  Width  Function
+==================  ==================  =========  =====  ===========================================
+``n_req_valid``     ``s_req_valid``     in         1      request valid
+``n_req_ready``     ``s_req_ready``     out        1      request ready
+``n_req_addr``      ``s_req_addr``      in         40     physical byte address of the line
+``n_req_write``     ``s_req_write``     in         1      1 for a write, 0 for a read
+``n_req_region``    ``s_req_region``    in         3      region attribute of the fabric
+``n_req_id``        ``s_req_id``        in         8      transaction ID
+``n_wdata_valid``   ``s_wdata_valid``   in         1      write data valid
+``n_wdata_ready``   ``s_wdata_ready``   out        1      write data ready
+``n_wdata``         ``s_wdata``         in         128    write data beat
+``n_rdata_valid``   ``s_rdata_valid``   out        1      read data valid
+``n_rdata_ready``   ``s_rdata_ready``   in         1      read data ready
+``n_rdata``         ``s_rdata``         out        128    read data beat
+==================  ==================  =========  =====  ===========================================
+
+1.2 Clock, reset, APB and test ports
+------------------------------------
+
+The remaining ports are placed on the west edge and are listed in the
+following table.
+
+================================  ===  =====  ==========================================
+Port                              Dir  Width  Function
+================================  ===  =====  ==========================================
+``clk``                           in   1      core clock, 1.44 GHz
+``rst_n``                         in   1      core and channel reset, active low
+``pclk``                          in   1      APB clock, 100 MHz, asynchronous to ``clk``
+``presetn``                       in   1      APB reset, active low
+``apb_psel``                      in   1      APB select
+``apb_penable``                   in   1      APB enable
+``apb_pwrite``                    in   1      APB write
+``apb_paddr``                     in   12     APB byte address
+``apb_pwdata``                    in   32     APB write data
+``apb_prdata``                    out  32     APB read data
+``apb_pready``                    out  1      APB ready
+``apb_pslverr``                   out  1      APB error response
+``test_mode``                     in   1      static test mode
+``scan_en``                       in   1      scan shift enable
+``scan_in``                       in   24     scan chain inputs
+``scan_out``                      out  24     scan chain outputs
+================================  ===  =====  ==========================================
+
+2 Channel protocol
+==================
+
+2.1 Handshake
+-------------
+
+Every channel is a valid/ready channel in the ``clk`` domain. A transfer takes
+place at a rising edge of ``clk`` at which valid and ready are both high. A
+source must not wait for ready before it asserts valid, and once valid is
+asserted it holds valid and the payload unchanged until the transfer. A sink may
+raise and lower ready at any time. The engine keeps these rules on its own
+outputs and expects them of both neighbours.
+
+A request carries one 64-byte line. Bits 5:0 of the address must be zero. The
+address, write bit, region attribute and ID of every request leave on the
+other side unchanged. The region attribute (``n_req_region``) is carried for
+the fabric and controller only, and never selects a key slot.
+
+Every line is carried as exactly four beats of 128 bits on its data channel.
+Beat b holds bytes 16b to 16b+15 of the line, and byte 0 of a beat is held in
+bits 127:120. The data channels carry no ID and no last flag, so beats are
+matched to requests by order alone.
+
+2.2 Write data
+--------------
+
+Write beats are matched to write requests in request order. On the north side
+the fabric may send a write's data before, with or after its request. Data
+ahead of its request is accepted up to the free space of the write-data buffer,
+which holds 32 lines (128 beats). Beyond that, ``n_wdata_ready`` stays low
+until space is freed.
+
+On the south side the engine may likewise present a write's data before, with
+or after its request. The controller must take write beats in write-request
+order, and must take requests and write beats independently of each other, as
+the engine does on the north side. The engine never holds back a request
+because its data has not been taken, or the reverse.
+
+2.3 Read data
+-------------
+
+Read beats return in read-request order on both sides. Each read reserves one
+line of the read-return buffer (32 lines) before its request is sent south. As
+a result ``s_rdata_ready`` is high in every cycle outside reset in which a read
+that was sent south still has beats to deliver, even while ``n_rdata_ready`` is
+low. The fabric may lower ``n_rdata_ready`` at any beat of a line.
+
+2.4 Ordering
+------------
+
+The engine never reorders. The following rules hold on every path through the
+engine, for encrypted and plaintext lines alike:
+
+* Requests leave south in the order in which they were accepted north.
+* Write data leaves south in the order of the write requests.
+* Read data leaves north in the order of the read requests.
+* No request or beat is dropped, merged or duplicated.
+
+Ordering between a write and a later read of the same line is therefore the
+controller's, as it would be without the engine.
+
+2.5 Latency and throughput
+--------------------------
+
+The latency and throughput figures of the engine are given in the following
+table. A latency is the number of ``clk`` edges from the first handshake to the
+second, with every neighbour ready and no older line waiting in the engine.
+
+=====================================  ========================  ==========================================
+Figure                                 Value                     Measured from, to
+=====================================  ========================  ==========================================
+write hit latency                      6 cycles at most          ``n_req`` handshake, first ``s_wdata`` beat
+read hit latency                       3 cycles at most          ``s_rdata`` beat, same beat on ``n_rdata``
+write hit throughput                   16 bytes per cycle        sustained ``s_wdata`` beats
+read hit throughput                    16 bytes per cycle        sustained ``n_rdata`` beats
+miss pad rate                          ROUND_UNITS/10 blocks     pad blocks per cycle
+BIST run                               under 40,000 cycles       ``BIST_CYCLES``
+=====================================  ========================  ==========================================
+
+The write hit latency holds for a write whose pads are resident under its slot
+and whose first beat is presented with its request. The read hit latency holds
+for a read whose pads are resident, which waits behind no read that lacks its
+pads, and whose first beat arrives at least 16 cycles after its request left
+south, so that its pads have been prefetched. Plaintext lines meet the same
+bounds. The miss pad rate is 0.5 blocks per cycle at ``ROUND_UNITS`` = 5 and
+0.2 at 2. A read miss sends its request south at once, and its data leaves
+north once both the data and its four pad blocks have arrived.
+
+3 Encryption
+============
+
+3.1 Pad
+-------
+
+The pad of block b (0 to 3) of the line at address A under key slot k is
+AES-128 (FIPS-197) with key K[k] of the counter block
+
+  C = {N[k][63:0], 28'b0, A[39:6], b[1:0]}
+
+where N[k] is the nonce of slot k. A 128-bit vector holds byte 0 of the AES
+byte order in bits 127:120, for keys, counter blocks and pads alike, so the
+nonce fills bytes 0 to 7 of the counter block.
+Beat b of a line is XORed bit for bit with the pad of block b, in both
+directions, so the ciphertext in DRAM is the plaintext XOR the pad. The
+address-based pad and the reuse of pads from read fills for later write-backs
+follow the thesis on keystream caches for memory encryption (sections 2.3 and
+2.4).
+
+3.2 Slot and bypass decision
+----------------------------
+
+Each request takes its key slot, or the decision to pass in plaintext, once,
+when it is looked up, and keeps it until its last beat has left. The decision
+is made as follows:
+
+* With ``CTRL.ENABLE`` = 0 every line passes in plaintext.
+* Otherwise the lowest-numbered region entry with ``EN`` = 1 and
+  ``BASE`` <= A[39:12] <= ``LIMIT`` gives the slot.
+* If that entry's ``SLOT`` is 6 or 7, the line passes in plaintext.
+* If no enabled entry matches, the line passes in plaintext.
+
+An entry with ``BASE`` greater than ``LIMIT`` matches no address. A line lies
+within one 4 KB page, so all four beats of a line always take the same decision.
+Plaintext lines keep their place in order and still have four beats.
+
+The pad cache affects timing only. The data seen at the ports is always that
+of a model which processes each request alone, in order, with the slot or
+plaintext decision above.
+
+4 Registers
+===========
+
+4.1 APB transfers
+-----------------
+
+The registers are reached over APB (``pclk``, 100 MHz) with 12-bit byte
+addresses and 32-bit registers. ``apb_paddr`` bits 1:0 must be zero and there
+are no byte strobes. All register state lives in the ``clk`` domain. Each
+transfer crosses to ``clk`` and back with a four-phase handshake, so
+``apb_pready`` is held low for several ``pclk`` cycles. Every transfer completes
+within 8 ``pclk`` cycles of ``apb_penable`` rising, and the number of wait
+states varies with the phase of the two clocks.
+
+The responses are the following:
+
+* Every transfer answers OKAY, except for the cases below.
+* While the core is in reset (``rst_n`` asserted, or its synchronized release
+  not yet seen), every transfer answers ``apb_pslverr`` and has no effect.
+* A write to ``ROTATE`` while ``STATUS.ROTATE_BUSY`` is 1, or with ``SLOT`` 6
+  or 7, answers ``apb_pslverr`` and is ignored.
+* An unmapped address reads 0, ignores writes and answers OKAY.
+* A write-only register reads 0, and a write to a read-only register is
+  ignored, both with OKAY.
+* Bits outside the listed fields read 0 and are ignored on write.
+
+4.2 Register map
+----------------
+
+The register map is given in the following table. Reset values are those after
+``rst_n``. A ``presetn`` alone changes no register.
+
+===============================  =================  ======  ===========  ===========================================
+Address                          Name               Access  Reset        Content
+===============================  =================  ======  ===========  ===========================================
+0x000                            ``CTRL``           RW      0x0000_0000  engine enable
+0x004                            ``STATUS``         RO      see 4.3      engine state
+0x008                            ``ROTATE``         WO      none         starts a key rotation
+0x010                            ``BIST_CTRL``      RW      0x0000_0000  BIST select
+0x014                            ``BIST_CYCLES``    RO      0x0000_0000  length of the last BIST run
+0x040 + 4i (i = 0 to 3)          ``STAGE_KEYi``     WO      0x0000_0000  staged key, word i = key[32i+31:32i]
+0x050 + 4i (i = 0 to 1)          ``STAGE_NONCEi``   WO      0x0000_0000  staged nonce, word i = nonce[32i+31:32i]
+0x100 + 0x10n (n = 0 to 7)       ``REGION_BASEn``   RW      0x0000_0000  first 4 KB page of region entry n
+0x104 + 0x10n (n = 0 to 7)       ``REGION_LIMITn``  RW      0x0000_0000  last 4 KB page of region entry n
+0x108 + 0x10n (n = 0 to 7)       ``REGION_ATTRn``   RW      0x0000_0000  slot and enable of region entry n
+0x200 + 4m (m = 0 to 43)         ``BIST_RESULTm``   RO      0x0000_0000  BIST result of macro m
+===============================  =================  ======  ===========  ===========================================
+
+In the staged key and nonce, bit 127 of the key and bit 63 of the nonce are the
+most significant, so ``STAGE_KEY3`` bits 31:24 hold byte 0 of the key in AES
+byte order.
+
+4.3 Register fields
+-------------------
+
+The fields of the control and status registers are given in the following
+table.
+
+================  ======  ===============  ========  ==================================================
+Register          Bits    Field            Reset     Function
+================  ======  ===============  ========  ==================================================
+``CTRL``          0       ``ENABLE``       0         1 encrypts lines that match a region entry
+``STATUS``        0       ``READY``        0         tag walker finished, channel ports open
+``STATUS``        1       ``ROTATE_BUSY``  0         a key rotation is running
+``STATUS``        2       ``BIST_BUSY``    0         BIST drain or run in progress
+``STATUS``        3       ``BIST_DONE``    0         BIST run finished, results valid
+``STATUS``        4       ``BIST_FAIL``    0         at least one macro failed in the last run
+``STATUS``        5       ``IDLE``         1         no request, beat or pad job held in the engine
+``ROTATE``        2:0     ``SLOT``         none      slot to rotate (0 to 5)
+``BIST_CTRL``     0       ``BIST_SELECT``  0         1 requests BIST, 0 returns to function
+``BIST_CYCLES``   31:0    ``CYCLES``       0         ``clk`` cycles from BIST start to BIST_DONE
+================  ======  ===============  ========  ==================================================
+
+The fields of a region entry and of a BIST result are given in the following
+table.
+
+====================  ======  ==========  ==================================================
+Register              Bits    Field       Function
+====================  ======  ==========  ==================================================
+``REGION_BASEn``      27:0    ``BASE``    A[39:12] of the first page of the entry
+``REGION_LIMITn``     27:0    ``LIMIT``   A[39:12] of the last page of the entry (inclusive)
+``REGION_ATTRn``      2:0     ``SLOT``    key slot 0 to 5 (6 and 7 pass in plaintext)
+``REGION_ATTRn``      31      ``EN``      1 enables the entry
+``BIST_RESULTm``      31      ``FAIL``    macro m failed in the last run
+``BIST_RESULTm``      7:0     ``ADDR``    first failing word address of macro m
+====================  ======  ==========  ==================================================
+
+``STATUS.IDLE`` is 1 when no accepted request is unfinished, no write or read
+beat is buffered and no pad block is being generated or written. The tag walker
+and a rotation walk do not clear it. ``STATUS`` is sampled when the transfer
+reaches the ``clk`` domain. ``BIST_RESULTm.ADDR`` bit 7 is 0 for the buffer
+macros.
+
+4.4 Key slots and loading
+-------------------------
+
+The engine holds six key slots (0 to 5), each with a 128-bit key and a 64-bit
+nonce. Keys and nonces are write-only and can be read back by no means. After a
+core reset every key and nonce is 0, and such a slot still encrypts (AES-128
+with the all-zero key).
+
+A slot is loaded with the following sequence:
+
+1. Write ``STAGE_KEY0`` to ``STAGE_KEY3`` and ``STAGE_NONCE0`` and
+   ``STAGE_NONCE1``.
+2. Write ``ROTATE`` with the slot number.
+3. Read ``STATUS`` until ``ROTATE_BUSY`` is 0.
+
+``ROTATE_BUSY`` is set before the ``ROTATE`` write completes. The staging
+registers must not be written while ``ROTATE_BUSY`` is 1, and ``ROTATE`` must be
+written only while ``STATUS.READY`` is 1 and ``BIST_SELECT`` is 0. The result
+of breaking these rules is not defined. The nonce of a slot must change with
+every new key, because the pad depends on the address, the key and the nonce
+only.
+
+4.5 Key rotation under traffic
+------------------------------
+
+A rotation of slot k runs in the following steps:
+
+1. The lookup holds every new request that takes slot k, and every request
+   behind it, since the engine never reorders.
+2. The engine waits until no request of slot k is in flight, including reads
+   whose data has not yet returned from the controller.
+3. The staged key and nonce are copied into slot k.
+4. All 512 sets are walked and every tag entry of slot k is written invalid.
+5. ``ROTATE_BUSY`` falls and the held requests continue.
+
+The outcome at the ports is the following. Every line is encrypted entirely
+under one key and nonce. A request of slot k that left south before the
+``ROTATE`` transfer started uses the old key. A request of slot k accepted north
+after the ``ROTATE`` transfer completed uses the new key. Between these, each
+request uses the old or the new key, and once one request of slot k has used
+the new key every later one does. No pad made under the old key is used after
+the copy. Requests of other slots are encrypted under their own keys throughout,
+and are delayed only by the order rule.
+
+4.6 Region table and enable under traffic
+-----------------------------------------
+
+A write to ``CTRL`` or to a region register applies to requests looked up
+after the write reaches the ``clk`` domain. A request that left south before the
+APB transfer started uses the old value, and a request accepted north after the
+transfer completed uses the new value. A request in between uses one of the
+two, and keeps it for its whole line, so a read and the pads of its data always
+agree. A change of an entry takes three writes, and a request can see an entry
+half changed, so software should clear ``EN`` first, change ``BASE`` and
+``LIMIT``, and then write ``ATTR``.
+
+A line read under one slot and written back under another, after a remap, is
+handled as two lines. The write is encrypted under the new slot and never with
+the pads of the old slot's fill.
+
+5 Memory BIST
+=============
+
+5.1 Sequence
+------------
+
+Memory BIST runs March C- over all 44 macros at the ``clk`` rate. Software runs
+it with the following sequence:
+
+1. Write ``BIST_CTRL.BIST_SELECT`` = 1, and ``BIST_BUSY`` rises.
+2. The engine drains its traffic as in 5.2 and then starts BIST.
+3. Read ``STATUS`` until ``BIST_DONE`` is 1, then read ``BIST_FAIL``,
+   ``BIST_CYCLES`` and the 44 ``BIST_RESULTm``.
+4. Write ``BIST_SELECT`` = 0, after which the tag walker writes every tag entry
+   invalid (256 cycles) and ``READY`` rises.
+
+``READY`` falls when BIST starts. ``BIST_BUSY`` falls and ``BIST_DONE`` rises
+together when the run ends. The channel ports stay closed from BIST start until
+``READY`` rises again, because BIST leaves the pad and tag contents undefined.
+``BIST_DONE``, ``BIST_FAIL``, ``BIST_CYCLES`` and the results hold their values
+until the next BIST start or core reset. ``BIST_SELECT`` must not be written 0
+before ``BIST_DONE`` is 1, and the result of doing so is not defined.
+
+Tags and buffers are tested in parallel, and the pads four macros at a time in 8
+passes of 2,560 cycles (March C- takes 10 operations per word on 256 words).
+``BIST_CYCLES`` is therefore about 21,000 and must be below 40,000.
+
+5.2 Drain before BIST
+---------------------
+
+Data ahead of its request must survive BIST, and the drain must not deadlock on
+a line that is partly sent or on a read ahead of a write. From the write of
+``BIST_SELECT`` = 1 the ports behave as follows:
+
+1. Every request is accepted in order, reads and writes alike.
+2. Write beats are accepted only for a write request already accepted, or to
+   complete a line whose first beat has been accepted.
+3. Once every buffered beat belongs to an accepted request, ``n_req_ready``
+   falls and stays low.
+4. The beats of accepted write requests are still accepted, and read data is
+   still returned, until every request has completed.
+5. BIST starts when every buffer, the miss table and the pad generator are
+   empty, with ``n_req_ready``, ``n_wdata_ready`` and ``s_rdata_ready`` low.
+
+The fabric must send the request of every line whose data it has started, and
+the data of every write request it has sent, or the drain does not end. The
+controller must return the data of every read sent south.
+
+5.3 Results
+-----------
+
+The result index m identifies a macro as given in the following table. A pad
+macro has m = 8 way + 2 block + set[8], and a tag macro m = 32 + 2 way +
+set[8]. The instance paths are relative to ``ime`` and are used by the
+testbench to inject macro faults.
+
+=========  =====================================  =============================================
+m          Macro                                  Instance
+=========  =====================================  =============================================
+0 to 31    pad macro {way, block, set[8]}          ``u_pad_store.g_macro[m].u_sram.u_macro``
+32 to 39   tag macro {way, set[8]}                 ``u_tag_store.g_macro[m-32].u_sram.u_macro``
+40         write-data buffer, bits 63:0           ``u_write_path.g_buffer[0].u_sram.u_macro``
+41         write-data buffer, bits 127:64         ``u_write_path.g_buffer[1].u_sram.u_macro``
+42         read-return buffer, bits 63:0          ``u_read_path.g_buffer[0].u_sram.u_macro``
+43         read-return buffer, bits 127:64        ``u_read_path.g_buffer[1].u_sram.u_macro``
+=========  =====================================  =============================================
+
+``FAIL`` is set when any read of the macro in the run differs from the expected
+background. ``ADDR`` holds the word address (set[7:0] for pad and tag macros,
+the 7-bit entry for buffer macros) of the first such read in the March order.
+``ADDR`` is 0 when ``FAIL`` is 0. ``STATUS.BIST_FAIL`` is the OR of all 44
+``FAIL`` bits.
+
+6 Requests on one address or resource
+=====================================
+
+The following table gives the outcome wherever two requests, or a request and
+an internal operation, meet on one line, set or resource. Where the order is
+free, the table says so. In every case the data at the ports is that of 3.2.
+
+=========================================  ======================================================================
+Case                                       Outcome
+=========================================  ======================================================================
+two requests to one line, one slot         Processed in order. A second miss joins the first miss's entry, so
+                                           the line's pads are generated once.
+one line under two slots                   Two independent lines. Each takes the pads of its own slot.
+two requests to one set                    The younger waits at the lookup until the older has updated the tags,
+                                           miss table, pins and pseudo-LRU, so it sees all of its effects.
+all four ways of a set pinned              A miss waits at the lookup, with every later request behind it, until
+                                           a completed read, write or fill releases a way.
+fill completing against a lookup           A lookup whose matched miss entry completes before the lookup updates
+                                           the tables becomes a hit in that entry's way. No second way is
+                                           allocated.
+eviction, then the victim's write-back     The victim's tag is invalid from its allocation, so the write-back
+                                           misses and gets newly generated pads.
+pad macro wanted by several streams        Fixed priority (write stream, fills, read prefetcher). The write hit
+                                           latency bound holds under any traffic.
+read pad prefetch                          Strictly in read order, stopping at the first read whose pads are not
+                                           resident. A miss followed by hits never blocks the read channel.
+``n_rdata_ready`` low in mid-line          Beats wait in the read-return buffer and ``s_rdata_ready`` stays high.
+write data against its request             The order between the two channels is free on both sides.
+key rotation against traffic               As in 4.5.
+region or enable change against traffic    As in 4.6. A request keeps the slot and bypass decision of its lookup.
+BIST request against traffic               As in 5.2.
+APB transfer against core reset            As in 7.1.
+=========================================  ======================================================================
+
+A set that all pending requests pin can hold the channel only while the
+fabric withholds the data of an accepted write or the controller withholds read
+data. The engine itself never deadlocks.
+
+7 Resets
+========
+
+7.1 Core reset (``rst_n``)
+--------------------------
+
+``rst_n`` is the reset of the channel. It is asserted together with the
+fabric port's and the controller's resets. It asserts asynchronously and is
+released through a synchronizer in the ``clk`` domain. A core reset alone
+(``rst_n`` without ``presetn``) does the following:
+
+* As soon as ``rst_n`` falls, every ready and valid output of the channel ports
+  goes low without waiting for a ``clk`` edge, so no transfer completes at an
+  edge at which ``rst_n`` is low.
+* Every transfer in progress on either side is abandoned, and every request,
+  beat and pad job held in the engine is discarded.
+* Every register takes its reset value (4.2), including every key, nonce and
+  staged value.
+* The APB bridge is not reset. A transfer that reaches the core during the reset
+  answers ``apb_pslverr`` with no effect. A transfer that answers OKAY took
+  effect exactly once, before the reset, and the reset may then clear it. No
+  transfer runs twice.
+
+After ``rst_n`` rises the tag walker writes every tag entry invalid, which takes
+256 cycles. ``n_req_ready``, ``n_wdata_ready`` and ``s_rdata_ready`` stay low
+until it ends, and then ``STATUS.READY`` rises. The ports open within 270
+``clk`` cycles of ``rst_n`` rising. A request or beat presented in the first
+cycle after the reset waits, and is accepted at the first edge at which ready is
+high. The engine presents no output valid until it has accepted something.
+An APB transfer started in the first ``pclk`` cycle after ``rst_n`` rises
+answers either OKAY, having taken effect, or ``apb_pslverr`` with no effect.
+One started in the second ``pclk`` cycle or later answers normally.
+
+``rst_n`` must be asserted for at least 4 ``pclk`` periods (40 ns, about 58
+``clk`` periods), with both clocks running. That covers the core reset
+synchronizer and one whole APB handshake of up to 4 ``pclk`` periods, so that a
+transfer in progress when the reset arrives is answered while the reset still
+holds.
+
+7.2 APB reset (``presetn``)
+---------------------------
+
+``presetn`` resets both halves of the APB bridge, each through its own
+synchronizer, and nothing else. An APB reset alone (``presetn`` without
+``rst_n``) abandons the bridge's transfer in progress and leaves every register,
+the keys and the channel traffic as they were. A register write cut by the reset
+has taken effect completely or not at all. While ``presetn`` is asserted,
+``apb_pready`` and ``apb_pslverr`` are low.
+
+``presetn`` must be asserted for at least 4 ``pclk`` periods (40 ns), with both
+clocks running. A transfer started in the first ``pclk`` cycle after
+``presetn`` rises completes normally, with up to 3 more wait states than the
+bound of 4.1 while the bridge leaves reset.
+
+7.3 Both resets
+---------------
+
+With both resets asserted the effects of 7.1 and 7.2 combine. The two may be
+asserted and released in any order. Each must meet its own minimum length.
+
+8 Test mode
+===========
+
+8.1 Entry sequence
+------------------
+
+Before any scan shift, the engine clears every register and memory that can
+hold key material, pads or plaintext. The tester enters test mode with the
+following sequence:
+
+1. Hold ``rst_n`` high and ``scan_en`` low, with ``clk`` running at 100 MHz or
+   slower, the rate at which the shift mode is timed.
+2. Raise ``test_mode`` and keep ``scan_en`` low for at least 2,200 ``clk``
+   cycles, in which the forced clear runs.
+3. Raise ``scan_en`` and shift at up to 100 MHz.
+
+The forced clear writes zero to every key, nonce, staging, round-key, state and
+pad register, and overwrites every word of the 32 pad macros, four macros at a
+time, and both buffer stores. The pad macros take 8 x 256 = 2,048 cycles, and
+2,200 gives the margin. At the end the clear-done flag is set.
+
+8.2 Scan
+--------
+
+The 24 chains hold at most 600 flops each. The scan enable seen by the flops and
+clock gates is ``scan_en`` AND ``test_mode`` AND clear-done, so ``scan_en``
+has no effect before the clear has finished or outside test mode. ``scan_out``
+is held at 0 while ``test_mode`` is 0. The ``pclk`` flops form a chain of their
+own. Dropping ``test_mode`` clears the clear-done flag, and a new rise of
+``test_mode`` runs the clear again. After test mode the engine needs a core
+reset before functional use.
+
+In functional operation ``test_mode`` and ``scan_en`` must be 0.

@@ -1,0 +1,123 @@
+# ==============================================================================
+# ime.limits.toml: sign-off limits of the IME block
+# ==============================================================================
+
+kind = "block"
+kit  = "asap7"
+
+# Planned size is 80,000 cells. The size check allows 1.5 times this
+# setting, so 106,700 puts the ceiling at about twice the plan.
+cells = 106700
+
+# ------------------------------------------------------------------------------
+# Limits
+# ------------------------------------------------------------------------------
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+# SRAM power for IR, from the specification: four of the 32 pad macros active
+# in each cycle at 3.5 mW (0.4375 mW averaged over all 32), every tag macro at
+# 1.2 mW, and both ports of each buffer macro at 2 mW.
+[power.macro_mw]
+fakeram_256x128    = 0.4375
+fakeram7_256x32    = 1.2
+fakeregfile_128x64 = 4.0
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func", "bist"]
+period_ns      = 0.694
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name           = "pclk"
+modes          = ["func", "bist", "shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.021]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# North edge, system fabric
+[[timing.port]]
+name      = "n_*"
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.310]
+output_ns = [0.0, 0.310]
+
+# South edge, abutted channel controller
+[[timing.port]]
+name      = "s_*"
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+
+# West edge, APB
+[[timing.port]]
+name      = "apb_*"
+modes     = ["func", "bist"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# West edge, scan chain ends. The 100 MHz shift clock gets the same 40% budget
+# as the APB, the other 100 MHz interface on that edge.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+# Every port, clocks included: the neighbour's driver and a wire load. This
+# entry stays last, because an entry after a catch-all only tightens it.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# ------------------------------------------------------------------------------
+# Goals, from the testbench's sustained workload and directed runs
+# ------------------------------------------------------------------------------
+
+# Hits stream 16 bytes per cycle in each direction
+[[goal]]
+figure = "bench_write_hit_bytes_per_cycle"
+min    = 16.0
+
+[[goal]]
+figure = "bench_read_hit_bytes_per_cycle"
+min    = 16.0
+
+# Write hit, request accepted to ciphertext out
+[[goal]]
+figure = "bench_write_hit_latency_cycles"
+max    = 6
+
+# Read data with a resident pad
+[[goal]]
+figure = "bench_read_hit_latency_cycles"
+max    = 3
+
+# Memory BIST over all 44 macros, under 40,000 cycles
+[[goal]]
+figure = "bench_bist_cycles"
+max    = 39999
