@@ -1,0 +1,65 @@
+# =============================================================================
+# model.mk: reference model tests and Murphi model checks
+# =============================================================================
+
+MODEL_BUILD   ?= build/model
+MODEL_THREADS ?= 2
+MODEL_TIMEOUT ?= 300
+RUMUR         ?= rumur
+MODEL_CC      ?= gcc
+MODEL_CFLAGS  ?= -O2 -mcx16
+
+MURPHI_DIR    := model/murphi
+
+.PHONY: model model-python model-protocol model-pipeline model-counterexamples
+
+model: model-python model-protocol model-pipeline model-counterexamples
+
+model-python:
+	python3 -m pytest -q tests/test_model.py
+
+# -----------------------------------------------------------------------------
+# Verifiers
+# -----------------------------------------------------------------------------
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	$(RUMUR) --threads $(MODEL_THREADS) --max-errors 1 $< -o $@
+
+$(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+$(MODEL_BUILD)/ime_%.m: $(MURPHI_DIR)/ime_%.m
+	mkdir -p $(MODEL_BUILD)
+	cp $< $@
+
+# Each variant turns one stated mechanism off. It must fail on the named
+# property, which shows that the check can see the hazard.
+$(MODEL_BUILD)/no_forwarding.m: $(MURPHI_DIR)/ime_lookup_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^\(  FILL_FORWARDING: *\)true;/\1false;/' $< > $@
+	grep -q 'FILL_FORWARDING: *false;' $@
+
+$(MODEL_BUILD)/no_stall.m: $(MURPHI_DIR)/ime_lookup_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^\(  SET_CONFLICT_STALL: *\)true;/\1false;/' $< > $@
+	grep -q 'SET_CONFLICT_STALL: *false;' $@
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+model-protocol: $(MODEL_BUILD)/ime_miss_protocol
+	timeout $(MODEL_TIMEOUT) $< --color=off > $<.log 2>&1 || (tail -40 $<.log; false)
+	grep -q 'No error found' $<.log
+	grep -A2 'State Space Explored' $<.log
+
+model-pipeline: $(MODEL_BUILD)/ime_lookup_pipeline
+	timeout $(MODEL_TIMEOUT) $< --color=off > $<.log 2>&1 || (tail -40 $<.log; false)
+	grep -q 'No error found' $<.log
+	grep -A2 'State Space Explored' $<.log
+
+model-counterexamples: $(MODEL_BUILD)/no_forwarding $(MODEL_BUILD)/no_stall
+	! timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/no_forwarding --color=off > $(MODEL_BUILD)/no_forwarding.log 2>&1
+	grep -q 'no request waits on a released miss entry" failed' $(MODEL_BUILD)/no_forwarding.log
+	! timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/no_stall --color=off > $(MODEL_BUILD)/no_stall.log 2>&1
+	grep -q 'allocation of a busy miss entry' $(MODEL_BUILD)/no_stall.log

@@ -1,0 +1,456 @@
+-- =============================================================================
+-- ime_lookup_pipeline.m: lookup pipeline and its tables, cycle by cycle
+-- =============================================================================
+
+-- One rule firing is one rising edge of clk. Every value on the right of an
+-- assignment is read from the state before the edge (old), so all registers
+-- and tables update together as in the RTL.
+
+const
+  WAYS:               2;
+  LINES:              2;
+  SLOTS:              2;
+  MISS_ENTRIES:       2;
+  QUEUE_DEPTH:        2;
+  SET_CONFLICT_STALL: true;
+  FILL_FORWARDING:    true;
+
+type
+  way_t:   0..WAYS-1;
+  line_t:  0..LINES-1;
+  slot_t:  0..SLOTS-1;
+  entry_t: 0..MISS_ENTRIES-1;
+  index_t: 0..QUEUE_DEPTH-1;
+  count_t: 0..QUEUE_DEPTH;
+  pins_t:  0..QUEUE_DEPTH+1;
+  kind_t:  enum { HIT, JOIN, ALLOC };
+
+  tag_t: record
+    valid: boolean;
+    line:  line_t;
+    slot:  slot_t;
+  end;
+
+  miss_t: record
+    busy: boolean;
+    line: line_t;
+    slot: slot_t;
+    way:  way_t;
+  end;
+
+  -- north input register, lookup registered at edge 0
+  stage_a_t: record
+    valid: boolean;
+    line:  line_t;
+    slot:  slot_t;
+    write: boolean;
+  end;
+
+  -- tag read and miss-table match, registered at edge 1
+  stage_b_t: record
+    valid:   boolean;
+    line:    line_t;
+    slot:    slot_t;
+    write:   boolean;
+    hit:     boolean;
+    hit_way: way_t;
+    matched: boolean;
+    match:   entry_t;
+  end;
+
+  -- hit, way and slot, registered at edge 2; tables update at edge 3
+  stage_c_t: record
+    valid: boolean;
+    line:  line_t;
+    slot:  slot_t;
+    write: boolean;
+    kind:  kind_t;
+    way:   way_t;
+    entry: entry_t;
+  end;
+
+  -- looked-up request waiting for its data to leave
+  pending_t: record
+    line:    line_t;
+    slot:    slot_t;
+    write:   boolean;
+    way:     way_t;
+    waiting: boolean;
+    entry:   entry_t;
+  end;
+
+  state_t: record
+    tag:     array [way_t] of tag_t;
+    pad:     array [way_t] of tag_t;
+    miss:    array [entry_t] of miss_t;
+    pins:    array [way_t] of pins_t;
+    lru:     way_t;
+    a:       stage_a_t;
+    b:       stage_b_t;
+    c:       stage_c_t;
+    queue:   array [index_t] of pending_t;
+    count:   count_t;
+  end;
+
+var
+  st: state_t;
+
+-- =============================================================================
+-- Helpers
+-- =============================================================================
+
+function pinned(s: state_t; w: way_t): boolean;
+begin
+  return s.pins[w] > 0 | exists e: entry_t do s.miss[e].busy & s.miss[e].way = w end;
+end;
+
+function other(w: way_t): way_t;
+begin
+  return (w + 1) % WAYS;
+end;
+
+-- tag read and miss-table match as seen by a read captured at this edge
+procedure sample(s: state_t; var b: stage_b_t);
+begin
+  b.hit := false;
+  undefine b.hit_way;
+  b.matched := false;
+  undefine b.match;
+  for w: way_t do
+    if s.tag[w].valid & s.tag[w].line = b.line & s.tag[w].slot = b.slot then
+      b.hit := true;
+      b.hit_way := w;
+    endif;
+  end;
+  for e: entry_t do
+    if s.miss[e].busy & s.miss[e].line = b.line & s.miss[e].slot = b.slot then
+      b.matched := true;
+      b.match := e;
+    endif;
+  end;
+end;
+
+-- a lookup that matched the entry completing now hits in its way
+procedure forward(fill: 0..MISS_ENTRIES; done: entry_t; done_way: way_t; var b: stage_b_t);
+begin
+  if FILL_FORWARDING & fill > 0 then
+    if b.matched then
+      if b.match = done then
+        b.matched := false;
+        undefine b.match;
+        b.hit := true;
+        b.hit_way := done_way;
+      endif;
+    endif;
+  endif;
+end;
+
+-- the oldest pending request of one direction, or -1
+function oldest(s: state_t; write: boolean): -1..QUEUE_DEPTH-1;
+begin
+  for i: index_t do
+    if i < s.count then
+      if s.queue[i].write = write then
+        return i;
+      endif;
+    endif;
+  end;
+  return -1;
+end;
+
+procedure remove(var s: state_t; i: index_t);
+begin
+  for j: index_t do
+    if j >= i & j + 1 < s.count then
+      s.queue[j] := s.queue[j + 1];
+    endif;
+  end;
+  s.count := s.count - 1;
+  undefine s.queue[s.count];
+end;
+
+-- =============================================================================
+-- Reset
+-- =============================================================================
+
+startstate "reset"
+begin
+  for w: way_t do
+    st.tag[w].valid := false;
+    undefine st.tag[w].line;
+    undefine st.tag[w].slot;
+    st.pad[w] := st.tag[w];
+    st.pins[w] := 0;
+  end;
+  for e: entry_t do
+    st.miss[e].busy := false;
+    undefine st.miss[e].line;
+    undefine st.miss[e].slot;
+    undefine st.miss[e].way;
+  end;
+  st.lru := 0;
+  undefine st.a;
+  st.a.valid := false;
+  undefine st.b;
+  st.b.valid := false;
+  undefine st.c;
+  st.c.valid := false;
+  undefine st.queue;
+  st.count := 0;
+end;
+
+-- =============================================================================
+-- Clock edge
+-- =============================================================================
+
+-- request: 0 none, else line, slot and direction of a new north request
+-- fill: 0 none, else 1 + the miss entry whose fourth pad block is written now
+-- read_out, write_out: the oldest read or write may leave at this edge
+ruleset request: 0..LINES*SLOTS*2; fill: 0..MISS_ENTRIES; read_out: boolean; write_out: boolean do
+rule "edge"
+  fill = 0 | st.miss[fill - 1].busy
+==>
+var
+  old:       state_t;
+  c_leaves:  boolean;
+  b_leaves:  boolean;
+  a_leaves:  boolean;
+  done:      entry_t;
+  done_way:  way_t;
+  victim:    way_t;
+  free:      entry_t;
+  found:     boolean;
+  found_way: boolean;
+  i:         -1..QUEUE_DEPTH-1;
+begin
+  old := st;
+  done := 0;
+  done_way := 0;
+
+  -- data leaves in order, one read and one write at most
+  if read_out then
+    i := oldest(old, false);
+    if i >= 0 then if !old.queue[i].waiting then
+      assert old.pad[old.queue[i].way].valid
+           & old.pad[old.queue[i].way].line = old.queue[i].line
+           & old.pad[old.queue[i].way].slot = old.queue[i].slot
+        "read data XORed with a pad of another line or slot";
+      st.pins[old.queue[i].way] := st.pins[old.queue[i].way] - 1;
+      remove(st, i);
+    endif; endif;
+  endif;
+  if write_out then
+    i := oldest(st, true);
+    if i >= 0 then if !st.queue[i].waiting then
+      assert old.pad[st.queue[i].way].valid
+           & old.pad[st.queue[i].way].line = st.queue[i].line
+           & old.pad[st.queue[i].way].slot = st.queue[i].slot
+        "write data XORed with a pad of another line or slot";
+      st.pins[st.queue[i].way] := st.pins[st.queue[i].way] - 1;
+      remove(st, i);
+    endif; endif;
+  endif;
+
+  -- fill completion: tag valid, pads written, entry released
+  if fill > 0 then
+    done := fill - 1;
+    done_way := old.miss[done].way;
+    st.tag[done_way].valid := true;
+    st.tag[done_way].line := old.miss[done].line;
+    st.tag[done_way].slot := old.miss[done].slot;
+    st.pad[done_way] := st.tag[done_way];
+    st.miss[done].busy := false;
+    undefine st.miss[done].line;
+    undefine st.miss[done].slot;
+    undefine st.miss[done].way;
+    for j: index_t do
+      if j < st.count then
+        if st.queue[j].waiting & st.queue[j].entry = done then
+          st.queue[j].waiting := false;
+          undefine st.queue[j].entry;
+        endif;
+      endif;
+    end;
+  endif;
+
+  -- stage C: update tables at edge 3 and wait for data
+  c_leaves := old.c.valid & st.count < QUEUE_DEPTH;
+  if c_leaves then
+    i := st.count;
+    st.queue[i].line := old.c.line;
+    st.queue[i].slot := old.c.slot;
+    st.queue[i].write := old.c.write;
+    st.queue[i].waiting := false;
+    undefine st.queue[i].entry;
+    st.count := st.count + 1;
+
+    if old.c.kind = JOIN & FILL_FORWARDING & fill > 0 & old.c.entry = done then
+      st.queue[i].way := done_way;
+    elsif old.c.kind = HIT then
+      st.queue[i].way := old.c.way;
+    elsif old.c.kind = JOIN then
+      assert old.miss[old.c.entry].busy
+           & old.miss[old.c.entry].line = old.c.line
+           & old.miss[old.c.entry].slot = old.c.slot
+        "request joins a released or reused miss entry";
+      st.queue[i].way := old.miss[old.c.entry].way;
+      st.queue[i].waiting := true;
+      st.queue[i].entry := old.c.entry;
+    else
+      assert !old.miss[old.c.entry].busy "allocation of a busy miss entry";
+      assert !pinned(old, old.c.way) "allocation of a pinned way";
+      st.queue[i].way := old.c.way;
+      st.queue[i].waiting := true;
+      st.queue[i].entry := old.c.entry;
+      st.miss[old.c.entry].busy := true;
+      st.miss[old.c.entry].line := old.c.line;
+      st.miss[old.c.entry].slot := old.c.slot;
+      st.miss[old.c.entry].way := old.c.way;
+      st.tag[old.c.way].valid := false;
+      undefine st.tag[old.c.way].line;
+      undefine st.tag[old.c.way].slot;
+      st.pad[old.c.way] := st.tag[old.c.way];
+    endif;
+
+    st.pins[st.queue[i].way] := st.pins[st.queue[i].way] + 1;
+    st.lru := other(st.queue[i].way);
+    undefine st.c;
+    st.c.valid := false;
+  elsif old.c.valid & FILL_FORWARDING & fill > 0 then
+    -- a lookup held before its update also takes the completion
+    if old.c.kind = JOIN then
+      if old.c.entry = done then
+        st.c.kind := HIT;
+        st.c.way := done_way;
+        undefine st.c.entry;
+      endif;
+    endif;
+  endif;
+
+  -- stage B: hit, join or allocate, registered at edge 2
+  b_leaves := false;
+  if old.b.valid & (!old.c.valid | c_leaves) then
+    if FILL_FORWARDING & fill > 0 & old.b.matched & old.b.match = done then
+      b_leaves := true;
+      st.c.kind := HIT;
+      st.c.way := done_way;
+      undefine st.c.entry;
+    elsif old.b.hit then
+      b_leaves := true;
+      st.c.kind := HIT;
+      st.c.way := old.b.hit_way;
+      undefine st.c.entry;
+    elsif old.b.matched then
+      b_leaves := true;
+      st.c.kind := JOIN;
+      undefine st.c.way;
+      st.c.entry := old.b.match;
+    else
+      found := false;
+      for e: entry_t do
+        if !found & !old.miss[e].busy then
+          found := true;
+          free := e;
+        endif;
+      end;
+      found_way := false;
+      if !pinned(old, old.lru) then
+        found_way := true;
+        victim := old.lru;
+      elsif !pinned(old, other(old.lru)) then
+        found_way := true;
+        victim := other(old.lru);
+      endif;
+      if found & found_way then
+        b_leaves := true;
+        st.c.kind := ALLOC;
+        st.c.way := victim;
+        st.c.entry := free;
+      endif;
+    endif;
+
+    if b_leaves then
+      st.c.valid := true;
+      st.c.line := old.b.line;
+      st.c.slot := old.b.slot;
+      st.c.write := old.b.write;
+      undefine st.b;
+      st.b.valid := false;
+    endif;
+  endif;
+
+  -- a held lookup reads the tags and the miss table again
+  if old.b.valid & !b_leaves then
+    sample(old, st.b);
+    forward(fill, done, done_way, st.b);
+  endif;
+
+  -- stage A: tag read and miss-table match at edge 1
+  a_leaves := false;
+  if old.a.valid & (!old.b.valid | b_leaves) then
+    -- one set, so every older request in B or C is in the same set
+    a_leaves := !SET_CONFLICT_STALL | (!old.b.valid & !old.c.valid);
+  endif;
+  if a_leaves then
+    st.b.valid := true;
+    st.b.line := old.a.line;
+    st.b.slot := old.a.slot;
+    st.b.write := old.a.write;
+    sample(old, st.b);
+    forward(fill, done, done_way, st.b);
+    undefine st.a;
+    st.a.valid := false;
+  endif;
+
+  -- new north request
+  if request > 0 & !st.a.valid then
+    st.a.valid := true;
+    st.a.line := (request - 1) % LINES;
+    st.a.slot := ((request - 1) / LINES) % SLOTS;
+    st.a.write := (request - 1) >= LINES * SLOTS;
+  endif;
+end;
+end;
+
+-- =============================================================================
+-- Properties
+-- =============================================================================
+
+invariant "one way per line and slot"
+  forall w: way_t do forall v: way_t do
+    (w != v & st.tag[w].valid & st.tag[v].valid) ->
+      !(st.tag[w].line = st.tag[v].line & st.tag[w].slot = st.tag[v].slot)
+  end end;
+
+invariant "no tag valid while its line is being filled"
+  forall w: way_t do forall e: entry_t do
+    (st.tag[w].valid & st.miss[e].busy) ->
+      !(st.tag[w].line = st.miss[e].line & st.tag[w].slot = st.miss[e].slot)
+  end end;
+
+invariant "no two fills of one line and slot"
+  forall e: entry_t do forall f: entry_t do
+    (e != f & st.miss[e].busy & st.miss[f].busy) ->
+      !(st.miss[e].line = st.miss[f].line & st.miss[e].slot = st.miss[f].slot)
+  end end;
+
+invariant "no two fills into one way"
+  forall e: entry_t do forall f: entry_t do
+    (e != f & st.miss[e].busy & st.miss[f].busy) -> st.miss[e].way != st.miss[f].way
+  end end;
+
+invariant "no request waits on a released miss entry"
+  forall i: index_t do
+    (i < st.count) -> (st.queue[i].waiting -> st.miss[st.queue[i].entry].busy)
+  end;
+
+invariant "a waiting request follows the fill of its own line"
+  forall i: index_t do
+    (i < st.count) -> ((st.queue[i].waiting & st.miss[st.queue[i].entry].busy) ->
+      (st.miss[st.queue[i].entry].line = st.queue[i].line
+       & st.miss[st.queue[i].entry].slot = st.queue[i].slot
+       & st.miss[st.queue[i].entry].way = st.queue[i].way))
+  end;
+
+liveness "pipeline drains"
+  !st.a.valid & !st.b.valid & !st.c.valid & st.count = 0;
