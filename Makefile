@@ -1,0 +1,163 @@
+# ==============================================================================
+# Makefile: synthesis and layout of the ime block
+# ==============================================================================
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+BUILD        := build/flow
+
+include tools/tools.mk
+
+export PLATFORM_DIR
+export BUILD_DIR := $(CURDIR)/$(BUILD)
+export SDC_FUNC  := $(CURDIR)/constraints/ime_func.sdc
+export SDC_DIR   := $(CURDIR)/constraints
+
+RTL         := $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FUNC_SDC    := constraints/ime_func.sdc constraints/ime_common.sdc
+
+.PHONY: all synth floorplan place timing-place picture check-floorplan eqcheck clean FORCE
+all: place
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+# Slow corner, three threshold voltages. The kit ships most views compressed,
+# so run-time copies are unpacked into the build folder.
+LIB_GROUPS := AO INVBUF OA SEQ SIMPLE
+LIB_VTS    := LVT RVT SLVT
+LIB_SOURCES = $(foreach group,$(LIB_GROUPS),$(foreach vt,$(LIB_VTS), \
+    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+CELL_LIBS   = $(patsubst %.gz,%,$(addprefix $(BUILD)/lib/,$(notdir $(LIB_SOURCES))))
+MACRO_LIBS  = $(addprefix $(PLATFORM_DIR)/lib/NLDM/, \
+    fakeram_256x128.lib fakeram7_256x32.lib fakeregfile_128x64.lib)
+export CELL_LIBS MACRO_LIBS
+
+$(BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gzip -dc $< > $@
+
+$(BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Input stamps
+# ------------------------------------------------------------------------------
+
+# A stage reruns only when the content of its inputs changes: each stamp is
+# rewritten only when the hashes differ.
+.SECONDEXPANSION:
+$(BUILD)/stamps/%.sha: $$(INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+INPUTS_synth = $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(CELL_LIBS)
+
+$(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	rm -rf $(BUILD)/stages
+	SYNTH_SDC=constraints/ime_func.sdc $(SYNTHESIZE) $(BUILD) $(RTL) > $(BUILD)/logs/1_synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/1_synth.log; exit 1; }
+	python3 scripts/cells_by_unit.py $(BUILD)/1_synth.v $(CELL_LIBS) $(MACRO_LIBS) > $(BUILD)/reports/cells_by_unit.txt
+	cat $(BUILD)/reports/cells_by_unit.txt
+
+synth: $(BUILD)/1_synth.v
+
+# ------------------------------------------------------------------------------
+# Floorplan and placement
+# ------------------------------------------------------------------------------
+
+# The last input of each stage is its script.
+SETUP = flow/setup.tcl
+
+INPUTS_2_1_floorplan   = $(BUILD)/1_synth.v $(FUNC_SDC) $(SETUP) flow/floorplan.tcl
+INPUTS_2_2_macro_place = $(BUILD)/2_1_floorplan.odb $(SETUP) flow/macro_place.tcl
+INPUTS_2_3_pin_place   = $(BUILD)/2_2_macro_place.odb $(SETUP) flow/pin_place.tcl
+INPUTS_2_4_pdn         = $(BUILD)/2_3_pin_place.odb $(SETUP) flow/pdn.tcl
+INPUTS_2_5_scan_swap   = $(BUILD)/2_4_pdn.odb $(SETUP) flow/scan_swap.tcl
+INPUTS_3_1_global_place = $(BUILD)/2_5_scan_swap.odb $(FUNC_SDC) $(SETUP) flow/global_place.tcl
+INPUTS_3_2_scan_stitch = $(BUILD)/3_1_global_place.odb $(SETUP) flow/scan_stitch.tcl
+INPUTS_3_3_detail_place = $(BUILD)/3_2_scan_stitch.odb $(FUNC_SDC) $(SETUP) flow/detail_place.tcl
+
+STAGES = 2_1_floorplan 2_2_macro_place 2_3_pin_place 2_4_pdn 2_5_scan_swap \
+         3_1_global_place 3_2_scan_stitch 3_3_detail_place
+
+$(foreach stage,$(STAGES),$(BUILD)/$(stage).odb): $(BUILD)/%.odb: $(BUILD)/stamps/%.sha
+	@mkdir -p $(BUILD)/logs
+	cd $(BUILD) && $(LAYOUT) $(CURDIR)/$(lastword $(INPUTS_$*)) > logs/$*.log 2>&1 \
+	    || { tail -20 logs/$*.log; exit 1; }
+
+floorplan: $(BUILD)/2_4_pdn.odb
+
+place: $(BUILD)/3_3_detail_place.odb
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+$(BUILD)/reports/timing_place_%.txt: $(BUILD)/3_3_detail_place.odb flow/timing_place.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	cd $(BUILD) && MODE=$* $(LAYOUT) $(CURDIR)/flow/timing_place.tcl > $(CURDIR)/$@ 2>&1
+
+timing-place: $(BUILD)/reports/timing_place_func.txt $(BUILD)/reports/timing_place_bist.txt \
+              $(BUILD)/reports/timing_place_shift.txt
+	@grep -H -E "^(tns|wns|worst slack)" $^
+
+LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+       $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+       $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+check-floorplan: $(BUILD)/3_3_detail_place.odb scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def --placed $(BUILD)/3_place.def \
+	    --flow flow $(addprefix --lef ,$(LEFS))
+
+# The picture is drawn by OpenROAD's viewer from the placed DEF.
+picture: doc/placed.png
+
+doc/placed.png: $(BUILD)/3_3_detail_place.odb flow/picture.tcl
+	@mkdir -p $(BUILD)/logs
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+eqcheck: $(BUILD)/1_synth.v $(EQUIV_JOB)
+	set -e; \
+	work=$$(cd $(BUILD) && pwd -P)/equivalence; \
+	rm -rf $$work; \
+	mkdir -p $$work/out; \
+	$(REFERENCE) -o $$work/out/ref.v $(RTL) > $$work/reference.log 2>&1 || { tail -20 $$work/reference.log; exit 1; }; \
+	cp $(BUILD)/1_synth.v $$work/out/net.v; \
+	cp -r $(BUILD)/stages $$work/out/st; \
+	cp $(EQUIV_JOB) $$work/job.yaml; \
+	printf "liberty_files: [%s]\n" "$$(printf "'%s', " $(abspath $(CELL_LIBS) $(MACRO_LIBS)) | sed 's/, $$//')" >> $$work/job.yaml; \
+	cd $$work && $(EQUIVALENCE) job.yaml
+
+# ------------------------------------------------------------------------------
+# Housekeeping
+# ------------------------------------------------------------------------------
+
+clean:
+	rm -rf $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.def $(BUILD)/stamps $(BUILD)/stages \
+	    $(BUILD)/logs $(BUILD)/reports $(BUILD)/equivalence $(BUILD)/lib $(BUILD)/scan_chains.txt
+
+# ------------------------------------------------------------------------------
+# Other areas
+# ------------------------------------------------------------------------------
+
+# The models' own targets (make model) come from their include.
+-include mk/*.mk

@@ -1,0 +1,73 @@
+# ==============================================================================
+# pin_place.tcl: port sides and order along each edge
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build_dir/2_2_macro_place.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set die   [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+
+# The centre band lies between the two pad rows.
+set band_bottom 0.0
+set band_top    [expr {[$die yMax] / double($dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set box [$inst getBBox]
+    set low  [expr {[$box yMin] / double($dbu)}]
+    set high [expr {[$box yMax] / double($dbu)}]
+    if {$low < $band_top / 2} {
+        set band_bottom [expr {max($band_bottom, $high)}]
+    } else {
+        set band_top [expr {min($band_top, $low)}]
+    }
+}
+
+proc ports {pattern} {
+    lmap bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {![string match $pattern $name]} continue
+        set name
+    }
+}
+
+proc span {low high} {
+    global die_width
+    format "%.2f-%.2f" [expr {$low * $die_width}] [expr {$high * $die_width}]
+}
+
+# ------------------------------------------------------------------------------
+# North and south edges
+# ------------------------------------------------------------------------------
+
+# Along both edges, west to east: requests, which meet the tags in the west
+# half; write data, which passes the write-data buffer; read data, which
+# passes the read-return buffer further east.
+foreach {edge side} {top n bottom s} {
+    set_io_pin_constraint -region $edge:[span 0.08 0.40] -pin_names [ports ${side}_req_*]
+    set_io_pin_constraint -region $edge:[span 0.40 0.66] -pin_names [ports ${side}_wdata*]
+    set_io_pin_constraint -region $edge:[span 0.66 0.95] -pin_names [ports ${side}_rdata*]
+}
+
+# ------------------------------------------------------------------------------
+# West edge
+# ------------------------------------------------------------------------------
+
+# Only the centre band is open on the west edge, because the pad rows block
+# M4 there. APB comes first from the north, then clocks and resets, then test.
+set band_height [expr {$band_top - $band_bottom}]
+proc west {low high} {
+    global band_bottom band_height
+    format "left:%.2f-%.2f" [expr {$band_bottom + $low * $band_height}] [expr {$band_bottom + $high * $band_height}]
+}
+
+set_io_pin_constraint -region [west 0.55 0.98] -pin_names [ports apb_*]
+set_io_pin_constraint -region [west 0.40 0.55] -pin_names {clk rst_n pclk presetn}
+set_io_pin_constraint -region [west 0.02 0.40] -pin_names [concat test_mode scan_en [ports scan_in*] [ports scan_out*]]
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+write_db $build_dir/2_3_pin_place.odb
