@@ -1,0 +1,34 @@
+# ==============================================================================
+# tools.mk: command lines of synthesis, layout and equivalence
+# ==============================================================================
+
+SYNTH_THREADS ?= 8
+PNR_THREADS   ?= 8
+EQUIV_THREADS ?= 8
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# Words: output folder, then the sources. The libraries and the SDC come from
+# CELL_LIBS, MACRO_LIBS and SYNTH_SDC in the environment.
+SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
+
+# The flat word-level reference of the RTL for equivalence.
+REFERENCE = gatesyn ref --top ime --threads $(EQUIV_THREADS) \
+    $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS))
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+LAYOUT = laypnr -threads $(PNR_THREADS) -exit
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# The checker refuses links and inputs in its own folder, so it runs in the
+# real build folder with its inputs in out/ below it.
+EQUIV_JOB   = tools/eqcheck.yaml
+EQUIVALENCE = eqcheck --config
