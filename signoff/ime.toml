@@ -1,0 +1,59 @@
+# ==============================================================================
+# ime.toml: sign-off configuration of the IME block
+# ==============================================================================
+
+include = "signoff/ime.limits.toml"
+design  = "design.json"
+
+# ------------------------------------------------------------------------------
+# Files of the flow
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/1_synth.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ime_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ime_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/ime_bist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The kit's simulation models write with an OR of the old word and have no
+# fault injection; the buffer macro's model has other pins than its LEF.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
