@@ -3,7 +3,7 @@
 // =============================================================================
 
 module ime #(
-  parameter int ROUND_UNITS = 5
+  parameter int ROUND_UNITS = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
