@@ -57,8 +57,25 @@ module ime_core_ctrl (
   logic       rotate_pending;
   logic [2:0] pending_slot;
 
-  assign idle = lookup_idle & miss_empty & ~pad_gen_busy & south_empty &
-                requests_empty & write_empty & read_idle;
+  logic       idle_now;
+  logic       closed_settled;
+
+  assign idle_now = lookup_idle & miss_empty & ~pad_gen_busy & south_empty &
+                    requests_empty & write_empty & read_idle;
+
+  // Idle terms from every unit
+  // The terms come from across the centre band, so idle is registered. A
+  // request taken on the edge into BIST_CLOSED shows in idle only one cycle
+  // later, so the start of BIST also waits for closed_settled.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      idle           <= 1'b1;
+      closed_settled <= 1'b0;
+    end else begin
+      idle           <= idle_now;
+      closed_settled <= state == BIST_CLOSED;
+    end
+  end
 
   // ===========================================================================
   // Sequencer
@@ -141,7 +158,7 @@ module ime_core_ctrl (
         BIST_CLOSED: begin
           if (!bist_select) begin
             state <= RUN;
-          end else if (idle) begin
+          end else if (idle && closed_settled) begin
             state <= BIST_RUN;
           end
         end
