@@ -17,17 +17,21 @@ before the affected RTL was written.
 
 The findings are given in the following table, each with the failing case, its
 severity, the fix, and the testbench run or flow run that covers it. The
-testbench runs are those of the specification, section 15.
+testbench runs are those of the specification, section 15.1. The result
+column says what has been run and what it showed. The Murphi runs are those
+of the model description (``doc/models.rst``), and the synthesis counts are
+those of the specification, section 3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 30 20
+   :widths: 5 30 7 24 16 18
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Result
    * - R1
      - A read misses in set S. A request to the same line one cycle later reads
        the miss table and tags before the first miss has updated them and
@@ -38,6 +42,8 @@ testbench runs are those of the specification, section 15.
        until that one has updated tags, miss table, pins and pseudo-LRU. The
        lookup pipeline has its own cycle-level model.
      - ``test=ordering``, the lookup pipeline model (``make model``)
+     - ``test=ordering`` passed in the sign-off bench check of 20:29. The
+       pipeline model found no error, and failed without the stall.
    * - R2
      - A miss evicts line V. V's tag stays valid until the new pads are in, so a
        write-back of V in that window hits and leaves encrypted with the new
@@ -45,6 +51,7 @@ testbench runs are those of the specification, section 15.
      - high
      - The victim's tag entry is written invalid when its way is allocated.
      - ``test=ordering`` (eviction followed by V's write-back and read)
+     - ``test=ordering`` passed in the sign-off bench check of 20:29.
    * - R3
      - With pads read when data arrives, three beats are in flight when
        ``n_rdata_ready`` falls, and the read-return buffer's one write port
@@ -53,6 +60,7 @@ testbench runs are those of the specification, section 15.
      - Every beat is written into its reserved buffer entry, and the fast path
        is a bypass with a two-entry output skid.
      - ``test=rdata_stall``
+     - ``test=rdata_stall`` passed in the sign-off bench check of 20:29.
    * - R4
      - Two misses into an idle ring give five finished blocks in five cycles,
        against one fill write every other cycle, and blocks are lost.
@@ -60,6 +68,10 @@ testbench runs are those of the specification, section 15.
      - A four-entry fill FIFO, which writes in any cycle in which the target
        macro is free.
      - ``test=workload`` (miss streams from an idle ring), ``test=random``
+     - ``test=workload`` and ``test=random`` passed in the sign-off bench
+       check of 20:29. The unit testbench of the pad generator held
+       ``fill_ready`` low for 300 cycles with the ring full and lost no block
+       (``runs/round_unit_slow.rst``).
    * - R5
      - With ``test_mode`` and ``scan_en`` rising together the first edge
        already shifts, round keys are never cleared, and ``scan_en`` alone
@@ -69,6 +81,8 @@ testbench runs are those of the specification, section 15.
        ``test_mode`` and a non-scan clear-done flag, and a stated tester entry
        sequence.
      - ``test=test_mode``, scan shift simulation (not yet written)
+     - ``test=test_mode`` passed in the sign-off bench check of 20:29. The
+       scan shift simulation has not been written or run.
    * - R6
      - A short ``rst_n`` pulse during an APB transfer resets half of the
        bridge's handshake, so a rotate command can run twice or answer OKAY
@@ -79,6 +93,8 @@ testbench runs are those of the specification, section 15.
        one whole handshake.
      - ``test=core_reset`` (reset in every ``clk`` cycle of an APB transfer),
        ``test=resets_together``
+     - ``test=core_reset`` and ``test=resets_together`` passed in the sign-off
+       bench check of 20:29.
    * - R7
      - A read miss of line A under slot 1 is in flight when A's region moves to
        slot 2. A write-back of A under slot 2 matches the miss table by line
@@ -88,6 +104,8 @@ testbench runs are those of the specification, section 15.
        and bypass decision of its lookup.
      - ``test=rotate`` (remap with a read and a write of one line), the message
        model (``make model``)
+     - ``test=rotate`` passed in the sign-off bench check of 20:29. The
+       message model found no error.
    * - R8
      - Write data ahead of its request sits in the buffer while BIST starts, is
        overwritten by March C-, and the pattern is later written to DRAM.
@@ -96,6 +114,7 @@ testbench runs are those of the specification, section 15.
      - BIST starts only after a drain that leaves no buffered data without its
        request and empties every buffer (refined by R15).
      - ``test=bist_entry``
+     - ``test=bist_entry`` passed in the sign-off bench check of 20:29.
    * - R9
      - ``n_wdata_ready`` is a synchronously reset flop and stays high at the
        edge where the reset arrives, so a beat is taken by logic in reset and
@@ -106,6 +125,8 @@ testbench runs are those of the specification, section 15.
        neighbours.
      - ``test=core_reset``, ``test=apb_reset`` (access in the first cycle after
        each reset)
+     - ``test=core_reset`` and ``test=apb_reset`` passed in the sign-off bench
+       check of 20:29.
    * - R10
      - The SRAM views charge 1.345 pJ on every clock edge, 186 mW for 48
        ungated clock pins, on top of the stated SRAM power. The centre band
@@ -115,6 +136,7 @@ testbench runs are those of the specification, section 15.
        the macros drops internal power, feeds are spread over each bump, and
        the band's M8 and M9 straps are doubled.
      - sign-off power and IR (not yet run)
+     - Sign-off power and IR have not been run.
    * - R11
      - BIST multiplexers on every pad macro input, 32 comparators and two read
        trees put the total near 89,000 cells, so the sizing rule picks four
@@ -124,6 +146,9 @@ testbench runs are those of the specification, section 15.
        free unit (N/10 blocks per cycle), and a corrected estimate.
      - first synthesis cell count (``runs/``), ``miss_pad_blocks_per_cycle``
        in ``test=workload``
+     - The first synthesis gave 108,727 cells at 5 units and 79,301 at 2, so
+       ``ROUND_UNITS`` is 2. ``test=workload`` measured 0.499 blocks per cycle
+       at 5 units and has not been run at 2.
    * - R12
      - Pin channel rows of 6 to 8 um get no tap cells from the stock insertion,
        which leaves about 14,000 cells beyond the tap distance.
@@ -132,6 +157,8 @@ testbench runs are those of the specification, section 15.
        script places a tap in every channel row segment.
      - ``signoff run --early`` tap rule on the placed design, the floorplan
        check's tap count
+     - The placement check of the early sign-off run that ended at 20:51
+       passed, with taps judged. The floorplan's own tap count was not read.
    * - R13
      - With the read stream first on the pad macros, a shared macro at the
        write's edge 3 pushes the write hit to 7 cycles, about once in 32 lines.
@@ -140,6 +167,8 @@ testbench runs are those of the specification, section 15.
        priority on the pad macros, fills second.
      - ``test=latency`` (directed collisions), worst write hit latency in
        ``test=workload``
+     - ``test=latency`` passed in the sign-off bench check of 20:29, with a
+       worst write hit latency of 6 cycles.
    * - R14
      - The forced clear empties registers but not the SRAMs. After it, a tester
        can capture a pad macro's output through scan and read out all 8,192
@@ -150,6 +179,8 @@ testbench runs are those of the specification, section 15.
        allowed).
      - ``test=test_mode`` (every pad and buffer word zero after the clear),
        scan shift simulation (not yet written)
+     - ``test=test_mode`` passed in the sign-off bench check of 20:29. The
+       scan shift simulation has not been written or run.
    * - R15
      - BIST is requested after beat 0 of a write whose request is not yet
        accepted. Its other beats are refused as data ahead of a request, and
@@ -160,6 +191,7 @@ testbench runs are those of the specification, section 15.
        with the remaining beats of any started line, until no buffered data
        lacks its request. Only then is the request channel closed.
      - ``test=bist_entry`` (partly sent line, read ahead of a buffered write)
+     - ``test=bist_entry`` passed in the sign-off bench check of 20:29.
    * - R16
      - A lookup matches miss entry 3 while the entry's fill completes one cycle
        later. The lookup then joins a released entry, or finds neither hit nor
@@ -170,6 +202,8 @@ testbench runs are those of the specification, section 15.
        pipeline model.
      - ``test=ordering`` (fill against lookup), the lookup pipeline model
        (``make model``)
+     - ``test=ordering`` passed in the sign-off bench check of 20:29. The
+       pipeline model found no error, and failed without forwarding.
    * - R17
      - Read R0 misses and R1 and R2 hit. The prefetcher fills its two lines
        with R1 and R2, which must wait for R0, and R0's pads never find room.
@@ -178,6 +212,8 @@ testbench runs are those of the specification, section 15.
      - Prefetch strictly in read order, stopping at the first read whose pads
        are not resident.
      - ``test=ordering`` (one miss followed by two hits), ``test=random``
+     - ``test=ordering`` and ``test=random`` passed in the sign-off bench
+       check of 20:29.
    * - R18
      - The limits spread four active pad macros (3.5 mW each) over all 32. An
        active macro draws about 2.5 W/mm2 for a whole BIST pass, while the
@@ -188,6 +224,7 @@ testbench runs are those of the specification, section 15.
        macros and none on the other pads, and the pad-row grid sized to meet
        2.5%.
      - static IR per BIST group (planned, not run)
+     - The static IR run per BIST group has not been run.
 
 2 Budgets found consistent
 ==========================
@@ -202,4 +239,20 @@ south.
 Two stages are tight and must be shown by placed timing at the slow corner,
 recorded in ``runs/``. They are the pad read stage (about 410 ps for the read
 tree and its wire with the 40 ps SRAM clock offset) and one AES round in one
-stage within the SLVT share.
+stage within the SLVT share. The round met the stage by the synthesis layout
+estimate with 6.5% SLVT cells, once the entry multiplexer was moved behind the
+S-boxes (``runs/round_unit_slow.rst``).
+
+The sign-off bench check of 20:29 passed all twelve testbench runs at five
+round units. The figures it measured against the budgets above are given in
+the following table.
+
+==========================  ==========  ==========
+Figure                      Budget      Measured
+==========================  ==========  ==========
+write hit throughput        16 B/cycle  16 B/cycle
+read hit throughput         16 B/cycle  16 B/cycle
+write hit latency           6 cycles    6 cycles
+read hit latency            3 cycles    3 cycles
+``BIST_CYCLES``             21,000      20,484
+==========================  ==========  ==========

@@ -10,8 +10,9 @@ The IME block is a single hardened level, ``ime``, placed between the system
 fabric and one LPDDR5X channel controller. The application processor carries
 four copies, one per channel. The controller abuts the block's south edge, the
 fabric connects to its north edge, and APB, test, clocks and resets enter from
-the west. The planned outline is 377 x 252 um, an estimate until RTL freeze
-fixes it from the frozen netlist.
+the west. The outline is sized from the synthesized cell area and is fixed at
+RTL freeze. The placement run at ``ROUND_UNITS`` = 2 (20:51) gave a core of
+374.7 x 249.8 um inside a die of 376.8 x 251.9 um.
 
 1 Pins
 ======
@@ -91,15 +92,19 @@ which software must then load again.
 test mode needs at least 2,200 ``clk`` cycles with ``test_mode`` high and
 ``scan_en`` low before the first shift, while the block clears every register
 and memory that can hold key material or data. The full sequence is in the
-interface document, section 8. The 24 scan chains hold at most 600 flops each.
+interface document, section 8. A core reset must follow test mode before
+functional use, because a test-mode entry in mid-traffic leaves lines in the
+engine that never complete. The 24 scan chains hold at most 600 flops each
+(561 in the placement run of 20:51), and chain 0 holds the ``pclk`` flops.
 In functional operation ``test_mode`` and ``scan_en`` must be tied low.
 
 4 M7 reservation and the abstract
 =================================
 
 The chip runs the channel's PHY buses over the block on M7. One third of the M7
-tracks, 1,963 of 5,890 across the 377 um width, is left to them as 16
-full-height vertical channels of 7.87 um, one over each column of pad macros.
+tracks across the die width, rounded up, is left to them as 16 full-height
+vertical channels, one over each column of pad macros. In the placement run
+of 20:51 each channel is 123 tracks (7.87 um) wide.
 The block draws nothing on M7 inside these channels, its power grid included.
 The abstract LEF obstructs M1 to M6 over the whole block and M7 everywhere
 outside the channels, so the channels appear as free M7 in the abstract. Their
@@ -112,9 +117,11 @@ The block uses M1 to M7 for signals, and M1, M2, M5, M6 and M7 (outside the
 reserved channels) for its own grid. Its M8 and M9 straps stand for the chip's
 grid over the block and are the power pins of the abstract. Sign-off feeds them
 at one VDD and one VSS bump every 50 um on M9. Over the centre band (the middle
-76 um of the height, about 2.4 W/mm2) the M8 and M9 straps are twice as dense as
-over the pad rows. The chip's own grid and bumps over the block must be at least
-as dense as those the block was signed off with.
+74 to 79 um of the height, about 2.4 W/mm2) the horizontal M8 straps are twice
+as dense as over the pad rows. The vertical M9 straps keep one 20 um pitch over
+the whole block, because each of them crosses both pad rows. The chip's own
+grid and bumps over the block must be at least as dense as those the block
+was signed off with.
 
 The block's power is estimated at about 90 mW at full traffic, of which about
 40 mW are in the SRAMs at the specification's figures and about 50 mW in logic,
@@ -134,10 +141,10 @@ block: M9 feed points to cell and macro pins, per rail     2.5% (block sign-off)
 chip: package, bumps and chip grid down to the M9 feeds    chip budget less 2.5%
 =========================================================  ==========================
 
-The block's 2.5% is met with the SRAM power spread as in the limits. The local
-drop of four active pad macros during memory BIST and the forced clear is to be
-checked by a static IR run for each BIST group, which is planned and has not
-been run. The chip's IR analysis should use the block's own power, not an
+The block's 2.5% is to be met with the SRAM power spread as in the limits.
+Sign-off power and static IR have not been run. The local drop of four active
+pad macros during memory BIST and the forced clear is to be checked by a
+static IR run for each BIST group, which has not been run either. The chip's IR analysis should use the block's own power, not an
 average over its area.
 
 6 Hand-off views
@@ -158,7 +165,8 @@ netlist                        the routed Verilog netlist with scan inserted
 SPEF                           parasitics of the routed layout, per corner
 SDC                            one constraint set per mode (``func``, ``shift``, ``bist``)
 scan description               the 24 chains with their order, lengths, ``scan_in`` and
-                               ``scan_out`` bits, and the test-mode entry sequence
+                               ``scan_out`` bits (each ``scan_out`` gated by ``test_mode``),
+                               and the test-mode entry sequence
 BIST description               the APB sequence, the 44 result registers with their macros, and
                                the expected run length
 =============================  ================================================================

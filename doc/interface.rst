@@ -150,8 +150,8 @@ and whose first beat is presented with its request. The read hit latency holds
 for a read whose pads are resident, which waits behind no read that lacks its
 pads, and whose first beat arrives at least 16 cycles after its request left
 south, so that its pads have been prefetched. Plaintext lines meet the same
-bounds. The miss pad rate is 0.5 blocks per cycle at ``ROUND_UNITS`` = 5 and
-0.2 at 2. A read miss sends its request south at once, and its data leaves
+bounds. The block is built with ``ROUND_UNITS`` = 2, which gives 0.2 pad blocks
+per cycle on misses (0.5 at 5 units). A read miss sends its request south at once, and its data leaves
 north once both the data and its four pad blocks have arrived.
 
 3 Encryption
@@ -323,14 +323,21 @@ A rotation of slot k runs in the following steps:
 4. All 512 sets are walked and every tag entry of slot k is written invalid.
 5. ``ROTATE_BUSY`` falls and the held requests continue.
 
+The walk of step 4 reads, and where needed rewrites, each of the 256 addresses
+of the eight tag macros, three cycles an address, so it holds the tag port for
+768 cycles. No lookup of any slot is issued and no fill completes during the walk.
+
 The outcome at the ports is the following. Every line is encrypted entirely
 under one key and nonce. A request of slot k that left south before the
 ``ROTATE`` transfer started uses the old key. A request of slot k accepted north
 after the ``ROTATE`` transfer completed uses the new key. Between these, each
 request uses the old or the new key, and once one request of slot k has used
 the new key every later one does. No pad made under the old key is used after
-the copy. Requests of other slots are encrypted under their own keys throughout,
-and are delayed only by the order rule.
+the copy. Requests of other slots are encrypted under their own keys
+throughout. They are delayed by the order rule behind held requests of slot k,
+and every request not yet looked up when the walk starts waits for the walk to
+end, whatever its slot. Requests already looked up go on during the walk,
+except those that wait for a fill.
 
 4.6 Region table and enable under traffic
 -----------------------------------------
@@ -368,12 +375,16 @@ it with the following sequence:
 together when the run ends. The channel ports stay closed from BIST start until
 ``READY`` rises again, because BIST leaves the pad and tag contents undefined.
 ``BIST_DONE``, ``BIST_FAIL``, ``BIST_CYCLES`` and the results hold their values
-until the next BIST start or core reset. ``BIST_SELECT`` must not be written 0
-before ``BIST_DONE`` is 1, and the result of doing so is not defined.
+until the next BIST start or core reset. A run starts once for each rise of
+``BIST_SELECT``, and writing 1 while it is 1 starts no new run.
+``BIST_SELECT`` must not be written 0 before ``BIST_DONE`` is 1, and the result
+of doing so is not defined.
 
 Tags and buffers are tested in parallel, and the pads four macros at a time in 8
 passes of 2,560 cycles (March C- takes 10 operations per word on 256 words).
-``BIST_CYCLES`` is therefore about 21,000 and must be below 40,000.
+Pass p (0 to 7) tests the four pad macros m = 8 p[2:1] + 2 block + p[0], which
+are the four blocks of one way and one half of the sets. ``BIST_CYCLES`` reads
+20,484 after a run and must be below 40,000.
 
 5.2 Drain before BIST
 ---------------------
@@ -436,6 +447,7 @@ two requests to one line, one slot         Processed in order. A second miss joi
 one line under two slots                   Two independent lines. Each takes the pads of its own slot.
 two requests to one set                    The younger waits at the lookup until the older has updated the tags,
                                            miss table, pins and pseudo-LRU, so it sees all of its effects.
+                                           Requests to one set are looked up at most once every 4 cycles.
 all four ways of a set pinned              A miss waits at the lookup, with every later request behind it, until
                                            a completed read, write or fill releases a way.
 fill completing against a lookup           A lookup whose matched miss entry completes before the lookup updates
@@ -445,11 +457,12 @@ eviction, then the victim's write-back     The victim's tag is invalid from its 
                                            misses and gets newly generated pads.
 pad macro wanted by several streams        Fixed priority (write stream, fills, read prefetcher). The write hit
                                            latency bound holds under any traffic.
-read pad prefetch                          Strictly in read order, stopping at the first read whose pads are not
-                                           resident. A miss followed by hits never blocks the read channel.
+read pad prefetch                          Strictly in read order, skipping plaintext lines and stopping at the
+                                           first read whose pads are not resident. A miss followed by hits never
+                                           blocks the read channel.
 ``n_rdata_ready`` low in mid-line          Beats wait in the read-return buffer and ``s_rdata_ready`` stays high.
 write data against its request             The order between the two channels is free on both sides.
-key rotation against traffic               As in 4.5.
+key rotation against traffic               As in 4.5. The tag walk delays the lookup of every slot.
 region or enable change against traffic    As in 4.6. A request keeps the slot and bypass decision of its lookup.
 BIST request against traffic               As in 5.2.
 APB transfer against core reset            As in 7.1.
@@ -538,7 +551,14 @@ following sequence:
 The forced clear writes zero to every key, nonce, staging, round-key, state and
 pad register, and overwrites every word of the 32 pad macros, four macros at a
 time, and both buffer stores. The pad macros take 8 x 256 = 2,048 cycles, and
-2,200 gives the margin. At the end the clear-done flag is set.
+the whole clear ends 2,055 cycles after ``test_mode`` rises, within the 2,200
+of step 2. At the end the clear-done flag is set, and it stays 1 for as long
+as ``test_mode`` is held, which the shift timing assumes.
+
+Test mode may be entered in mid-traffic. The clear then discards the pad jobs
+waiting in the pad generator, and the lines that wait for them stay in the
+engine, so ``STATUS.IDLE`` stays 0 and those lines never complete. A core
+reset must follow test mode before functional use.
 
 8.2 Scan
 --------
@@ -548,7 +568,6 @@ clock gates is ``scan_en`` AND ``test_mode`` AND clear-done, so ``scan_en``
 has no effect before the clear has finished or outside test mode. ``scan_out``
 is held at 0 while ``test_mode`` is 0. The ``pclk`` flops form a chain of their
 own. Dropping ``test_mode`` clears the clear-done flag, and a new rise of
-``test_mode`` runs the clear again. After test mode the engine needs a core
-reset before functional use.
+``test_mode`` runs the clear again.
 
 In functional operation ``test_mode`` and ``scan_en`` must be 0.

@@ -47,7 +47,7 @@ APB clock                            100 MHz, asynchronous to the core clock
 write hit latency                    6 cycles or fewer
 read hit latency                     3 cycles or fewer
 hit throughput                       16 bytes per cycle in each direction
-miss pad rate                        ROUND_UNITS/10 blocks per cycle
+miss pad rate                        ROUND_UNITS/10 blocks per cycle (0.2 at 2 units)
 memory BIST                          all 44 macros, under 40,000 cycles
 size                                 about 80,000 cells and 44 SRAM macros
 SLVT share                           at most 28% of cells
@@ -101,49 +101,60 @@ the bottom, and read data returns upwards.
 3 Units and sizes
 =================
 
-The units and their planned sizes are given in the following table. The cell
-and flop counts are estimates from the design review until synthesis counts
-them.
+The cell counts of the units are given in the following table for two
+synthesis runs at the slow corner, both made with the flow's synthesis script
+on all three Vt libraries and recorded in ``runs/sizing.rst``. The count at 5
+units is the first synthesis of the whole design, whose netlist has 13,450
+flops. The count at 2 units, with its flops, was made on a later RTL, which
+registers the fill data ahead of the pad store, so some units outside the
+ring differ as well (the miss controller and the north request input in
+particular). The first run had three reset synchronizers where the RTL now
+has five. The synthesis of the placement run of 20:51 gave the same counts at
+2 units.
 
-=============================  =====================================================  ==============  ==============
-Unit                           Function                                               Cells (est.)    Flops (est.)
-=============================  =====================================================  ==============  ==============
-``ime_pad_gen``                job queue, counter blocks, round-unit ring, fill FIFO  58,000          1,900
-``ime_lookup``                 region match, tag compare, pseudo-LRU, victim, stall   6,000           1,800
-``ime_miss_ctrl``              miss table (8 lines), pad jobs, fill completion        3,000           600
-``ime_pad_store``              32 pad macro wrappers, port arbitration, read trees    12,000          400
-``ime_tag_store``              8 tag macro wrappers, reset and flush walker           1,200           150
-``ime_write_path``             write queue, write-data buffer, XOR                    2,500           900
-``ime_read_path``              read tracker, prefetch buffer, read-return buffer      4,500           1,900
-``ime_regs``, bridge           key slots, region table, control, APB crossing         2,000           1,900
-``ime_mbist``                  three BIST controllers                                 1,500           700
-total                                                                                 about 91,000    about 10,200
-=============================  =====================================================  ==============  ==============
+======================  ================================================  ============  ============  ============
+Unit                    Function                                          Cells at 5    Cells at 2    Flops at 2
+======================  ================================================  ============  ============  ============
+``ime_pad_gen``         job queue, new-block stage, ring, fill FIFO       62,265        32,085        2,191
+``ime_pad_store``       32 pad macro wrappers, arbitration, read trees    13,380        13,262        844
+``ime_lookup``          region match, tags, pseudo-LRU, pins, victim      11,090        10,857        2,531
+``ime_read_path``       read tracker, prefetch, read-return buffer        6,065         5,973         2,305
+``ime_write_path``      write queue, write-data buffer, XOR               5,115         5,170         1,463
+``ime_regs``            key slots, region table, control, status          4,945         4,947         1,866
+``ime_req_out``         south request queue                               1,241         1,238         486
+``ime``                 top-level glue and port gates                     1,067         1,089         0
+``ime_tag_store``       8 tag macro wrappers, invalidation walker         1,052         1,014         169
+``ime_miss_ctrl``       miss table, pad jobs, fill register               855           1,738         563
+``ime_mbist``           three March C- controllers                        621           621           143
+``ime_req_in``          north request input                               468           731           241
+``ime_apb_bridge``      APB crossing                                      446           444           164
+``ime_core_ctrl``       reset walk, rotation and BIST sequencer           98            107           15
+``ime_test_ctrl``       forced clear and scan enable                      10            10            3
+``ime_reset_sync``      reset synchronizers                               9             15            10
+total                                                                     108,727       79,301        12,994
+======================  ================================================  ============  ============  ============
 
-One round unit is about 11,500 cells, and ``ROUND_UNITS`` (2 to 5) is the
-sizing parameter. It is set after the first whole synthesis to the value whose
-total lies nearest 80,000 cells. With the estimates above that is 4 units
-(about 79,500 cells), which gives 0.4 pad blocks per cycle on misses. The refill
-share of the clock is 0.24 G blocks per second, or 0.17 blocks per cycle, so
-every size in the range covers it.
+``ROUND_UNITS`` (2 to 5) is the sizing parameter, and it is set to the value
+whose total lies nearest 80,000 cells. The same script gave the totals of the
+following table for each size.
 
-The counts from synthesis are recorded in the following table, with the run
-that made them.
+===============  ==============  ==========================
+``ROUND_UNITS``  Cells           Miss pad blocks per cycle
+===============  ==============  ==========================
+2                79,301          0.2
+3                88,162          0.3
+4                99,888          0.4
+5                108,727         0.5
+===============  ==============  ==========================
 
-=============================  ==============  ==============  ==================
-Unit                           Cells           Flops           Run
-=============================  ==============  ==============  ==================
-``ime_pad_gen``                not yet run     not yet run
-``ime_lookup``                 not yet run     not yet run
-``ime_miss_ctrl``              not yet run     not yet run
-``ime_pad_store``              not yet run     not yet run
-``ime_tag_store``              not yet run     not yet run
-``ime_write_path``             not yet run     not yet run
-``ime_read_path``              not yet run     not yet run
-``ime_regs``, bridge           not yet run     not yet run
-``ime_mbist``                  not yet run     not yet run
-total, and ``ROUND_UNITS``     not yet run     not yet run
-=============================  ==============  ==============  ==================
+``ROUND_UNITS`` is therefore 2, and a miss gets one pad block every five
+cycles. The refill share of the clock is 0.24 G blocks per second, or 0.17
+blocks per cycle, which 0.2 still covers. The measured rates are given in
+section 15.2.
+
+One round unit synthesized alone is 8,592 cells (``runs/round_unit_slow.rst``),
+against 11,500 in the first estimate. The plan's estimate of about 91,000
+cells at five units was about 17,700 cells low.
 
 4 Pad generator
 ===============
@@ -152,24 +163,49 @@ The pad generator takes one job per missing line and returns the line's four
 pad blocks. For block b of the line at address A under slot k it builds the
 counter block {N[k], 28'b0, A[39:6], b} and encrypts it with K[k].
 
-One round unit is one pipeline stage. It holds a 128-bit state, the 128-bit
-round key, a round count and a job tag, and computes SubBytes, ShiftRows,
-MixColumns and AddRoundKey together with the next round key. The last unit
-feeds the first, so the ring holds ``ROUND_UNITS`` blocks and a 256-bit state
-and key bus closes the loop. Every unit has an entry multiplexer, a final-round
-path without MixColumns and an exit tap.
+Jobs wait in a two-entry queue. The current job issues its four counter
+blocks in turn to a new-block register, which holds each block after the
+initial AddRoundKey and the first SubBytes, together with its first round key
+and SubWord of that key. The first round key is made once per job from the
+slot key.
 
-A block enters, with the initial AddRoundKey applied, at any unit whose
-incoming slot is free, and leaves after its tenth round. At most one block
-enters and one leaves per cycle. A block holds its slot for exactly ten cycles,
-and a freed slot is refilled at the next unit, so the ring completes
-``ROUND_UNITS`` blocks every ten cycles at any size. The entry multiplexer
-selects between two registered values and adds one gate level to the loop.
+One round unit is one pipeline stage. It holds a 128-bit state, the 128-bit
+round key, a round count and a job tag. It computes one round (SubBytes,
+ShiftRows, MixColumns and AddRoundKey) on the block that it receives from the
+previous unit, together with the next round key. The last unit feeds the
+first, so the ring holds ``ROUND_UNITS`` blocks and a 256-bit state and key
+bus closes the loop. Every unit has an entry multiplexer, a final-round path
+without MixColumns and an exit tap.
+
+The entry multiplexer sits behind the S-boxes of the unit and replaces the
+substituted ring input with the new block, which arrives already through its
+first SubBytes. Its select therefore settles while the S-boxes switch and
+stays off the critical path. With the multiplexer in front of the S-boxes,
+the select's buffer tree delayed the S-box inputs by about 110 ps, and the
+ring met the clock only with 41.3% SLVT cells (``runs/round_unit_slow.rst``).
+The cost is 20 S-boxes in the new-block stage.
+
+A block enters at any unit whose incoming slot is free, and leaves after its
+tenth round. At most one block enters and one leaves per cycle. A block
+holds its slot for ten cycles, and a freed slot is refilled at the next unit,
+so the ring completes ``ROUND_UNITS`` blocks every ten cycles at any size.
+Entry and exit are decided one cycle ahead and held in flops.
 
 Finished blocks go to a four-entry fill FIFO, because an idle ring filled by
-two misses emits its blocks in consecutive cycles. The FIFO writes a block into
-its pad macro in any cycle in which that macro is free, so it drains at up to
-one block per cycle against an average inflow of at most 0.5.
+two misses emits its blocks in consecutive cycles. A finished block leaves
+the ring only in a cycle in which the FIFO has room for it. Otherwise it goes
+round the ring again unchanged and keeps its slot, and a new block enters only
+a slot that is empty or whose block leaves in that cycle. No block is lost,
+whatever the pad store grants. Admission by credits was not used, because
+four FIFO credits would hold the ring below five blocks in flight at five
+units.
+
+The FIFO hands each block to a register in the miss controller, where it
+waits one cycle with its macro index before it asks for its pad macro. This
+keeps the ring's output logic out of the pad store's grants. A block is
+written into its pad macro in any cycle in which that macro is free, so the
+FIFO drains at up to one block per cycle against an average inflow of at most
+0.5.
 
 5 Pad cache
 ===========
@@ -199,24 +235,69 @@ groups of sets.
 
 A lookup reads the four ways of its set. A hit needs a valid entry with an
 equal tag and the slot that the region table gives at this lookup. A request
-keeps that slot, or its plaintext decision, until its last beat has left.
+keeps that slot, or its plaintext decision, until its last beat has left. A
+line can be resident under two slots in two ways of one set, and a hit and a
+miss-table match both need the line and the slot.
 
-A line is pinned while an outstanding read, a queued write or a pending fill
-refers to it. On a miss the victim is the pseudo-LRU choice among the unpinned
-ways, and the miss waits at the lookup while all four ways are pinned. The
-victim's tag entry is written invalid when its way is allocated, so no lookup
-can hit the old line while the new pads are written.
+The lookup pipeline is given edge by edge in the following table, with edges
+numbered as in the write hit of section 10.1. At edge 1 the request is taken
+from the north input registers, and stage n is the cycle that follows edge n.
 
-A request whose set equals that of an older request still in the lookup
-pipeline waits until the older one has updated the tags, the miss table, the
-pins and the pseudo-LRU. Every lookup therefore sees the effect of all older
-requests.
+====  ==============================================================================
+Edge  Registered at this edge
+====  ==============================================================================
+1     request, set address in the tag macros, region range matches and
+      miss-table line matches
+2     hit, miss-table match with its entry and way, slot or plaintext decision
+3     pin, miss-table allocation or join, victim invalidation, lookup result
+4     pseudo-LRU update
+====  ==============================================================================
 
-A fill can also complete while a lookup is in the pipeline. A lookup that has
-matched a miss-table entry, and whose entry completes before the lookup updates
-the tables, becomes a hit in that entry's way. It neither joins the released
-entry nor allocates a second way for the line. This rule is part of the
-lookup pipeline model.
+A line is pinned while an outstanding read, a queued write or a busy miss
+entry refers to it. On a miss the victim is the pseudo-LRU way if it is
+unpinned, and otherwise another unpinned way. A request that must pick a
+victim waits one cycle in stage 2, because its pins are compared from a
+register. The victim's tag entry is written invalid at the edge at which its
+way is allocated, so no lookup can hit the old line while the new pads are
+written.
+
+A request whose set equals that of an older request in stages 1 or 2, or
+whose pseudo-LRU update is still pending, waits at issue. Back-to-back
+requests to one set are therefore taken at most once every 4 cycles, and
+every lookup sees the effect of all older requests.
+
+5.3 Lookup rules
+----------------
+
+The following rules come from the two Murphi models (``doc/models.rst``,
+section 3), which found that the pipeline needs each of them.
+
+1. Fill completion is forwarded at every edge from the miss-table match to
+   the table update, including to a lookup held in the last stage. A lookup
+   whose matched entry completes in that window becomes a hit in the entry's
+   way. It never joins the released entry and never allocates a second way
+   for the line.
+2. A lookup that cannot go on (no free miss entry, or every way pinned)
+   reads the tags and the miss table again in every cycle that it waits.
+   The request in stage 1 behind it is sent back to issue with every younger
+   one. The waiting request in stage 2 keeps its miss result, which no other
+   request can change while it waits, since every younger request to its set
+   is held behind it.
+3. A request takes its pin, pseudo-LRU update, miss-table allocation or join
+   and victim invalidation at one edge. In the RTL the pseudo-LRU write lands
+   one edge later, and the set-conflict stall covers that edge.
+4. Fill completion is one event. The tag is written valid, the miss entry is
+   released and every request waiting on it is released together.
+5. A way is pinned once for each outstanding request that uses it, until the
+   request's data leaves (north for a read, south for a write), and while a
+   busy miss entry fills it.
+6. A miss with no free miss entry or no unpinned way waits at the lookup,
+   and every younger request waits behind it.
+7. A pad job reads the key of its slot when it starts. That is safe because
+   a key swap waits for every busy miss entry of the slot, started or not.
+8. A rotation stalls only the requests of its own slot, and every request
+   behind them, since the engine never reorders. Its tag walk, however, holds
+   the tag port (section 7), and lookups of every slot pause for it.
 
 6 Miss controller
 =================
@@ -227,14 +308,16 @@ the first entry, and a miss under another slot is a separate line.
 
 On a read miss the request goes south as soon as a way is allocated, and the
 pads are generated while DRAM is read. On a write miss the data waits in the
-write-data buffer until the pads exist. The tag entry is written valid after
-the fourth pad block has been written, and the miss-table entry is released at
-the same time.
+write-data buffer until the pads exist. Pad jobs go to the pad generator in
+allocation order, and each job takes the key and nonce of its slot when the
+generator accepts it. The tag entry is written valid in the cycle after the
+fourth pad block has been written, and the miss-table entry is released at the
+same edge. While the tag walker holds the tag port, the completion waits.
 
 The protocol of lookup, allocation, pinning, fill, eviction, rotation flush and
 in-order data is checked by a Murphi model of its messages. A second model
 follows the lookup pipeline cycle by cycle with its tables, the set-conflict
-stall and the fill forwarding of 5.2. Both are described, with what they leave
+stall and the fill forwarding of 5.3. Both are described, with what they leave
 out, in the model description (``doc/models.rst``).
 
 7 Registers and the APB crossing
@@ -251,10 +334,15 @@ synchronizer.
 Key slots and nonces are write-only and are loaded through the staging
 registers and a rotate command. A rotation holds the slot's new requests, waits
 until none is in flight, swaps key and nonce, and walks all 512 sets to
-invalidate the slot's tags before it reports completion. The region table has
-eight entries with base and limit at 4 KB granularity, a slot and an enable.
-The register map and the rotation and region rules are in the interface
-document, sections 4 and 5.
+invalidate the slot's tags before it reports completion. The walk reads each
+of the 256 macro addresses of the eight tag macros, waits for the data and
+writes back the slot's entries, three cycles an address, so it holds the tag
+port for 768 cycles. No lookup of any slot is issued and no fill completes
+while it runs.
+
+The region table has eight entries with base and limit at 4 KB granularity, a
+slot and an enable. The register map and the rotation and region rules are in
+the interface document, sections 4 and 5.
 
 8 Resets
 ========
@@ -262,7 +350,9 @@ document, sections 4 and 5.
 ``rst_n`` is the reset of the channel and is asserted together with the resets
 of the fabric port and the controller. It asserts asynchronously and is
 released through a two-flop synchronizer, whose output is the synchronous core
-reset of every other flop. Only the synchronizers use an asynchronous reset,
+reset of every other flop. Two more copies of that synchronizer, released at
+the same edge, drive the gates of the north and south ports, which keeps the
+fanout of each small. Only the synchronizers use an asynchronous reset,
 because the kit's scan flops have none. Every ready and valid output of the
 channel ports is gated by the synchronizer output after the last flop, so the
 ports close at once when ``rst_n`` falls. After the release the tag walker
@@ -288,12 +378,22 @@ Reset        Must cover                                                        M
 9.1 Scan
 --------
 
-The block has full scan in 24 chains of at most 600 flops. With about 10,200
-flops a chain holds about 425, which leaves room for the flops that timing
-repair and the ring may add. Scan flops are swapped in after the floorplan, and
-the chains are stitched by location after global placement. The ``pclk`` flops
-form a chain of their own, so no chain mixes clocks. ``scan_out`` is gated by
-``test_mode`` and is constant in functional mode.
+The block has full scan in 24 chains of at most 600 flops. Scan flops are
+swapped in after the floorplan, and the chains are stitched by location after
+global placement. Chain 0 holds the ``pclk`` flops, so no chain mixes clocks,
+and the ``clk`` flops are shared evenly among the other 23. The chain lengths
+of two placement runs are given in the following table.
+
+=====================  ===============  ==============  ==============
+Run                    ``ROUND_UNITS``  Scan flops      Longest chain
+=====================  ===============  ==============  ==============
+placement, 20:30       5                13,755          595
+placement, 20:51       2                12,981          561
+=====================  ===============  ==============  ==============
+
+The stitching inserts an AND cell on every chain end, so ``scan_out`` is
+gated by ``test_mode`` and is 0 in functional mode. The SE pins of the scan
+flops are driven from the ``scan_enable`` net through a buffer tree.
 
 9.2 Forced clear
 ----------------
@@ -303,13 +403,37 @@ Key material, pads and plaintext must never leave on a chain. When
 round-key, state and pad register, and overwrites every word of the 32 pad
 macros and of both buffer stores. The macros are written four pad macros at a
 time, as in a BIST pass, so the pads take 8 x 256 = 2,048 cycles and the
-buffers fit into the first pass. The tester allows 2,200 cycles. The scan
-enable seen by flops and clock gates is ``scan_en`` AND ``test_mode`` AND a
-clear-done flag that the clear sets at its end. That flag and its counter are
-the only non-scan flops besides the two reset synchronizers, whose
-asynchronous-reset flops have no scan version in the kit. The tag macros hold
-only addresses and are not cleared. The tester's sequence is given in the
-interface document, section 8.
+buffers fit into the first pass. The whole clear took 2,055 cycles in the
+unit testbench, within the 2,200 cycles of the tester's entry sequence. The
+tag macros hold only addresses and are not cleared. The tester's sequence is
+given in the interface document, section 8.
+
+``test_mode`` is static, so it enters the test control without a
+synchronizer. On its rise only bit 0 of the clear counter can change, and a
+late edge only delays the clear by one cycle. The scan enable seen by flops
+and clock gates is ``scan_en`` AND ``test_mode`` AND a clear-done flag that
+the clear sets at its end. In shift mode the tester's entry sequence holds
+clear-done at 1, and the shift constraints assume it.
+
+The non-scan flops are listed in the following table. The kit has no scan flop
+with an asynchronous reset, and the clear flops must not be disturbed by a
+shift.
+
+=================================  ======  ===================================
+Flops                              Count   Reason
+=================================  ======  ===================================
+``clear_done``, test control       1       a shift must not drop scan enable
+``clear_count``, test control      2       a shift must not end the clear
+reset synchronizers (5)            10      asynchronous reset
+=================================  ======  ===================================
+
+The five reset synchronizers are the core reset, its two copies for the port
+gates, and ``presetn`` into the ``pclk`` and ``clk`` halves of the APB bridge.
+
+A test-mode entry in mid-traffic empties the pad generator's job queue, and
+the miss-table entries that wait on those jobs stay busy until a core reset.
+Test mode is entered only to test, and a core reset follows it before
+functional use.
 
 9.3 Memory BIST
 ---------------
@@ -327,10 +451,24 @@ The BIST run time is derived in the following table.
 Group      Macros per pass  Words   Cycles per pass  Passes
 =========  ===============  ======  ===============  ===============
 pads       4                256     2,560            8
-tags       8                256     2,560            with pad pass 1
-buffers    4                128     1,280            with pad pass 1
-total                               about 21,000
+tags       8                256     2,560            with pad pass 0
+buffers    4                128     1,280            with pad pass 0
+total                               20,480
 =========  ===============  ======  ===============  ===============
+
+Pad pass p (0 to 7) is {way, set[8]} and covers the four blocks of that way
+and half, so it tests macros m = {p[2:1], block, p[0]}. The testbench run
+``test=bist`` measured 20,484 cycles in ``BIST_CYCLES``.
+
+``BIST_CTRL.BIST_SELECT`` is the register ``u_regs.bist_select``. The core
+raises ``bist_start`` at the end of the drain and holds it as a level until
+``BIST_SELECT`` falls, and BIST starts on its rising edge. The select of the
+wrappers' multiplexers is a separate register, ``u_mbist.bist_mode``, which is
+set at the start of a run or of the forced clear and cleared at its end.
+
+The Liberty views of the register files give no polarity for their enables
+and write mask. The wrappers take the enables as active high and mask bit 1 as
+a write.
 
 BIST entry first drains the traffic, by the rule in the interface document
 (section 5.2), and BIST starts only when every buffer and table is empty.
@@ -376,18 +514,30 @@ Edge  Registered at this edge
 3     beat taken by the fabric
 ====  ==============================================================================
 
-Pads are not read from the macros when data arrives. A prefetcher reads the pad
-blocks of outstanding reads into an eight-block prefetch buffer (two lines) in
-flops. It works strictly in read order and stops at the first read whose pads
-are not yet resident. Prefetching a younger read first could fill the buffer
-with lines that must wait for the older one, which then could never get its
-pads.
+Pads are not read from the macros when data arrives. A prefetcher reads the
+pad blocks of outstanding reads into eight pad slots (two lines) in flops. It
+works strictly in read order, skips plaintext lines, and stops at the first
+read whose pads are not yet resident. Prefetching a younger read first could
+fill the slots with lines that must wait for the older one, which then could
+never get its pads.
 
 Every arriving beat is written into the read-return buffer entry that its read
-reserved, so ``s_rdata_ready`` stays high. The path above is a bypass of that
-buffer, taken when the beat's pad is in the prefetch buffer, no older beat
-waits and the two-entry output skid has room. Otherwise beats leave from the
-buffer in order.
+reserved, so ``s_rdata_ready`` stays high. The path in the table above is the
+fast path, taken when no buffered beat waits. Otherwise beats leave from the
+buffer in order. The buffer is read one cycle ahead for the next beat to
+issue, so a beat from either source reaches the north output register two
+edges after its issue. The north stage has an output register and two skid
+entries, and a beat issues only when its pad is in a slot (or the line is
+plaintext) and the output register, the skid and the XOR register hold at most
+two beats together. Issue is decided from flop counts only, so
+``n_rdata_ready`` reaches only the load of the output register.
+
+The line-done pulse to the lookup (``rd_line_done``), which retires the read
+and releases its pin, is registered one cycle after the last beat of the line
+leaves north. The eight pad slots
+and the two skid entries each have their own clock gate, because each loads
+at most once per block or beat. The read path comes to about 6,100 cells and
+2,300 flops.
 
 10.3 Pad macro arbitration
 --------------------------
@@ -395,8 +545,11 @@ buffer in order.
 The pad macros have three ports with fixed priority: the write stream, then
 fills, then the prefetcher. A line's four blocks lie in four different macros
 and the write stream uses one macro per cycle, so fills and the prefetcher find
-a free macro among their candidates. The write stream is never delayed, and the
-write hit latency holds under any traffic.
+a free macro among their candidates. The write stream reserves the macro of its
+next block (``w_reserve``) as soon as that block is at the front of its queue,
+before it has decided to issue, so the grant to a fill or the prefetcher never
+waits for the write stream's decision. The write stream is never delayed, and
+the write hit latency holds under any traffic.
 
 11 Timing budget
 ================
@@ -424,7 +577,7 @@ The stages that bind are listed in the following table.
 ===========================  ==============================================  ===========
 Stage                        Content                                         Budget (ps)
 ===========================  ==============================================  ===========
-ring                         entry mux, S-box, MixColumns, AddRoundKey,      540
+ring                         S-box, entry mux, MixColumns, AddRoundKey,      540
                              key step
 pad read                     macro access, then pad tree and wire            240 + 410
 north input or output        wire from the pin and one register stage        363
@@ -441,9 +594,13 @@ budgets are the period less the outside delay and the setup uncertainty, 694 -
 side. Both pad rows lie between the port registers in the centre band and the
 pins, so those wires cross a macro row.
 
-One round unit is synthesized alone at the slow corner before the whole design,
-to show that a round fits the stage within the SLVT share. SLVT cells are used
-only where slack needs them.
+One round unit was synthesized alone at the slow corner before the whole
+design (``runs/round_unit_slow.rst``). With the entry multiplexer behind the
+S-boxes it met the stage by the synthesis layout estimate with 6.5% SLVT
+cells, and the whole pad generator at five units with 20.0%. The worst ring
+path by that estimate arrives at 647 ps against 645.6 ps required, so the ring
+has no margin until placed timing shows one. SLVT cells are used only where
+slack needs them. Placed timing of each mode is recorded in ``runs/``.
 
 12 Clocking
 ===========
@@ -458,12 +615,16 @@ Each timing mode has its own constraint set, as given in the following table.
 Mode       ``clk``      ``pclk``     Case analysis
 =========  ===========  ===========  ==================================================
 ``func``   0.694 ns     10 ns        ``test_mode`` 0, ``scan_en`` 0, BIST select 0
-``shift``  10 ns        10 ns        ``test_mode`` 1, ``scan_en`` 1
+``shift``  10 ns        10 ns        ``test_mode`` 1, ``scan_en`` 1, clear-done 1
 ``bist``   0.694 ns     10 ns        ``test_mode`` 0, ``scan_en`` 0, BIST select 1
 =========  ===========  ===========  ==================================================
 
-The BIST select is the ``BIST_CTRL.BIST_SELECT`` register bit, so the case
-analysis names the output pin of that register. The ``clk`` to ``pclk``
+The BIST select is the ``BIST_CTRL.BIST_SELECT`` register bit
+(``u_regs.bist_select``), so the case analysis names the output pin of that
+register. The select of the wrappers' multiplexers (``u_mbist.bist_mode``) is
+not set by case analysis, so both sides of those multiplexers are timed in the
+``func`` and ``bist`` modes. Clear-done is set through the output pin of
+``u_test_ctrl.clear_done``. The ``clk`` to ``pclk``
 crossings are bounded by maximum delays and exempt from hold, each with its
 reason in the constraints. Uncertainty is 21 ps for setup and 8 ps for hold on
 both clocks. Hold is checked at the FF corner (0.77 V, 0 C) as well.
@@ -494,9 +655,18 @@ are short, give it up.
 13.1 Outline
 ------------
 
-The core outline is (synthesized cell area + macro area) / 0.62, at 1.5:1, and
-is fixed at RTL freeze. The macro areas are given in the following table, from
-the kit's abstracts.
+The core is sized from the synthesized cell area at each run and is fixed at
+RTL freeze. The floorplan script sums the cell area A(cells) and the macro
+area A(macros) of the netlist and sets
+
+  A(core) = (A(cells) + A(macros)) / 0.62
+
+  H = sqrt(A(core) / 1.5), rounded to whole 0.270 um rows
+
+  W = 1.5 H, rounded to whole 0.054 um sites
+
+The die adds 1.08 um on every side for the pins and the edge of the grid. The
+macro areas are given in the following table, from the kit's abstracts.
 
 ======================  ==============  =====  ===============
 Macro                   Size (um)       Count  Area (um2)
@@ -507,24 +677,29 @@ Macro                   Size (um)       Count  Area (um2)
 total                                          48,876
 ======================  ==============  =====  ===============
 
-The planned outline is 377 x 252 um (95,000 um2). At 62% it holds 58,900 um2,
-of which 10,000 um2 remain for cells, about 0.125 um2 per cell at 80,000 cells.
-These are estimates until the frozen netlist gives the cell area.
+The outlines of the two placement runs are given in the following table.
+
+=====================  ===============  =================  ===========
+Run                    ``ROUND_UNITS``  Core (um)          Pin channel
+=====================  ===============  =================  ===========
+placement, 20:30       5                383.1 x 255.4      13.5 um
+placement, 20:51       2                374.7 x 249.8      12.5 um
+=====================  ===============  =================  ===========
 
 13.2 Macro rows
 ---------------
 
-The first floorplan is sketched below.
+The floorplan is sketched below.
 
 ::
 
     north edge: n_* pins
    +------------------------------------------------------------+
    | pad row N: 16 pad macros, 8 face-to-face pairs             |
-   |   [P|ch|P] [P|ch|P] ... pin channels about 12 um wide      |
+   |   [P|ch|P] [P|ch|P] ... pin channels 12.5 to 13.5 um wide  |
    +------------------------------------------------------------+
-   | centre band (about 76 um): north I/O registers, tags,      |
-   | lookup, miss controller, ring (folded U), buffers, XORs,   |
+   | centre band (74 to 79 um): north I/O registers, tags,      |
+   | lookup, miss controller, ring, buffers, XORs,              |
    | south I/O registers                                        |
    | west end: APB bridge, registers, BIST, clock, reset entry  |
    +------------------------------------------------------------+
@@ -532,11 +707,14 @@ The first floorplan is sketched below.
    +------------------------------------------------------------+
     south edge: s_* pins
 
-Each pad row is 16 x 16.72 = 267.5 um of macros, 8 pin channels of 12 um and 7
-gaps of 1 um between back-to-back macros, 370.5 um in all, which fits the 377
-um width with the 2 um halos at both ends. The two rows take 2 x (84 + 4) = 176
-um of height, which leaves about 76 um for the centre band. Macros keep their N
-or FN orientation.
+Pad macro m = {way, block, set[8]} is placed in the north row for set[8] = 0
+and in the south row for set[8] = 1, with {way, block} running from west to
+east. Each pad row is 16 x 16.72 = 267.5 um of macros, 7 gaps of 1 um between
+back-to-back macros and 8 pin channels, which take the rest of the core width.
+A pin channel is therefore (W - 267.5 - 7) / 8, rounded down to whole sites.
+The two rows take 2 x (84 + 4) = 176 um of height, which leaves about 74 to 79
+um for the centre band. The west macro of each pair is mirrored (MY), so both
+macros of a pair have their pins on the shared channel.
 
 Each pair faces a shared pin channel, which holds the wrappers' clock gates,
 BIST multiplexers and comparators and the first level of both pad read trees.
@@ -544,9 +722,8 @@ Back-to-back macros of neighbouring pairs sit 1 um apart with overlapping
 halos. The channel rows are shorter than the 14 um that the stock tap insertion
 serves, so the floorplan script places a tap cell in every channel row segment.
 
-The ring is folded into a U, units 0, 1 and 2 on the north side of the band and
-4 and 3 on the south side, so no hop, the return included, crosses more than
-one unit. Fill data runs over the macros on M6.
+The placement runs give the ring no region of its own and leave its units to
+the global placer. At two units the loop has only two hops.
 
 13.3 Pins
 ---------
@@ -570,11 +747,14 @@ M7.
 -------------------
 
 One third of the M7 tracks is left to the channel's PHY buses that the top
-runs over the block. M7 is vertical at a 64 nm pitch, so 377 um holds 5,890
-tracks, and 1,963 of them (125.6 um) are reserved. They form 16 full-height
-channels of 123 tracks (7.87 um), one over the body of each pad macro column,
-1,968 tracks in all. The block draws nothing on M7 inside them, power grid
-included, and its abstract obstructs M7 everywhere else.
+runs over the block. M7 is vertical at a 64 nm pitch. The power grid script
+divides the tracks across the die width by 3 and by the 16 pad macro columns,
+rounds up, and reserves that many tracks as one full-height channel centred
+over each column. In the placement run of 20:51 (2 units, die 376.8 um wide)
+that gave 16 channels of 123 tracks (7.87 um), and in the run of 20:30 (5
+units) the channels took 33.5% of the width. The block draws nothing on M7
+inside them, power grid included, and the script stops if a grid shape enters
+one. The abstract obstructs M7 everywhere else.
 
 14 Power and layers
 ===================
@@ -599,8 +779,11 @@ total                                              39.6
 ======================  =================  ======  ========
 
 Logic is estimated at 50 mW at full traffic, most of it in the ring. The centre
-band then carries about 70 mW on 377 x 76 um (0.029 mm2), or 2.4 W/mm2, so its
-M8 and M9 straps are twice as dense as over the pad rows.
+band then carries about 70 mW on 377 x 76 um (0.029 mm2), or 2.4 W/mm2. M8
+runs horizontally, so a second set of M8 straps between the pad rows halves
+the M8 pitch over the band. M9 stays at one 20 um pitch everywhere, because a
+vertical strap crosses both pad rows and cannot be made denser over the band
+alone. These figures are estimates until sign-off power has been run.
 
 An active pad macro draws 3.5 mW on 1,404 um2, or 2.5 W/mm2, which is as dense
 as the band. BIST and the forced clear keep the same four macros active for a
@@ -652,7 +835,29 @@ Run                       Content
                           cycle of a transfer between the clocks
 ========================  ============================================================================
 
-15.2 Other checks
+15.2 Results
+------------
+
+The sign-off bench check of 20:29 ran the twelve testbench runs at
+``ROUND_UNITS`` = 5 and passed all of them. The figures it printed are given
+in the following table.
+
+====================================  ==========  ============
+Figure                                Measured    Target
+====================================  ==========  ============
+write hit throughput                  16 B/cycle  16 B/cycle
+read hit throughput                   16 B/cycle  16 B/cycle
+write hit latency (worst)             6 cycles    6 or fewer
+read hit latency                      3 cycles    3 or fewer
+miss pad rate                         0.499       0.5 at 5 units
+``BIST_CYCLES``                       20,484      under 40,000
+====================================  ==========  ============
+
+The testbench has not yet been run at ``ROUND_UNITS`` = 2, so the miss pad rate
+of 0.2 at the chosen size comes only from the unit testbench of the pad
+generator (0.200 blocks per cycle, ``runs/round_unit_slow.rst``).
+
+15.3 Other checks
 -----------------
 
 The other checks are listed in the following table, with their state at the
@@ -661,14 +866,15 @@ time of writing.
 =================================================  ==========================================
 Check                                              State
 =================================================  ==========================================
-Murphi models (``make model``)                     see the model description
-Python reference model against FIPS-197 vectors    see the model description
-four-state simulation, no unknown control output   planned
+Murphi models (``make model``)                     run, no error (``doc/models.rst``)
+Python reference model against FIPS-197 vectors    run, 27 of 27 pass (``doc/models.rst``)
+four-state simulation, no unknown control output   planned, not run
 scan shift simulation through every chain          not yet written
-equivalence of each flow netlist to the RTL        planned, in CI after the flow
-sign-off with ``signoff``, all three modes         not yet run
+equivalence of each flow netlist to the RTL        in CI after the flow
+placed timing, all three modes                     run, recorded in ``runs/``
+sign-off with ``signoff``, all three modes         bench check only, SIGNOFF PARTIAL
 sign-off power and static IR                       not yet run
-static IR per BIST group (section 14)              planned, not run
+static IR per BIST group (section 14)              not yet run
 =================================================  ==========================================
 
 The project writes no check of its own for what ``signoff`` covers. Results
