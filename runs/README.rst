@@ -1,0 +1,29 @@
+=========================
+Runs of the ime block
+=========================
+
+Each run that decided something is listed below with the furthest stage it
+reached. Slacks are the worst setup (WNS) and its total (TNS) at the slow
+corner with 5% OCV and 21 ps uncertainty, and hold at the slow corner with
+ideal clocks unless the row says otherwise. Overflow and DRC counts apply
+from global and detailed routing on. Area is the standard-cell area of the
+netlist at that stage.
+
+The runs so far are listed in the next table.
+
+====  ==================  ===========  ====  =================  ============  =========  ========  ===  ==========  ==================================
+Run   Date (UTC)          Stage        RU    WNS (ps)           TNS (ps)      Hold (ps)  Overflow  DRC  Area (um2)  Record
+====  ==================  ===========  ====  =================  ============  =========  ========  ===  ==========  ==================================
+1     2026-12-25 19:20    synthesis    n/a   +2.5 (estimate)    n/a           n/a        n/a       n/a  908.8       ``round_unit_slow.rst`` (one round)
+2     2026-12-25 19:35    synthesis    5     n/a                n/a           n/a        n/a       n/a  11,710      ``sizing.rst``
+3     2026-12-25 20:30    placement    5     func +8.8,         not read      not read   n/a       n/a  not read    ``placement.rst``
+                                             bist -39.2
+4     2026-12-25 20:45    synthesis    2..4  n/a                n/a           n/a        n/a       n/a  9,178 (2)   ``sizing.rst``
+5     2026-12-25 20:51    placement    2     func +13.4,        -207.5        +3.1       n/a       n/a  not read    ``placement.rst``
+                                             bist -110.5
+6     2026-12-25 21:15    placement    2     func +17.5,        0             +5.0       n/a       n/a  not read    ``placement.rst``
+                                             bist +17.5,
+                                             shift +380.5
+====  ==================  ===========  ====  =================  ============  =========  ========  ===  ==========  ==================================
+
+No run has reached the clock tree, routing or sign-off yet.
