@@ -156,8 +156,34 @@ clean:
 	    $(BUILD)/logs $(BUILD)/reports $(BUILD)/equivalence $(BUILD)/lib $(BUILD)/scan_chains.txt
 
 # ------------------------------------------------------------------------------
-# Other areas
+# Sign-off runs and continuous integration
 # ------------------------------------------------------------------------------
 
-# The models' own targets (make model) come from their include.
+SIGNOFF_CONFIG := signoff/ime.toml
+SIGNOFF_JOBS   ?= 8
+
+.PHONY: bench early ci
+
+# Lock, design, the testbench on the RTL, and mutants.
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j $(SIGNOFF_JOBS)
+
+# Constraints and taps on the placed layout, in every mode and corner.
+early: $(BUILD)/3_3_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/early -j $(SIGNOFF_JOBS)
+
+# The test command of the README: every step must pass, in this order.
+ci:
+	$(MAKE) bench
+	$(MAKE) place
+	$(MAKE) timing-place
+	$(MAKE) check-floorplan
+	$(MAKE) early
+	$(MAKE) eqcheck
+
+# ------------------------------------------------------------------------------
+# Models
+# ------------------------------------------------------------------------------
+
+# make model runs the reference model's tests and the Murphi models, outside CI.
 -include mk/*.mk
