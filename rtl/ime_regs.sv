@@ -129,9 +129,19 @@ module ime_regs (
       stage_key   <= '0;
       stage_nonce <= '0;
     end else if (write_access && key_word_hit) begin
-      stage_key[32*word[1:0] +: 32] <= reg_wdata;
+      // Writes go through constant offsets only. Yosys writes a variable-offset
+      // part-select out as an out-of-range select, which Verilator reads as 0.
+      for (int i = 0; i < 4; i++) begin
+        if (word[1:0] == 2'(i)) begin
+          stage_key[32*i +: 32] <= reg_wdata;
+        end
+      end
     end else if (write_access && nonce_word_hit) begin
-      stage_nonce[32*word[0] +: 32] <= reg_wdata;
+      for (int i = 0; i < 2; i++) begin
+        if (word[0] == 1'(i)) begin
+          stage_nonce[32*i +: 32] <= reg_wdata;
+        end
+      end
     end
   end
 
@@ -140,8 +150,12 @@ module ime_regs (
       key_flat   <= '0;
       nonce_flat <= '0;
     end else if (key_swap) begin
-      key_flat[128*rotate_slot +: 128] <= stage_key;
-      nonce_flat[64*rotate_slot +: 64] <= stage_nonce;
+      for (int k = 0; k < 6; k++) begin
+        if (rotate_slot == 3'(k)) begin
+          key_flat[128*k +: 128] <= stage_key;
+          nonce_flat[64*k +: 64] <= stage_nonce;
+        end
+      end
     end
   end
 
@@ -156,15 +170,19 @@ module ime_regs (
       region_slot  <= '0;
       region_en    <= '0;
     end else if (write_access && region_hit) begin
-      case (region_field)
-        2'd0: region_base[28*region_index +: 28]  <= reg_wdata[27:0];
-        2'd1: region_limit[28*region_index +: 28] <= reg_wdata[27:0];
-        2'd2: begin
-          region_slot[3*region_index +: 3] <= reg_wdata[2:0];
-          region_en[region_index]          <= reg_wdata[31];
+      for (int n = 0; n < 8; n++) begin
+        if (region_index == 3'(n)) begin
+          case (region_field)
+            2'd0: region_base[28*n +: 28]  <= reg_wdata[27:0];
+            2'd1: region_limit[28*n +: 28] <= reg_wdata[27:0];
+            2'd2: begin
+              region_slot[3*n +: 3] <= reg_wdata[2:0];
+              region_en[n]          <= reg_wdata[31];
+            end
+            default: ;
+          endcase
         end
-        default: ;
-      endcase
+      end
     end
   end
 
