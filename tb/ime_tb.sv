@@ -202,6 +202,7 @@ module ime_tb;
   int  stall_left      = 0;
   int  stall_line_done = -1;
   bit  measure_on      = 1'b0;
+  bit  measure_reads   = 1'b1;
   bit  checking_on     = 1'b1;
   bit  traffic_stop    = 1'b0;
   bit  traffic_done    = 1'b1;
@@ -263,6 +264,12 @@ module ime_tb;
   longint      sw_stamps [$];
   longint      nr_stamps [$];
   longint      miss_stamps [$];
+
+  // Writes of the same-set pairs in the latency run
+  bit          same_set_writes [bit [39:0]];
+  int          same_set_latency = -1;
+  longint      same_set_gap     = 0;
+  longint      last_accept      = 0;
 
   // Closed window of the channel ports during BIST
   bit          ports_closed = 1'b0;
@@ -344,7 +351,8 @@ module ime_tb;
   initial begin : finisher
     wait (end_requested);
     foreach (checks[name]) begin
-      string label = name;
+      string label;
+      label = name;
       while (label.len() < 36) begin
         label = {label, " "};
       end
@@ -658,7 +666,11 @@ module ime_tb;
     rec.seq = next_seq++;
     rec.v_lo = version_settled(cycle);
     rec.accept_cycle = cycle;
-    rec.measure = measure_on;
+    rec.measure = measure_on && (req.write || measure_reads);
+    if (req.write && same_set_writes.exists(req.addr)) begin
+      same_set_gap = cycle - last_accept;
+    end
+    last_accept = cycle;
     exp_sreq_q.push_back(req);
     if (req.write) begin
       wr_q.push_back(rec);
@@ -742,6 +754,9 @@ module ime_tb;
       if (rec.measure) begin
         int latency = int'(cycle - longint'(rec.accept_cycle));
         wr_lat_count++;
+        if (same_set_writes.exists(rec.addr)) begin
+          same_set_latency = latency;
+        end
         if (latency > wr_lat_max) begin
           wr_lat_max = latency;
           note($sformatf("write hit latency %0d cycles, line 0x%010h accepted at cycle %0d", latency, rec.addr,
@@ -1505,6 +1520,33 @@ module ime_tb;
     $display("FIGURE write_hit_bytes_per_cycle %0.2f", stream_rate(sw_stamps, 16));
     $display("FIGURE read_hit_bytes_per_cycle %0.2f", stream_rate(nr_stamps, 16));
 
+    // Reads and writes in turn to the four ways of one set, all hits. The
+    // interface (section 6) allows one lookup of a set every 4 cycles, so this
+    // rate has no target and is printed as a plain line.
+    for (int t = 0; t < 4; t++) begin
+      issue_read(REGION_SLOT0 + SET_STRIDE * t + 40'(64 * 300));
+    end
+    wait_drained();
+    sw_stamps.delete();
+    nr_stamps.delete();
+    tp_on = 1'b1;
+    for (int i = 0; i < 128; i++) begin
+      bit [39:0] line = REGION_SLOT0 + SET_STRIDE * ((i / 2 + 2 * (i % 2)) % 4) + 40'(64 * 300);
+      wait_queue(6);
+      if (i % 2 == 0) issue_read(line); else issue_write(line);
+    end
+    wait_drained();
+    tp_on = 1'b0;
+    begin
+      longint both [$];
+      real    read_rate = stream_rate(nr_stamps, 16);
+      real    write_rate = stream_rate(sw_stamps, 16);
+      both = {nr_stamps, sw_stamps};
+      both.sort();
+      $display("same-set hit bytes per cycle %0.2f (read %0.2f, write %0.2f)", stream_rate(both, 16), read_rate,
+               write_rate);
+    end
+
     // Miss streams of new lines in both directions
     dram_lat_min = 20;
     dram_lat_max = 30;
@@ -1533,6 +1575,7 @@ module ime_tb;
     bit [39:0] lines [$];
     bit [39:0] write_lines [8];
     bit [39:0] read_lines [8];
+    int        same_set_worst = -1;
 
     cycle_limit = 30000;
     dram_lat_min = 30;
@@ -1604,6 +1647,52 @@ module ime_tb;
     end
     wait_drained();
     measure_on = 1'b0;
+
+    // A read and then a write hit to another tag of the same set, accepted in
+    // consecutive cycles, first with the read a hit and then a miss. The read
+    // waits only for its data, which returns 30 cycles later, so the
+    // conditions of the interface (section 2.5) hold and the write counts in
+    // the figure. The write line is read last before each pair, so it is the
+    // most recent way of its set and never the victim of the read miss.
+    measure_reads = 1'b0;
+    for (int pair = 0; pair < 6; pair++) begin
+      bit        read_miss  = pair[0];
+      int        set        = 150 + pair;
+      bit [39:0] hit_line   = REGION_SLOT0 + SET_STRIDE + 40'(64 * set);
+      bit [39:0] miss_line  = REGION_SLOT0 + SET_STRIDE * 2 + 40'(64 * set);
+      bit [39:0] write_line = region_base(pair < 2 ? 0 : (pair < 4 ? 1 : 4)) + 40'(64 * set);
+
+      issue_read(hit_line);
+      issue_read(write_line);
+      wait_drained();
+      wait_cycles(5);
+
+      // Write beats wait until the read is presented, so beat 0 comes with the write request
+      same_set_writes[write_line] = 1'b1;
+      same_set_latency = -1;
+      measure_on = 1'b1;
+      wdata_allow = 0;
+      issue_read(read_miss ? miss_line : hit_line);
+      issue_write(write_line);
+      wait (n_req_valid === 1'b1);
+      @(negedge clk);
+      wdata_allow = -1;
+      wait_drained();
+      measure_on = 1'b0;
+
+      count("same-set read then write hit");
+      if (same_set_latency < 0) begin
+        error($sformatf("no write latency measured for the same-set pair at 0x%010h", write_line));
+      end
+      if (same_set_latency > same_set_worst) begin
+        same_set_worst = same_set_latency;
+      end
+      note($sformatf("same-set pair, read miss %0d, write 0x%010h accepted at read + %0d, latency %0d",
+                     read_miss, write_line, same_set_gap, same_set_latency));
+      wait_cycles(5);
+    end
+    measure_reads = 1'b1;
+    $display("A/V same-set write-hit latency %0d", same_set_worst);
 
     if (wr_lat_count == 0 || rd_lat_count == 0) begin
       error("no latency was measured");
@@ -1726,6 +1815,72 @@ module ime_tb;
       end
       wait_drained();
       count("miss bursts from idle");
+    end
+
+    // A write hit whose data the fabric sends only once its request is taken
+    // and the read misses ahead of it have returned their data north. Two
+    // younger read misses follow it, and the last older miss shares its set.
+    for (int r = 0; r < 3; r++) begin
+      int          older = 4 + 4 * r;
+      int unsigned write_seq;
+      int          reads_before;
+      longint      deadline;
+      bit [39:0]   write_line = REGION_SLOT0 + SET_STRIDE * 30 + 40'(64 * (470 + r));
+
+      issue_read(write_line);
+      wait_drained();
+      wdata_allow = 0;
+      reads_before = reads_done;
+      for (int i = 0; i < older; i++) begin
+        int set = (i == older - 1) ? 470 + r : (i * 29 + 5 * r) % 512;
+        issue_read(REGION_SLOT5 + SET_STRIDE * (8 + r) + 40'(64 * set));
+      end
+      write_seq = next_seq + older;
+      issue_write(write_line);
+      issue_read(REGION_SLOT5 + SET_STRIDE * 11 + 40'(64 * (480 + r)));
+      issue_read(REGION_SLOT5 + SET_STRIDE * 11 + 40'(64 * (490 + r)));
+
+      deadline = cycle + 5000;
+      while (next_seq <= write_seq || reads_done < reads_before + older) begin
+        if (cycle > deadline) begin
+          error($sformatf("write 0x%010h without its data: request taken %0d, %0d of %0d older reads returned",
+                          write_line, next_seq > write_seq, reads_done - reads_before, older));
+          break;
+        end
+        @(negedge clk);
+      end
+      wdata_allow = -1;
+      wait_drained();
+      issue_read(write_line);
+      wait_drained();
+      count("write data after older read misses");
+    end
+
+    // A single write miss from an idle engine, its data first with the
+    // request and then only after the request is taken
+    for (int r = 0; r < 2; r++) begin
+      bit [39:0]   line = REGION_SLOT0 + SET_STRIDE * 31 + 40'(64 * (475 + r));
+      bit [31:0]   status_word;
+      int unsigned write_seq;
+      longint      deadline;
+
+      wait_cycles(60);
+      poll_status(STATUS_IDLE, 1'b1, 20, status_word);
+      wdata_allow = r == 0 ? -1 : 0;
+      write_seq = next_seq;
+      issue_write(line);
+      deadline = cycle + 2000;
+      while (next_seq <= write_seq && cycle <= deadline) begin
+        @(negedge clk);
+      end
+      if (next_seq <= write_seq) begin
+        error($sformatf("lone write miss 0x%010h not accepted", line));
+      end
+      wdata_allow = -1;
+      wait_drained();
+      issue_read(line);
+      wait_drained();
+      count("write miss from idle");
     end
   endtask
 
