@@ -32,3 +32,13 @@ LAYOUT = laypnr -threads $(PNR_THREADS) -exit
 # real build folder with its inputs in out/ below it.
 EQUIV_JOB   = tools/eqcheck.yaml
 EQUIVALENCE = eqcheck --config
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+SIM_THREADS ?= 4
+
+# Words: the top module, then sources and plusargs. Four states, every
+# register unknown at the start. Netlists run without their timing paths.
+SIMULATE_RTL  = poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top
+SIMULATE_GATE = poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify --top
