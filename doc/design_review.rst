@@ -226,6 +226,54 @@ those of the specification, section 3.
      - static IR per BIST group (planned, not run)
      - The static IR run per BIST group has not been run.
 
+   * - R19
+     - A write hit heads the write queue with its pads resident but its data
+       not yet sent. It holds its pad macro, so a fill for an older read miss
+       that needs the same macro waits. A fabric that sends the write data
+       only after that read returns then waits for ever.
+     - high
+     - The write stream reserves its macro only once the beat is buffered.
+     - ``test=ordering`` (write data withheld behind 4, 8 and 12 older read
+       misses)
+     - Passed in the sign-off bench check of 21:25. The 12-read case failed
+       on the write path before the fix.
+   * - R20
+     - A read and a write-back to one set are accepted one cycle apart. The
+       set-conflict stall lets the write-back look up only four cycles later,
+       so its ciphertext leaves after 9 cycles (10 if the read misses),
+       against the 6-cycle write hit.
+     - medium
+     - Stall a younger request of the set only behind an older request that
+       allocates or joins a miss entry, and pass it behind older hits.
+     - ``test=latency`` (same-set read and write-back pairs), the lookup
+       pipeline model (``make model``)
+     - Open. ``test=latency`` measures 10 cycles (sign-off bench check of
+       21:25), and the goal on the write-hit latency fails.
+   * - R21
+     - Hits to one set alternating reads and writes get one lookup every four
+       cycles, 8 B/cycle in each direction against 16.
+     - low
+     - As R20.
+     - ``test=workload`` (mixed one-set hit stream, reported only)
+     - Open. The workload measures 15.96 B/cycle over both directions.
+   * - R22
+     - Recirculating a finished block through the ring adds a pass-through
+       select to the ring's loop, and the ring had no margin by the synthesis
+       estimate at five units.
+     - medium
+     - Show the ring path in placed timing.
+     - placed timing (``runs/placement.rst``)
+     - The ring met the stage with +17.5 ps at two units, placed with ideal
+       clocks (run of 21:15). No test stalls the fill drain long enough to
+       recirculate a block, which remains a gap of the testbench.
+
+Findings R19 to R22 come from a review of the changes made after the plan:
+two round units, entry behind the S-boxes with recirculation, the rotation
+walk, the same-set spacing and the early macro reservation. The review also
+found consistent the refill share at two units (0.2 blocks a cycle against
+0.167 needed), the 768-cycle rotation walk against every buffer, and the
+fill register's extra cycle of miss latency.
+
 2 Budgets found consistent
 ==========================
 
