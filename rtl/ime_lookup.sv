@@ -119,22 +119,18 @@ module ime_lookup (
   logic        rotate_hold;
   logic        l2_blocked;
   logic        l2_exit;
-  logic        set_conflict;
+  logic        l2_redo;
   logic        room;
 
-  // A victim write, a fill's tag write or the walker owns the tag port, and
-  // a lookup behind an allocating request waits for its victim write. A
-  // request waits while an older one to its set is in the lookup or its
-  // pseudo-LRU update is pending.
-  assign needs_alloc  = l2_valid & ~l2_bypass & ~l2_hit & ~l2_match;
-  assign set_conflict = (l1_valid && l1_line[8:0] == issue_line[8:0]) ||
-                        (l2_valid && l2_line[8:0] == issue_line[8:0]) ||
-                        (update_valid && update_set == issue_line[8:0]);
+  // A victim write, a fill's tag write or the walker owns the tag port, so
+  // issue stops while an allocation is in stage 2. Issue also pauses while a
+  // lookup is sent back from stage 2, because the replay restarts it there.
+  assign needs_alloc  = l2_valid & ~l2_bypass & ~l2_hit & ~l2_match & ~l2_redo;
   assign room         = south_room &&
                         reads_outstanding <= 6'(LIMIT) &&
                         writes_outstanding <= 6'(LIMIT);
   assign issue_take   = issue_valid & ~lookup_hold & ~tag_busy & ~fill_tag_write &
-                        ~needs_alloc & ~set_conflict & room;
+                        ~needs_alloc & ~l2_redo & room;
 
   assign tag_read     = issue_take;
   assign tag_read_set = issue_line[8:0];
@@ -237,6 +233,20 @@ module ime_lookup (
   assign forward1  = any_match & fill_done & (fill_done_entry == match_entry);
   assign match_way = entry_way[2*match_entry +: 2];
 
+  // Against an allocation leaving stage 2
+  logic [1:0] victim;
+  logic       l1_keeps;
+  logic       stale1;
+
+  // The request in stage 1 read the tags and the miss table before the
+  // allocation ahead of it wrote them. In its set, only a join or a hit
+  // outside the victim way still holds, and any other result is looked up
+  // again from issue.
+  assign l1_keeps = (any_match & ~forward1) |
+                    ((|way_hit) & ~way_hit[victim]) |
+                    (forward1 & (match_way != victim));
+  assign stale1   = alloc_valid & ~l1_bypass & (l1_line[8:0] == l2_line[8:0]) & ~l1_keeps;
+
   // ===========================================================================
   // Pseudo-LRU state
   // ===========================================================================
@@ -244,8 +254,12 @@ module ime_lookup (
   logic [1535:0]     plru_state;
   logic [2:0]        plru_read;
   logic [2:0]        plru_next;
+  logic [2:0]        plru_l1;
   logic [95:0]       plru_group;
   logic [2:0]        update_state;
+  logic              update_late;
+  logic [8:0]        update_late_set;
+  logic [2:0]        update_late_state;
   logic [GROUPS-1:0] group_clk;
 
   // The group of 32 sets is read at issue and the set within it in stage 1
@@ -256,6 +270,22 @@ module ime_lookup (
   end
 
   assign plru_read = plru_group[3*l1_line[4:0] +: 3];
+
+  // The group read misses the updates of requests that leave stage 2 from the
+  // cycle before issue on, so stage 1 takes the newest of them to its set.
+  // The tree then follows every hit exactly, and no victim comes from a stale one.
+  always_comb begin
+    plru_l1 = plru_read;
+    if (update_late && update_late_set == l1_line[8:0]) begin
+      plru_l1 = update_late_state;
+    end
+    if (update_valid && update_set == l1_line[8:0]) begin
+      plru_l1 = update_state;
+    end
+    if (l2_exit && !l2_bypass && l2_line[8:0] == l1_line[8:0]) begin
+      plru_l1 = plru_next;
+    end
+  end
 
   // Bits: [0] 1 picks ways 2,3 next, [1] 1 picks way 1 over 0, [2] 1 picks way 3 over 2
   always_comb begin
@@ -268,19 +298,22 @@ module ime_lookup (
     end
   end
 
-  // The update is written one cycle after the request leaves stage 2, and the
-  // set-conflict stall holds a younger request to the set until it is.
+  // The update is written one cycle after the request leaves stage 2
   always_ff @(posedge clk) begin
     if (core_reset) begin
       update_valid <= 1'b0;
+      update_late  <= 1'b0;
     end else begin
       update_valid <= l2_exit & ~l2_bypass;
+      update_late  <= update_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    update_set   <= l2_line[8:0];
-    update_state <= plru_next;
+    update_set        <= l2_line[8:0];
+    update_state      <= plru_next;
+    update_late_set   <= update_set;
+    update_late_state <= update_state;
   end
 
   // Gated in groups of 32 sets
@@ -322,14 +355,21 @@ module ime_lookup (
   logic [4:0]       read_tail;
   logic [3:0]       pins_next;
 
-  // Pins are compared for the request in stage 2, so a request that must
-  // allocate waits there one cycle for its own pins.
+  // Pins are gathered for the request in stage 1, with the pin of the hit or
+  // join leaving stage 2 in the same cycle added. Behind an allocation they
+  // are gathered again in stage 2, and an allocating request waits a cycle
+  // for them.
+  logic pins_early;
   logic pins_ok;
 
-  assign pin_set = l2_line[8:0];
+  assign pins_early = l1_valid & ~needs_alloc;
+  assign pin_set    = pins_early ? l1_line[8:0] : l2_line[8:0];
 
   always_comb begin
     pins_next = write_pins;
+    if (pins_early && l2_exit && !l2_bypass && l2_line[8:0] == l1_line[8:0]) begin
+      pins_next[l2_way] = 1'b1;
+    end
     for (int i = 0; i < READS; i++) begin
       if (read_live[i] && read_pinned[i] && read_set[i] == pin_set) begin
         pins_next[read_way[i]] = 1'b1;
@@ -350,7 +390,7 @@ module ime_lookup (
     if (core_reset) begin
       pins_ok <= 1'b0;
     end else begin
-      pins_ok <= l2_blocked;
+      pins_ok <= l2_blocked | pins_early;
     end
   end
 
@@ -475,7 +515,6 @@ module ime_lookup (
   logic       left_free;
   logic       right_free;
   logic       go_right;
-  logic [1:0] victim;
   logic       forward2;
 
   assign left_free  = ~(pins[0] & pins[1]);
@@ -486,17 +525,19 @@ module ime_lookup (
 
   assign l2_blocked = needs_alloc & (~pins_ok | ~(left_free | right_free) | miss_full |
                                      fill_tag_write | tag_busy);
-  assign l2_exit    = l2_valid & ~l2_blocked;
+  assign l2_exit    = l2_valid & ~l2_blocked & ~l2_redo;
   assign commit     = l2_exit;
-  assign replay      = (l2_blocked & l1_valid) | rotate_hold;
+  assign replay      = (l2_blocked & l1_valid) | rotate_hold | l2_redo;
   assign replay_keep = l2_blocked;
   assign forward2   = l2_match & fill_done & (fill_done_entry == l2_entry);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       l2_valid <= 1'b0;
+      l2_redo  <= 1'b0;
     end else if (!l2_blocked) begin
-      l2_valid <= l1_valid & ~rotate_hold;
+      l2_valid <= l1_valid & ~rotate_hold & ~l2_redo;
+      l2_redo  <= l1_valid & ~rotate_hold & ~l2_redo & stale1;
     end
   end
 
@@ -508,9 +549,9 @@ module ime_lookup (
       l2_id     <= l1_id;
       l2_bypass <= l1_bypass;
       l2_slot   <= l1_slot;
-      l2_plru   <= plru_read;
-      l2_hit    <= ~l1_bypass & ((|way_hit) | forward1);
-      l2_match  <= any_match & ~forward1;
+      l2_plru   <= plru_l1;
+      l2_hit    <= ~l1_bypass & ((|way_hit) | forward1) & ~stale1;
+      l2_match  <= any_match & ~forward1 & ~stale1;
       l2_way    <= (|way_hit) ? hit_way : match_way;
       l2_entry  <= match_entry;
     end

@@ -14,11 +14,14 @@ const
   QUEUE_DEPTH:        2;
   SET_CONFLICT_STALL: true;
   FILL_FORWARDING:    true;
+  HIT_FORWARDING:     true;
 
+-- Lines and slots are scalarsets, so states that differ only by a renaming
+-- of them are explored once.
 type
   way_t:   0..WAYS-1;
-  line_t:  0..LINES-1;
-  slot_t:  0..SLOTS-1;
+  line_t:  scalarset(LINES);
+  slot_t:  scalarset(SLOTS);
   entry_t: 0..MISS_ENTRIES-1;
   index_t: 0..QUEUE_DEPTH-1;
   count_t: 0..QUEUE_DEPTH;
@@ -46,7 +49,8 @@ type
     write: boolean;
   end;
 
-  -- tag read and miss-table match, registered at edge 1
+  -- tag read and miss-table match, registered at edge 1; stale when sampled
+  -- before an allocation's table update, with that allocation's victim
   stage_b_t: record
     valid:   boolean;
     line:    line_t;
@@ -56,6 +60,8 @@ type
     hit_way: way_t;
     matched: boolean;
     match:   entry_t;
+    stale:   boolean;
+    victim:  way_t;
   end;
 
   -- hit, way and slot, registered at edge 2; tables update at edge 3
@@ -145,6 +151,17 @@ begin
   endif;
 end;
 
+-- a sample taken at the edge of an allocation's table update is stale
+procedure mark(alloc_now: boolean; c: stage_c_t; var b: stage_b_t);
+begin
+  b.stale := alloc_now;
+  if alloc_now then
+    b.victim := c.way;
+  else
+    undefine b.victim;
+  endif;
+end;
+
 -- the oldest pending request of one direction, or -1
 function oldest(s: state_t; write: boolean): -1..QUEUE_DEPTH-1;
 begin
@@ -156,6 +173,27 @@ begin
     endif;
   end;
   return -1;
+end;
+
+-- the oldest pending request of one direction may leave now
+function can_leave(s: state_t; write: boolean): boolean;
+var
+  i: -1..QUEUE_DEPTH-1;
+begin
+  i := oldest(s, write);
+  if i < 0 then
+    return false;
+  endif;
+  return !s.queue[i].waiting;
+end;
+
+-- A can take a new request at this edge, or may be able to
+function may_accept(s: state_t; out: boolean): boolean;
+begin
+  if !s.a.valid then
+    return true;
+  endif;
+  return !s.b.valid | !s.c.valid | s.count < QUEUE_DEPTH | out;
 end;
 
 procedure remove(var s: state_t; i: index_t);
@@ -203,15 +241,17 @@ end;
 -- Clock edge
 -- =============================================================================
 
--- request: 0 none, else line, slot and direction of a new north request
+-- request: the new north request, if valid
 -- fill: 0 none, else 1 + the miss entry whose fourth pad block is written now
 -- read_out, write_out: the oldest read or write may leave at this edge
-ruleset request: 0..LINES*SLOTS*2; fill: 0..MISS_ENTRIES; read_out: boolean; write_out: boolean do
-rule "edge"
-  fill = 0 | st.miss[fill - 1].busy
-==>
+procedure edge(request: stage_a_t; fill: 0..MISS_ENTRIES; read_out: boolean; write_out: boolean);
 var
   old:       state_t;
+  seen:      state_t;
+  alloc_now: boolean;
+  kind:      kind_t;
+  way:       way_t;
+  fresh:     boolean;
   c_leaves:  boolean;
   b_leaves:  boolean;
   a_leaves:  boolean;
@@ -328,19 +368,62 @@ begin
   endif;
 
   -- stage B: hit, join or allocate, registered at edge 2
+  -- An allocation sees the pin and pseudo-LRU update of an older request
+  -- leaving C at this edge. The free entry still comes from the old table.
+  if HIT_FORWARDING then
+    seen := st;
+  else
+    seen := old;
+  endif;
+  seen.miss := old.miss;
+  alloc_now := false;
+  if c_leaves then
+    if old.c.kind = ALLOC then
+      alloc_now := true;
+    endif;
+  endif;
   b_leaves := false;
   if old.b.valid & (!old.c.valid | c_leaves) then
+    kind := ALLOC;
+    undefine way;
     if FILL_FORWARDING & fill > 0 & old.b.matched & old.b.match = done then
-      b_leaves := true;
-      st.c.kind := HIT;
-      st.c.way := done_way;
-      undefine st.c.entry;
+      kind := HIT;
+      way := done_way;
     elsif old.b.hit then
+      kind := HIT;
+      way := old.b.hit_way;
+    elsif old.b.matched then
+      kind := JOIN;
+    endif;
+
+    -- A result sampled before an allocation's table update stands only as a
+    -- join or as a hit outside the victim way. Otherwise B samples again.
+    fresh := true;
+    if SET_CONFLICT_STALL & kind != JOIN then
+      if old.b.stale then
+        if kind = ALLOC then
+          fresh := false;
+        elsif way = old.b.victim then
+          fresh := false;
+        endif;
+      endif;
+      if alloc_now then
+        if kind = ALLOC then
+          fresh := false;
+        elsif way = old.c.way then
+          fresh := false;
+        endif;
+      endif;
+    endif;
+
+    if !fresh then
+      b_leaves := false;
+    elsif kind = HIT then
       b_leaves := true;
       st.c.kind := HIT;
-      st.c.way := old.b.hit_way;
+      st.c.way := way;
       undefine st.c.entry;
-    elsif old.b.matched then
+    elsif kind = JOIN then
       b_leaves := true;
       st.c.kind := JOIN;
       undefine st.c.way;
@@ -354,12 +437,12 @@ begin
         endif;
       end;
       found_way := false;
-      if !pinned(old, old.lru) then
+      if !pinned(seen, seen.lru) then
         found_way := true;
-        victim := old.lru;
-      elsif !pinned(old, other(old.lru)) then
+        victim := seen.lru;
+      elsif !pinned(seen, other(seen.lru)) then
         found_way := true;
-        victim := other(old.lru);
+        victim := other(seen.lru);
       endif;
       if found & found_way then
         b_leaves := true;
@@ -383,14 +466,11 @@ begin
   if old.b.valid & !b_leaves then
     sample(old, st.b);
     forward(fill, done, done_way, st.b);
+    mark(alloc_now, old.c, st.b);
   endif;
 
   -- stage A: tag read and miss-table match at edge 1
-  a_leaves := false;
-  if old.a.valid & (!old.b.valid | b_leaves) then
-    -- one set, so every older request in B or C is in the same set
-    a_leaves := !SET_CONFLICT_STALL | (!old.b.valid & !old.c.valid);
-  endif;
+  a_leaves := old.a.valid & (!old.b.valid | b_leaves);
   if a_leaves then
     st.b.valid := true;
     st.b.line := old.a.line;
@@ -398,18 +478,50 @@ begin
     st.b.write := old.a.write;
     sample(old, st.b);
     forward(fill, done, done_way, st.b);
+    mark(alloc_now, old.c, st.b);
     undefine st.a;
     st.a.valid := false;
   endif;
 
   -- new north request
-  if request > 0 & !st.a.valid then
-    st.a.valid := true;
-    st.a.line := (request - 1) % LINES;
-    st.a.slot := ((request - 1) / LINES) % SLOTS;
-    st.a.write := (request - 1) >= LINES * SLOTS;
+  if request.valid & !st.a.valid then
+    st.a := request;
   endif;
 end;
+
+-- The guards drop only firings whose successor equals that of another firing
+-- (an ignored request, or no line able to leave).
+ruleset fill: 0..MISS_ENTRIES; read_out: boolean; write_out: boolean do
+  rule "edge"
+    (fill = 0 | st.miss[fill - 1].busy)
+    & (!read_out | can_leave(st, false))
+    & (!write_out | can_leave(st, true))
+  ==>
+  var
+    request: stage_a_t;
+  begin
+    undefine request;
+    request.valid := false;
+    edge(request, fill, read_out, write_out);
+  end;
+
+  ruleset line: line_t; slot: slot_t; write: boolean do
+    rule "edge with request"
+      (fill = 0 | st.miss[fill - 1].busy)
+      & (!read_out | can_leave(st, false))
+      & (!write_out | can_leave(st, true))
+      & may_accept(st, read_out | write_out)
+    ==>
+    var
+      request: stage_a_t;
+    begin
+      request.valid := true;
+      request.line := line;
+      request.slot := slot;
+      request.write := write;
+      edge(request, fill, read_out, write_out);
+    end;
+  end;
 end;
 
 -- =============================================================================
