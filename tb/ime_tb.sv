@@ -23,6 +23,9 @@ module ime_tb;
   localparam int  CHAINS            = 24;
   localparam int  BIST_CYCLE_LIMIT  = 40000;
   localparam int  MACROS            = 44;
+  localparam int  WRITE_HIT_LIMIT   = 6;
+  localparam int  READ_HIT_LIMIT    = 3;
+  localparam real HIT_BYTES         = 16.0;
 
   localparam bit [11:0] CTRL        = 12'h000;
   localparam bit [11:0] STATUS      = 12'h004;
@@ -176,6 +179,7 @@ module ime_tb;
     bit [31:0] v_lo;
     bit [63:0] accept_cycle;
     bit        measure;
+    bit        bounded;
   } record_t;
 
   string       test_name = "workload";
@@ -191,6 +195,7 @@ module ime_tb;
   int  wdata_valid_pct = 100;
   int  nrd_ready_pct   = 100;
   int  sreq_ready_pct  = 100;
+  bit  sreq_hold       = 1'b0;
   int  swd_ready_pct   = 100;
   int  srd_valid_pct   = 100;
   int  dram_lat_min    = 8;
@@ -203,6 +208,7 @@ module ime_tb;
   int  stall_line_done = -1;
   bit  measure_on      = 1'b0;
   bit  measure_reads   = 1'b1;
+  bit  measure_writes  = 1'b1;
   bit  checking_on     = 1'b1;
   bit  traffic_stop    = 1'b0;
   bit  traffic_done    = 1'b1;
@@ -259,6 +265,8 @@ module ime_tb;
   int          rd_lat_max = -1;
   int          wr_lat_count = 0;
   int          rd_lat_count = 0;
+  int          wr_bound_max = -1;
+  int          rd_bound_max = -1;
   bit          tp_on = 1'b0;
   bit          miss_tp_on = 1'b0;
   longint      sw_stamps [$];
@@ -584,7 +592,7 @@ module ime_tb;
     n_rdata_ready <= ready;
 
     // South readiness
-    s_req_ready <= chance(sreq_ready_pct) && checking_on;
+    s_req_ready <= chance(sreq_ready_pct) && checking_on && !sreq_hold;
     s_wdata_ready <= chance(swd_ready_pct) && checking_on;
 
     // South read data from the controller model
@@ -666,7 +674,8 @@ module ime_tb;
     rec.seq = next_seq++;
     rec.v_lo = version_settled(cycle);
     rec.accept_cycle = cycle;
-    rec.measure = measure_on && (req.write || measure_reads);
+    rec.measure = measure_on && (req.write ? measure_writes : measure_reads);
+    rec.bounded = rec.measure && !same_set_writes.exists(req.addr);
     if (req.write && same_set_writes.exists(req.addr)) begin
       same_set_gap = cycle - last_accept;
     end
@@ -757,6 +766,9 @@ module ime_tb;
         if (same_set_writes.exists(rec.addr)) begin
           same_set_latency = latency;
         end
+        if (rec.bounded && latency > wr_bound_max) begin
+          wr_bound_max = latency;
+        end
         if (latency > wr_lat_max) begin
           wr_lat_max = latency;
           note($sformatf("write hit latency %0d cycles, line 0x%010h accepted at cycle %0d", latency, rec.addr,
@@ -823,6 +835,9 @@ module ime_tb;
       rd_lat_count++;
       if (latency > rd_lat_max) begin
         rd_lat_max = latency;
+      end
+      if (rec.bounded && latency > rd_bound_max) begin
+        rd_bound_max = latency;
       end
     end
     if (tp_on) begin
@@ -1270,6 +1285,9 @@ module ime_tb;
   localparam bit [39:0] REGION_SLOT5     = 40'h00_0020_0000;
   localparam bit [39:0] REGION_RESERVED  = 40'h00_0030_0000;
   localparam bit [39:0] REGION_NONE      = 40'h00_0040_0000;
+  localparam bit [39:0] REGION_SLOT1     = 40'h00_0050_0000;
+  localparam bit [39:0] REGION_SLOT3     = 40'h00_0060_0000;
+  localparam bit [39:0] REGION_SLOT4     = 40'h00_0070_0000;
   localparam bit [39:0] SET_STRIDE       = 40'h00_0000_8000;
 
   bit [127:0] slot_key   [6];
@@ -1517,12 +1535,24 @@ module ime_tb;
     end
     wait_drained();
     tp_on = 1'b0;
-    $display("FIGURE write_hit_bytes_per_cycle %0.2f", stream_rate(sw_stamps, 16));
-    $display("FIGURE read_hit_bytes_per_cycle %0.2f", stream_rate(nr_stamps, 16));
+    begin
+      real write_rate = stream_rate(sw_stamps, 16);
+      real read_rate = stream_rate(nr_stamps, 16);
+      $display("FIGURE write_hit_bytes_per_cycle %0.2f", write_rate);
+      $display("FIGURE read_hit_bytes_per_cycle %0.2f", read_rate);
+
+      // Rates are judged as printed, to two decimals
+      count("hit stream throughput");
+      if (write_rate < HIT_BYTES - 0.005 || read_rate < HIT_BYTES - 0.005) begin
+        error($sformatf("hit streams at %0.2f bytes per cycle south and %0.2f north, below %0.0f",
+                        write_rate, read_rate, HIT_BYTES));
+      end
+    end
 
     // Reads and writes in turn to the four ways of one set, all hits. The
     // interface (section 6) allows one lookup of a set every 4 cycles, so this
-    // rate has no target and is printed as a plain line.
+    // rate has no target and is printed as a plain line. The read data comes
+    // 20 cycles after each request, so every read must meet the hit bound.
     for (int t = 0; t < 4; t++) begin
       issue_read(REGION_SLOT0 + SET_STRIDE * t + 40'(64 * 300));
     end
@@ -1530,13 +1560,23 @@ module ime_tb;
     sw_stamps.delete();
     nr_stamps.delete();
     tp_on = 1'b1;
+    dram_lat_min = 20;
+    dram_lat_max = 20;
+    measure_on = 1'b1;
+    measure_writes = 1'b0;
     for (int i = 0; i < 128; i++) begin
       bit [39:0] line = REGION_SLOT0 + SET_STRIDE * ((i / 2 + 2 * (i % 2)) % 4) + 40'(64 * 300);
       wait_queue(6);
       if (i % 2 == 0) issue_read(line); else issue_write(line);
     end
     wait_drained();
+    measure_on = 1'b0;
+    measure_writes = 1'b1;
     tp_on = 1'b0;
+    count("same-set read hit latency bound");
+    if (rd_bound_max < 0 || rd_bound_max > READ_HIT_LIMIT) begin
+      error($sformatf("same-set read hit latency %0d cycles, limit %0d", rd_bound_max, READ_HIT_LIMIT));
+    end
     begin
       longint both [$];
       real    read_rate = stream_rate(nr_stamps, 16);
@@ -1648,6 +1688,25 @@ module ime_tb;
     wait_drained();
     measure_on = 1'b0;
 
+    // Four lines fill each of 64 sets, one of them is read again, and a fifth
+    // line misses. A pseudo-LRU tree never picks the most recently used way,
+    // so a single write to the line read again must meet the hit bound.
+    for (int step = 0; step < 6; step++) begin
+      for (int s = 0; s < 64; s++) begin
+        int tag = step < 4 ? step : (step == 4 ? s % 4 : 4);
+        issue_read(REGION_SLOT0 + SET_STRIDE * (12 + tag) + 40'(64 * (160 + s)));
+      end
+      wait_drained();
+    end
+    measure_on = 1'b1;
+    for (int s = 0; s < 64; s++) begin
+      issue_write(REGION_SLOT0 + SET_STRIDE * (12 + s % 4) + 40'(64 * (160 + s)));
+      wait_drained();
+      wait_cycles(5);
+    end
+    measure_on = 1'b0;
+    count("recently used way kept");
+
     // A read and then a write hit to another tag of the same set, accepted in
     // consecutive cycles, first with the read a hit and then a miss. The read
     // waits only for its data, which returns 30 cycles later, so the
@@ -1697,6 +1756,16 @@ module ime_tb;
     if (wr_lat_count == 0 || rd_lat_count == 0) begin
       error("no latency was measured");
     end
+
+    // The same-set pairs count in the figure only
+    count("write hit latency bound");
+    if (wr_bound_max < 0 || wr_bound_max > WRITE_HIT_LIMIT) begin
+      error($sformatf("write hit latency %0d cycles, limit %0d", wr_bound_max, WRITE_HIT_LIMIT));
+    end
+    count("read hit latency bound");
+    if (rd_bound_max < 0 || rd_bound_max > READ_HIT_LIMIT) begin
+      error($sformatf("read hit latency %0d cycles, limit %0d", rd_bound_max, READ_HIT_LIMIT));
+    end
     $display("FIGURE write_hit_latency_cycles %0d", wr_lat_max);
     $display("FIGURE read_hit_latency_cycles %0d", rd_lat_max);
   endtask
@@ -1712,9 +1781,32 @@ module ime_tb;
   endfunction
 
   task automatic test_ordering();
-    cycle_limit = 45000;
+    cycle_limit = 60000;
     dram_lat_min = 5;
     dram_lat_max = 40;
+
+    // A write hit stream through the pad macros of one set[8] while read
+    // misses of the same set[8] fill them. All sets are still fresh here, so
+    // the four hit lines and the first miss of each set take the same way,
+    // and the stream reads every block of that way in turn. Later misses to
+    // the same sets fill the other ways.
+    for (int half = 0; half < 2; half++) begin
+      bit [39:0] hit_lines [4];
+      for (int s = 0; s < 4; s++) begin
+        hit_lines[s] = REGION_SLOT0 + SET_STRIDE * 24 + 40'(64 * (256 * half + 100 + s));
+        issue_read(hit_lines[s]);
+      end
+      wait_drained();
+      for (int i = 0; i < 256; i++) begin
+        wait_queue(8);
+        issue_write(hit_lines[i % 4]);
+        if (i % 4 == 3) begin
+          issue_read(REGION_SLOT2 + SET_STRIDE * (12 + i / 64) + 40'(64 * (256 * half + 110 + (i / 4) % 16)));
+        end
+      end
+      wait_drained();
+      count("write hits against fills");
+    end
 
     // Back-to-back pairs on one line and on one set, resident or not
     for (int resident = 0; resident < 2; resident++) begin
@@ -1882,6 +1974,57 @@ module ime_tb;
       wait_drained();
       count("write miss from idle");
     end
+
+    // A read hit waits behind two slow reads, so its pads are not yet
+    // prefetched, while four misses to its set look for victims. Its way
+    // stays pinned until its data has left, so the misses must not take it.
+    dram_lat_min = 200;
+    dram_lat_max = 200;
+    for (int r = 0; r < 4; r++) begin
+      int        set = 330 + 3 * r;
+      bit [39:0] pinned = REGION_SLOT0 + SET_STRIDE * 5 + 40'(64 * set);
+      issue_read(pinned);
+      wait_drained();
+      issue_read(REGION_SLOT2 + SET_STRIDE * 5 + 40'(64 * set));
+      issue_read(REGION_SLOT5 + SET_STRIDE * 5 + 40'(64 * (set + 1)));
+      issue_read(pinned);
+      for (int t = 0; t < 4; t++) begin
+        bit [39:0] line = REGION_SLOT0 + SET_STRIDE * (6 + t) + 40'(64 * set);
+        if (r[0] && t[0]) issue_write(line); else issue_read(line);
+      end
+      wait_drained();
+      issue_read(pinned);
+      wait_drained();
+      count("read pinned against misses");
+    end
+
+    // Two read misses wait south while the controller holds s_req_ready
+    // low, behind two or six older misses whose requests have left. The
+    // controller takes them again at steps of 6 or 10 cycles across the
+    // fills of all four or eight lines, and returns the data with changing
+    // gaps.
+    for (int round = 0; round < 52; round++) begin
+      int older = round < 26 ? 2 : 6;
+      int hold = (older == 2 ? 6 : 10) * (round % 26);
+      dram_lat_min = 4 + round % 7;
+      dram_lat_max = dram_lat_min + 3 * (round % 11);
+      srd_valid_pct = round % 3 == 0 ? 60 : 100;
+      for (int i = 0; i < older; i++) begin
+        issue_read(region_base(i % 3) + SET_STRIDE * (16 + i % 4) + 40'(64 * ((37 * i + 11 * round) % 512)));
+      end
+      while (fab_req_q.size() > 0 || exp_sreq_q.size() > 0) begin
+        @(negedge clk);
+      end
+      sreq_hold = 1'b1;
+      for (int i = 0; i < 2; i++) begin
+        issue_read(region_base(round % 3) + SET_STRIDE * (20 + i) + 40'(64 * ((53 * round + 3 * i) % 512)));
+      end
+      wait_cycles(hold);
+      sreq_hold = 1'b0;
+      wait_drained();
+      count("read misses held south");
+    end
+    srd_valid_pct = 100;
   endtask
 
   // ===========================================================================
@@ -1932,6 +2075,17 @@ module ime_tb;
     slot_nonce[slot] = 64'(random_beat());
     load_key(slot, slot_key[slot], slot_nonce[slot]);
   endtask
+
+  function automatic bit [39:0] slot_region(int slot);
+    case (slot)
+      0: return REGION_SLOT0;
+      1: return REGION_SLOT1;
+      2: return REGION_SLOT2;
+      3: return REGION_SLOT3;
+      4: return REGION_SLOT4;
+      default: return REGION_SLOT5;
+    endcase
+  endfunction
 
   task automatic test_rotate();
     bit [39:0] line;
@@ -2006,6 +2160,45 @@ module ime_tb;
     reg_write(REGION + 12'h008, {1'b1, 28'h0, 3'd2});
     wait_traffic();
     wait_drained();
+
+    // Keys in the three idle slots, entries 5 to 7 for them, and entry 0
+    // back at its first range
+    rotate_slot(1);
+    rotate_slot(3);
+    rotate_slot(4);
+    begin
+      bit [11:0] addrs [$];
+      bit [31:0] values [$];
+      region_writes(addrs, values, 0, 28'h00000, 28'h000ff, 0, 1'b1);
+      region_writes(addrs, values, 5, 28'h00500, 28'h005ff, 1, 1'b1);
+      region_writes(addrs, values, 6, 28'h00600, 28'h006ff, 3, 1'b1);
+      region_writes(addrs, values, 7, 28'h00700, 28'h007ff, 4, 1'b1);
+      write_list(addrs, values);
+    end
+
+    // Read misses, then write and read hits, then write misses, in all six
+    // slots in turn, so that pad jobs of different slots follow each other
+    for (int phase = 0; phase < 3; phase++) begin
+      for (int i = 0; i < 4; i++) begin
+        for (int k = 0; k < 6; k++) begin
+          bit [39:0] fill_line = slot_region(k) + SET_STRIDE * i + 40'(64 * (40 + 7 * k + 3 * i));
+          bit [39:0] new_line = slot_region(k) + SET_STRIDE * (4 + i) + 40'(64 * (90 + 5 * k + 11 * i));
+          case (phase)
+            0: issue_read(fill_line);
+            1: begin
+              issue_write(fill_line);
+              issue_read(fill_line);
+            end
+            default: begin
+              issue_write(new_line);
+              issue_read(new_line);
+            end
+          endcase
+        end
+      end
+      wait_drained();
+    end
+    count("six slots with their own keys");
   endtask
 
   // ===========================================================================
@@ -2481,7 +2674,7 @@ module ime_tb;
     bit [39:0] line_b = REGION_SLOT2 + 40'(64 * 601);
     bit [39:0] line_c = REGION_SLOT5 + 40'(64 * 602);
 
-    cycle_limit = 45000;
+    cycle_limit = 75000;
     dram_lat_min = 5;
     dram_lat_max = 30;
     random_traffic(60, 50, 1);
@@ -2519,6 +2712,34 @@ module ime_tb;
     issue_read(line_c);
     random_traffic(40, 50, 1);
     wait_drained();
+
+    // BIST requested just after sixteen write misses whose data is held
+    // back, so the pads are generated while no buffer holds a beat. No read
+    // is outstanding, so the write misses alone hold the drain. The data
+    // follows once the drain is under way.
+    begin
+      bit [39:0] lines [$];
+      wdata_allow = 0;
+      for (int i = 0; i < 16; i++) begin
+        bit [39:0] line = region_base(i % 3) + SET_STRIDE * (16 + i) + 40'(64 * (340 + 7 * i));
+        lines.push_back(line);
+        issue_write(line);
+      end
+      wait_cycles(10);
+      fork
+        run_bist(1'b0);
+      join_none
+      wait_cycles(250);
+      wdata_allow = -1;
+      wait (ports_closed === 1'b1);
+      wait (ports_closed === 1'b0);
+      wait_drained();
+      count("BIST with write misses in flight");
+      foreach (lines[i]) begin
+        issue_read(lines[i]);
+      end
+      wait_drained();
+    end
   endtask
 
   // ===========================================================================
