@@ -40,7 +40,8 @@ those of the specification, section 3.
      - high
      - A request whose set matches an older one in the lookup pipeline waits
        until that one has updated tags, miss table, pins and pseudo-LRU. The
-       lookup pipeline has its own cycle-level model.
+       lookup pipeline has its own cycle-level model. The wait was later
+       narrowed to the same-set rule of R20.
      - ``test=ordering``, the lookup pipeline model (``make model``)
      - ``test=ordering`` passed in the sign-off bench check of 20:29. The
        pipeline model found no error, and failed without the stall.
@@ -243,19 +244,28 @@ those of the specification, section 3.
        so its ciphertext leaves after 9 cycles (10 if the read misses),
        against the 6-cycle write hit.
      - medium
-     - Stall a younger request of the set only behind an older request that
-       allocates or joins a miss entry, and pass it behind older hits.
+     - Issue stops only while an allocation is in stage 2. The request in
+       stage 1 behind an allocation of its set keeps its result only as a
+       join or a hit outside the victim way, and is otherwise replayed from
+       issue. Stage 1 takes the pin and pseudo-LRU update of the request
+       ahead.
      - ``test=latency`` (same-set read and write-back pairs), the lookup
        pipeline model (``make model``)
-     - Open. ``test=latency`` measures 10 cycles (sign-off bench check of
-       21:25), and the goal on the write-hit latency fails.
+     - Fixed. In the sign-off bench check of 22:14 all twelve runs passed,
+       and the write-back took 6 cycles whether the read hit or missed (9
+       and 10 in the check of 21:25). The worst write hit latency printed
+       was 6 cycles. The run reports the pairs' latency but does not fail on
+       it. The pipeline model found no error (run of 21:46), and copies
+       failed without the victim-way clause and without pin forwarding.
    * - R21
      - Hits to one set alternating reads and writes get one lookup every four
        cycles, 8 B/cycle in each direction against 16.
      - low
      - As R20.
      - ``test=workload`` (mixed one-set hit stream, reported only)
-     - Open. The workload measures 15.96 B/cycle over both directions.
+     - Fixed. The mixed one-set hit stream ran at 16.00 B/cycle in each
+       direction in the sign-off bench check of 22:14, against 8.06 in the
+       check of 21:25.
    * - R22
      - Recirculating a finished block through the ring adds a pass-through
        select to the ring's loop, and the ring had no margin by the synthesis

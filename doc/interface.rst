@@ -146,13 +146,18 @@ BIST run                               under 40,000 cycles       ``BIST_CYCLES``
 =====================================  ========================  ==========================================
 
 The write hit latency holds for a write whose pads are resident under its slot
-and whose first beat is presented with its request. The read hit latency holds
-for a read whose pads are resident, which waits behind no read that lacks its
-pads, and whose first beat arrives at least 16 cycles after its request left
-south, so that its pads have been prefetched. Plaintext lines meet the same
-bounds. The block is built with ``ROUND_UNITS`` = 2, which gives 0.2 pad blocks
-per cycle on misses (0.5 at 5 units). A read miss sends its request south at once, and its data leaves
-north once both the data and its four pad blocks have arrived.
+and whose first beat is presented with its request. Requests to one set do not
+wait for each other, so it also holds for a write accepted in the cycle after a
+read of its set, whether the read hits or misses, unless that miss evicts the
+write's own line. No lookup starts in a cycle in which an older miss is about
+to write its victim's tag or a fill writes its tag, and a write whose lookup
+falls in such a cycle is delayed by it. The read hit latency holds for a read
+whose pads are resident, which waits behind no read that lacks its pads, and
+whose first beat arrives at least 16 cycles after its request left south, so
+that its pads have been prefetched. Plaintext lines meet the same bounds. The
+block is built with ``ROUND_UNITS`` = 2, which gives 0.2 pad blocks per cycle
+on misses (0.5 at 5 units). A read miss sends its request south at once, and
+its data leaves north once both the data and its four pad blocks have arrived.
 
 3 Encryption
 ============
@@ -445,9 +450,12 @@ Case                                       Outcome
 two requests to one line, one slot         Processed in order. A second miss joins the first miss's entry, so
                                            the line's pads are generated once.
 one line under two slots                   Two independent lines. Each takes the pads of its own slot.
-two requests to one set                    The younger waits at the lookup until the older has updated the tags,
-                                           miss table, pins and pseudo-LRU, so it sees all of its effects.
-                                           Requests to one set are looked up at most once every 4 cycles.
+two requests to one set                    The outcome is that of looking up the younger after the older has
+                                           updated the tags, miss table, pins and pseudo-LRU. Hits and joins to
+                                           one set are looked up in consecutive cycles. A request that read the
+                                           tags before an older miss of its set allocated keeps its result only
+                                           as a join or as a hit outside the victim way, and is otherwise looked
+                                           up again 3 cycles later.
 all four ways of a set pinned              A miss waits at the lookup, with every later request behind it, until
                                            a completed read, write or fill releases a way.
 fill completing against a lookup           A lookup whose matched miss entry completes before the lookup updates

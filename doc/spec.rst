@@ -255,16 +255,28 @@ Edge  Registered at this edge
 
 A line is pinned while an outstanding read, a queued write or a busy miss
 entry refers to it. On a miss the victim is the pseudo-LRU way if it is
-unpinned, and otherwise another unpinned way. A request that must pick a
-victim waits one cycle in stage 2, because its pins are compared from a
-register. The victim's tag entry is written invalid at the edge at which its
-way is allocated, so no lookup can hit the old line while the new pads are
-written.
+unpinned, and otherwise another unpinned way. The pins of a set are gathered
+into a register while its request is in stage 1, together with the pin of a
+hit or join that leaves stage 2 in the same cycle, so a request that must pick
+a victim finds them ready in stage 2. No pins are gathered for stage 1 while
+an allocation is in stage 2, so an allocation directly behind another
+allocation waits one cycle in stage 2 for its own. The victim's tag entry is
+written invalid at the edge at which its way is allocated, so no lookup can
+hit the old line while the new pads are written.
 
-A request whose set equals that of an older request in stages 1 or 2, or
-whose pseudo-LRU update is still pending, waits at issue. Back-to-back
-requests to one set are therefore taken at most once every 4 cycles, and
-every lookup sees the effect of all older requests.
+No request waits for an older request of its set. Issue stops only while an
+allocation is in stage 2, whatever its set, because its victim write holds the
+tag port at edge 3. The request in stage 1 behind an allocation of its set (at
+most one) has read the tags and the miss table before the allocation wrote
+them. It keeps its result if it joins a miss entry, or if it hits, directly or
+through fill forwarding, in a way other than the victim. A miss or a hit in the
+victim way is discarded, and the request is replayed from issue with every
+younger one (``l2_redo``), so it is looked up again 3 cycles later. Stage 1
+takes the newest pseudo-LRU state of its set from the request leaving stage 2
+and from the two update registers, which the group read at issue can miss, so
+the tree follows every hit exactly. Hits and joins to one set are therefore
+looked up in consecutive cycles, and every lookup sees the effect of all older
+requests.
 
 5.3 Lookup rules
 ----------------
@@ -278,14 +290,17 @@ section 3), which found that the pipeline needs each of them.
    way. It never joins the released entry and never allocates a second way
    for the line.
 2. A lookup that cannot go on (no free miss entry, or every way pinned)
-   reads the tags and the miss table again in every cycle that it waits.
-   The request in stage 1 behind it is sent back to issue with every younger
-   one. The waiting request in stage 2 keeps its miss result, which no other
-   request can change while it waits, since every younger request to its set
-   is held behind it.
+   waits in stage 2 and takes the free entry and its pins again in every
+   cycle that it waits. The request in stage 1 behind it is sent back to
+   issue with every younger one, and issue stops while it waits. It keeps
+   its miss result, which no other request can change while it waits.
 3. A request takes its pin, pseudo-LRU update, miss-table allocation or join
-   and victim invalidation at one edge. In the RTL the pseudo-LRU write lands
-   one edge later, and the set-conflict stall covers that edge.
+   and victim invalidation at one edge. A younger request that read the tags
+   and the miss table before an older allocation of its set took effect
+   keeps its result only as a join or as a hit outside the victim way, and
+   is otherwise looked up again. In the RTL the pseudo-LRU write lands one
+   edge later, and stage 1 takes it, like the pin of a hit or join leaving
+   stage 2, from the request ahead (5.2).
 4. Fill completion is one event. The tag is written valid, the miss entry is
    released and every request waiting on it is released together.
 5. A way is pinned once for each outstanding request that uses it, until the
@@ -316,9 +331,10 @@ same edge. While the tag walker holds the tag port, the completion waits.
 
 The protocol of lookup, allocation, pinning, fill, eviction, rotation flush and
 in-order data is checked by a Murphi model of its messages. A second model
-follows the lookup pipeline cycle by cycle with its tables, the set-conflict
-stall and the fill forwarding of 5.3. Both are described, with what they leave
-out, in the model description (``doc/models.rst``).
+follows the lookup pipeline cycle by cycle with its tables, the same-set rule
+of 5.2 with its pin and pseudo-LRU forwarding, and the fill forwarding of 5.3.
+Both are described, with what they leave out, in the model description
+(``doc/models.rst``).
 
 7 Registers and the APB crossing
 ================================
@@ -807,11 +823,13 @@ listed in the following table.
 ========================  ============================================================================
 Run                       Content
 ========================  ============================================================================
-``test=workload``         sustained hit streams in both directions, then miss streams from an idle
-                          ring. Prints ``write_hit_bytes_per_cycle``, ``read_hit_bytes_per_cycle``
-                          and ``miss_pad_blocks_per_cycle``, and gives the activity for power.
-``test=latency``          directed write and read hits, and collisions of the streams on one pad
-                          macro. Prints ``write_hit_latency_cycles`` (worst) and
+``test=workload``         sustained hit streams in both directions, a mixed hit stream to one set,
+                          then miss streams from an idle ring. Prints ``write_hit_bytes_per_cycle``,
+                          ``read_hit_bytes_per_cycle`` and ``miss_pad_blocks_per_cycle``, and gives
+                          the activity for power.
+``test=latency``          directed write and read hits, a read and a write-back of one set one cycle
+                          apart with the read hitting and missing, and collisions of the streams on
+                          one pad macro. Prints ``write_hit_latency_cycles`` (worst) and
                           ``read_hit_latency_cycles``.
 ``test=ordering``         back-to-back requests to one line and one set in both orders, eviction
                           followed by the victim's write-back and read, all ways pinned, a fill
