@@ -91,7 +91,9 @@ module ime_write_path (
   end
 
   // Beats held count from accept until the write stream reads them. The
-  // signed count of beats ahead of their request drives the BIST drain.
+  // signed count of beats ahead of their request drives the BIST drain, and
+  // its sign is registered from the next count, because the core control
+  // sits across the band.
   assign occupancy_next = occupancy + 8'(accept) - 8'(issue);
   assign ahead_next     = ahead + 10'(accept) - (write_accepted ? 10'd4 : 10'd0);
   assign line_beat_next = line_beat + 2'(accept);
@@ -102,19 +104,19 @@ module ime_write_path (
       staged        <= 1'b0;
       occupancy     <= '0;
       ahead         <= '0;
+      no_data_ahead <= 1'b1;
       line_beat     <= '0;
       n_wdata_ready <= 1'b0;
     end else begin
       staged        <= accept;
       occupancy     <= occupancy_next;
       ahead         <= ahead_next;
+      no_data_ahead <= ($signed(ahead_next) <= 0);
       line_beat     <= line_beat_next;
       n_wdata_ready <= space && (wdata_open ||
                                  (wdata_drain && ($signed(ahead_next) < 0 || line_beat_next != 2'd0)));
     end
   end
-
-  assign no_data_ahead = $signed(ahead) <= 0;
 
   // ===========================================================================
   // Write-data buffer
