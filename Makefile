@@ -19,7 +19,8 @@ RTL         := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FUNC_SDC    := constraints/ime_func.sdc constraints/ime_common.sdc
 
-.PHONY: all synth floorplan place timing-place picture check-floorplan eqcheck clean FORCE
+.PHONY: all synth floorplan place cts global-route route final timing-place picture check-floorplan \
+        eqcheck clean FORCE
 all: place
 
 FORCE:
@@ -39,11 +40,31 @@ MACRO_LIBS  = $(addprefix $(PLATFORM_DIR)/lib/NLDM/, \
     fakeram_256x128.lib fakeram7_256x32.lib fakeregfile_128x64.lib)
 export CELL_LIBS MACRO_LIBS
 
+# Fast corner for hold from the clock tree on, the same files at FF.
+FAST_LIBS   = $(subst _SS_,_FF_,$(patsubst $(BUILD)/lib/%,$(BUILD)/lib_fast/%,$(CELL_LIBS)))
+
 $(BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
 	@mkdir -p $(@D)
 	gzip -dc $< > $@
 
 $(BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# SRAM views for the tree builder, with the planned early clock of the
+# specification as an insertion delay on each clock pin.
+SRAM_OFFSET_NS := 0.040
+CTS_MACRO_LIBS  = $(addprefix $(BUILD)/lib_cts/,$(notdir $(MACRO_LIBS)))
+
+$(BUILD)/lib_cts/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/sram_clock_views.py
+	@mkdir -p $(@D)
+	python3 scripts/sram_clock_views.py --offset-ns $(SRAM_OFFSET_NS) $< $@
+
+$(BUILD)/lib_fast/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gzip -dc $< > $@
+
+$(BUILD)/lib_fast/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -81,6 +102,7 @@ synth: $(BUILD)/1_synth.v
 
 # The last input of each stage is its script.
 SETUP = flow/setup.tcl
+SETUP_CORNERS = flow/setup_corners.tcl
 
 INPUTS_2_1_floorplan   = $(BUILD)/1_synth.v $(FUNC_SDC) $(SETUP) flow/floorplan.tcl
 INPUTS_2_2_macro_place = $(BUILD)/2_1_floorplan.odb $(SETUP) flow/macro_place.tcl
@@ -94,6 +116,19 @@ INPUTS_3_3_detail_place = $(BUILD)/3_2_scan_stitch.odb $(FUNC_SDC) $(SETUP) flow
 STAGES = 2_1_floorplan 2_2_macro_place 2_3_pin_place 2_4_pdn 2_5_scan_swap \
          3_1_global_place 3_2_scan_stitch 3_3_detail_place
 
+# From the clock tree on, each stage times hold at the fast corner too. The
+# port budgets follow the tree there, so their file counts among the inputs.
+TREE_SDC := $(FUNC_SDC) constraints/ime_ports.sdc
+
+INPUTS_4_1_cts          = $(BUILD)/3_3_detail_place.odb $(TREE_SDC) $(FAST_LIBS) $(CTS_MACRO_LIBS) \
+                          $(SETUP_CORNERS) flow/cts.tcl
+INPUTS_4_2_cts_repair   = $(BUILD)/4_1_cts.odb $(TREE_SDC) $(FAST_LIBS) $(SETUP_CORNERS) flow/cts_repair.tcl
+INPUTS_5_1_global_route = $(BUILD)/4_2_cts_repair.odb $(TREE_SDC) $(FAST_LIBS) $(SETUP_CORNERS) flow/global_route.tcl
+INPUTS_5_2_detail_route = $(BUILD)/5_1_global_route.odb $(TREE_SDC) $(FAST_LIBS) $(SETUP_CORNERS) flow/detail_route.tcl
+INPUTS_final            = $(BUILD)/5_2_detail_route.odb $(TREE_SDC) $(FAST_LIBS) $(SETUP_CORNERS) flow/final.tcl
+
+STAGES += 4_1_cts 4_2_cts_repair 5_1_global_route 5_2_detail_route final
+
 $(foreach stage,$(STAGES),$(BUILD)/$(stage).odb): $(BUILD)/%.odb: $(BUILD)/stamps/%.sha
 	@mkdir -p $(BUILD)/logs
 	cd $(BUILD) && $(LAYOUT) $(CURDIR)/$(lastword $(INPUTS_$*)) > logs/$*.log 2>&1 \
@@ -102,6 +137,14 @@ $(foreach stage,$(STAGES),$(BUILD)/$(stage).odb): $(BUILD)/%.odb: $(BUILD)/stamp
 floorplan: $(BUILD)/2_4_pdn.odb
 
 place: $(BUILD)/3_3_detail_place.odb
+
+cts: $(BUILD)/4_2_cts_repair.odb
+
+global-route: $(BUILD)/5_1_global_route.odb
+
+route: $(BUILD)/5_2_detail_route.odb
+
+final: $(BUILD)/final.odb
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -153,7 +196,8 @@ eqcheck: $(BUILD)/1_synth.v $(EQUIV_JOB)
 
 clean:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.def $(BUILD)/stamps $(BUILD)/stages \
-	    $(BUILD)/logs $(BUILD)/reports $(BUILD)/equivalence $(BUILD)/lib $(BUILD)/scan_chains.txt
+	    $(BUILD)/logs $(BUILD)/reports $(BUILD)/equivalence $(BUILD)/lib $(BUILD)/lib_fast $(BUILD)/lib_cts \
+	    $(BUILD)/scan_chains.txt
 
 # ------------------------------------------------------------------------------
 # Sign-off runs and continuous integration

@@ -102,15 +102,19 @@ for {set t 0} {$t < 8} {incr t} {
 
 # The read-return buffer waits on the band's north edge, on the way from the
 # south read data to the north outputs. The write-data buffer waits on the
-# south edge, on the way to the south write data.
+# south edge, on the way to the south write data. The halves stand a pin
+# channel of the pad rows apart, because 8 um overflowed at their pins, and
+# each pair stands one channel off its pad row, because a 2 um slit against
+# the row's halo overflowed at its corner. Both halves stand in R0, because
+# the router left about 670 violations at the M4 pins of the mirrored one.
 set buffer_width   8.36
 set buffer_height  33.6
-set buffer_channel 8.0
+set buffer_channel 12.5
 
 foreach {path x y} [list \
-    u_read_path  [expr {$core_left + 0.66 * $core_width}] [expr {$band_top - $buffer_height}] \
-    u_write_path [expr {$core_left + 0.54 * $core_width}] $band_bottom] {
-    place_at "$path.g_buffer\[1\].u_sram.u_macro" $x $y MY
+    u_read_path  [expr {$core_left + 0.66 * $core_width}] [expr {$band_top - $buffer_height - $buffer_channel}] \
+    u_write_path [expr {$core_left + 0.54 * $core_width}] [expr {$band_bottom + $buffer_channel}]] {
+    place_at "$path.g_buffer\[1\].u_sram.u_macro" $x $y R0
     place_at "$path.g_buffer\[0\].u_sram.u_macro" [expr {$x + $buffer_width + $buffer_channel}] $y R0
 }
 

@@ -9,7 +9,6 @@ read_db $build_dir/2_2_macro_place.odb
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set die   [$block getDieArea]
-set die_width [expr {[$die xMax] / double($dbu)}]
 
 # The centre band lies between the two pad rows.
 set band_bottom 0.0
@@ -34,23 +33,15 @@ proc ports {pattern} {
     }
 }
 
-proc span {low high} {
-    global die_width
-    format "%.2f-%.2f" [expr {$low * $die_width}] [expr {$high * $die_width}]
-}
-
 # ------------------------------------------------------------------------------
 # North and south edges
 # ------------------------------------------------------------------------------
 
-# Along both edges, west to east: requests, which meet the tags in the west
-# half; write data, which passes the write-data buffer; read data, which
-# passes the read-return buffer further east.
-foreach {edge side} {top n bottom s} {
-    set_io_pin_constraint -region $edge:[span 0.08 0.40] -pin_names [ports ${side}_req_*]
-    set_io_pin_constraint -region $edge:[span 0.40 0.66] -pin_names [ports ${side}_wdata*]
-    set_io_pin_constraint -region $edge:[span 0.66 0.95] -pin_names [ports ${side}_rdata*]
-}
+# Every north and south wire crosses a pad row in one of its pin channels.
+# Spans by bus put 130 pins into two or three channels and overflowed them,
+# so the pins of each edge may take any channel.
+set_io_pin_constraint -region top:* -pin_names [ports n_*]
+set_io_pin_constraint -region bottom:* -pin_names [ports s_*]
 
 # ------------------------------------------------------------------------------
 # West edge
@@ -68,6 +59,24 @@ set_io_pin_constraint -region [west 0.55 0.98] -pin_names [ports apb_*]
 set_io_pin_constraint -region [west 0.40 0.55] -pin_names {clk rst_n pclk presetn}
 set_io_pin_constraint -region [west 0.02 0.40] -pin_names [concat test_mode scan_en [ports scan_in*] [ports scan_out*]]
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# ------------------------------------------------------------------------------
+# Pad macro shadows
+# ------------------------------------------------------------------------------
+
+# The pad rows stand 1.1 um from the north and south edges, so a pin below a
+# pad macro must run along the edge to the next pin channel. Such jogs
+# overflowed global routing there, so pins go only where the channels meet
+# the edge.
+set shadows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set box [$inst getBBox]
+    set edge [expr {[$box yMin] < [$die yMax] / 2 ? "bottom" : "top"}]
+    lappend shadows -exclude [format "%s:%.2f-%.2f" $edge \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+}
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks \
+    {*}$shadows
 
 write_db $build_dir/2_3_pin_place.odb

@@ -1,0 +1,59 @@
+# ==============================================================================
+# global_route.tcl: global routing and repair on its wires
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup_corners.tcl]
+
+read_db $build_dir/4_2_cts_repair.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7_75t_*}
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# With 0.25 on every layer the overflow lay on horizontal M4 and M6 edges
+# where the band's buses turn into the pin channels, and every such edge
+# still had free tracks. M4 holds only the macros' pins and M5 to M7 none,
+# so they keep less in reserve. M2 and M3 keep the platform's share for the
+# cells' pin access.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4    0.15
+set_global_routing_layer_adjustment M5-M7 0.10
+
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ------------------------------------------------------------------------------
+# Repair at both corners
+# ------------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 4
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+check_placement -verbose
+
+foreach corner $corners {
+    report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+    report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build_dir/5_1_global_route.odb
