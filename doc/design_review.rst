@@ -81,9 +81,11 @@ those of the specification, section 3.
      - A forced clear on ``test_mode`` rising, a scan enable qualified by
        ``test_mode`` and a non-scan clear-done flag, and a stated tester entry
        sequence.
-     - ``test=test_mode``, scan shift simulation (not yet written)
+     - ``test=test_mode``, scan shift simulation (``make scan-sim``)
      - ``test=test_mode`` passed in the sign-off bench check of 20:29. The
-       scan shift simulation has not been written or run.
+       scan shift simulation (21:40) flushed all 24 chains with no key or
+       round-key word on ``scan_out`` and every cleared register at 0, and
+       failed on a copy with a broken chain.
    * - R6
      - A short ``rst_n`` pulse during an APB transfer resets half of the
        bridge's handshake, so a rotate command can run twice or answer OKAY
@@ -148,8 +150,9 @@ those of the specification, section 3.
      - first synthesis cell count (``runs/``), ``miss_pad_blocks_per_cycle``
        in ``test=workload``
      - The first synthesis gave 108,727 cells at 5 units and 79,301 at 2, so
-       ``ROUND_UNITS`` is 2. ``test=workload`` measured 0.499 blocks per cycle
-       at 5 units and has not been run at 2.
+       ``ROUND_UNITS`` is 2. ``test=workload`` measured 0.2 blocks per cycle
+       at 2 units in the sign-off bench check of 22:30, and 0.499 at 5 units
+       in that of 20:29.
    * - R12
      - Pin channel rows of 6 to 8 um get no tap cells from the stock insertion,
        which leaves about 14,000 cells beyond the tap distance.
@@ -179,9 +182,10 @@ those of the specification, section 3.
        and of both buffer stores before clear-done is set (2,048 cycles, 2,200
        allowed).
      - ``test=test_mode`` (every pad and buffer word zero after the clear),
-       scan shift simulation (not yet written)
+       scan shift simulation (``make scan-sim``)
      - ``test=test_mode`` passed in the sign-off bench check of 20:29. The
-       scan shift simulation has not been written or run.
+       scan shift simulation (21:40) passed, and failed on a copy whose
+       entry was cut short, which left pad and buffer words set.
    * - R15
      - BIST is requested after beat 0 of a write whose request is not yet
        accepted. Its other beats are refused as data ahead of a request, and
@@ -301,7 +305,7 @@ stage within the SLVT share. The round met the stage by the synthesis layout
 estimate with 6.5% SLVT cells, once the entry multiplexer was moved behind the
 S-boxes (``runs/round_unit_slow.rst``).
 
-The sign-off bench check of 20:29 passed all twelve testbench runs at five
+The sign-off bench check of 22:30 passed all twelve testbench runs at two
 round units. The figures it measured against the budgets above are given in
 the following table.
 
@@ -312,5 +316,6 @@ write hit throughput        16 B/cycle  16 B/cycle
 read hit throughput         16 B/cycle  16 B/cycle
 write hit latency           6 cycles    6 cycles
 read hit latency            3 cycles    3 cycles
+miss pad rate (per cycle)   0.2         0.2
 ``BIST_CYCLES``             21,000      20,484
 ==========================  ==========  ==========

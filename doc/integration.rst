@@ -30,10 +30,18 @@ west    ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``,   135    clock, re
         ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``          test distribution
 ======  ======================================================  =====  ========================
 
-The south pins line up with the controller's pins by abutment, so the pin
-order of the south edge must match the controller's abstract. The block
-assumes the timing budgets of the following table outside its pins. Each
-port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
+On the north and south edges the pins stand only where the pad rows' pin
+channels (and the 1 um gaps between back-to-back pad macros) meet the edge,
+never below a pad macro, because the pad rows stand 1.1 um from the edge and
+such pins overflowed global routing. Within an edge the pin placer takes any
+channel and any order, since spans by bus overflowed the channels they were
+given. The positions are read from the abstract LEF.
+
+The south pins line up with the controller's pins by abutment, so the pin order
+of the south edge must match the controller's abstract. The pin placer does not
+read the controller's order, so matching the two is open. The block assumes the
+timing budgets of the following table outside its pins. Each port is driven by
+a ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
 
 ==================  ===============  ===============  =========================
 Ports               Clock            Input delay      Output delay
@@ -125,8 +133,8 @@ was signed off with.
 
 The block's power is estimated at about 90 mW at full traffic, of which about
 40 mW are in the SRAMs at the specification's figures and about 50 mW in logic,
-most of it in the AES ring. These are estimates until sign-off power has been run on the
-routed layout.
+most of it in the AES ring. These are estimates until sign-off power has been
+run on the routed layout.
 
 5.1 IR budget
 -------------
@@ -143,9 +151,9 @@ chip: package, bumps and chip grid down to the M9 feeds    chip budget less 2.5%
 
 The block's 2.5% is to be met with the SRAM power spread as in the limits.
 Sign-off power and static IR have not been run. The local drop of four active
-pad macros during memory BIST and the forced clear is to be checked by a
-static IR run for each BIST group, which has not been run either. The chip's IR analysis should use the block's own power, not an
-average over its area.
+pad macros during memory BIST and the forced clear is to be checked by a static
+IR run for each BIST group, which has not been run either. The chip's IR
+analysis should use the block's own power, not an average over its area.
 
 6 Hand-off views
 ================

@@ -665,6 +665,29 @@ covers that without long delay chains on the 4,416 pad macro inputs. The same
 offset gives 40 ps more to the pad read stage, and the macro input paths, which
 are short, give it up.
 
+Each macro clock pin is driven by its wrapper's clock gate. The clock tree is
+built on run-time copies of the three SRAM views in which every macro clock
+pin carries a clock-tree insertion delay of 40 ps, written by
+``scripts/sram_clock_views.py``. The tree builder balances every sink to its
+insertion delay, so it clocks the macros 40 ps early and still balances each
+gated branch against the free ones. Only the tree stage reads the copies, and
+it stops if a macro clock pin lies more than the skew limit (20 ps) from the
+offset. Timing and repair read the kit's views. The offsets measured in the
+run of 22:15 are given in the following table (``runs/clock_route.rst``,
+section 2).
+
+=============  ===============
+Corner         Offset (ps)
+=============  ===============
+SS, 100 C      27.8 to 42.6
+FF, 0 C        9.5 to 26.9
+=============  ===============
+
+The offset is built at the slow corner and shrinks with the whole tree at the
+fast corner, where the macro inputs get 10 to 27 ps instead of the 33 ps
+estimated above. Hold repair at the fast corner covers the rest, and the
+run of 22:15 had +4.6 ps of hold there after the tree and its repair.
+
 13 Floorplan
 ============
 
@@ -709,19 +732,22 @@ The floorplan is sketched below.
 
 ::
 
-    north edge: n_* pins
+    north edge: n_* pins, in the pin channels only
    +------------------------------------------------------------+
    | pad row N: 16 pad macros, 8 face-to-face pairs             |
    |   [P|ch|P] [P|ch|P] ... pin channels 12.5 to 13.5 um wide  |
    +------------------------------------------------------------+
-   | centre band (74 to 79 um): north I/O registers, tags,      |
-   | lookup, miss controller, ring, buffers, XORs,              |
-   | south I/O registers                                        |
+   | 8 um strip at half density                                 |
+   |   tags (4 pairs)                  read-return buffer [B B] |
+   | centre band (74 to 79 um): north I/O registers, lookup,    |
+   | miss controller, ring, XORs, south I/O registers           |
    | west end: APB bridge, registers, BIST, clock, reset entry  |
+   |                         write-data buffer [B B]            |
+   | 8 um strip at half density                                 |
    +------------------------------------------------------------+
    | pad row S: 16 pad macros, 8 face-to-face pairs             |
    +------------------------------------------------------------+
-    south edge: s_* pins
+    south edge: s_* pins, in the pin channels only
 
 Pad macro m = {way, block, set[8]} is placed in the north row for set[8] = 0
 and in the south row for set[8] = 1, with {way, block} running from west to
@@ -737,6 +763,34 @@ BIST multiplexers and comparators and the first level of both pad read trees.
 Back-to-back macros of neighbouring pairs sit 1 um apart with overlapping
 halos. The channel rows are shorter than the 14 um that the stock tap insertion
 serves, so the floorplan script places a tap cell in every channel row segment.
+
+The eight tag macros stand on the band's north edge from 0.22 of the core
+width eastwards, as four face-to-face pairs of one way each. The two halves of
+the read-return buffer stand near the north edge at 0.66 of the core width,
+and those of the write-data buffer near the south edge at 0.54, each on the
+way from its source to its outputs. The buffer macros are placed as follows,
+with the global-route overflow that each rule removed (``runs/clock_route.rst``,
+section 3):
+
+* The two halves of a buffer stand 12.5 um apart, the width of a pad pin
+  channel. At 8 um the gcells between their facing pins overflowed.
+* Each buffer pair stands 12.5 um off its pad row's halo. A 2 um slit
+  between the write-data buffer and the south row's halo overflowed at its
+  corner.
+* Both halves stand in R0, not face to face. In the run of 22:11 the mirrored
+  half of each pair had all but a few of the 675 detailed-route violations
+  at its M4 pins.
+
+The R0 placement did not cure those violations. In the run of 22:15 all four
+buffer macros had them (818 in all), because half the signal pins of the
+``fakeregfile_128x64`` abstract lie within 36 nm of the end of an M4 supply
+rail. The detailed route of the block is therefore not clean.
+
+The band's buses turn into the pin channels along both edges of the band,
+where global routing overflowed on M2 and M4. Global placement therefore holds
+cells to half density in an 8 um strip above the south row and below the north
+row. The strips are removed after global placement, because the tap cells
+under them would fail the legality check.
 
 The placement runs give the ring no region of its own and leave its units to
 the global placer. At two units the loop has only two hops.
@@ -754,10 +808,21 @@ south   ``s_*``                                         314
 west    ``clk``, ``pclk``, resets, ``apb_*``, test      135
 ======  ==============================================  =====
 
-A channel side has 54 request pins and 130 pins for each data channel. On 377
-um that is one pin per 1.2 um, far wider than the track pitch of the vertical
-layers (48 nm on M5). North and south I/O wires cross the pad rows on M5 and
-M7.
+A channel side has 54 request pins and 130 pins for each data channel. The
+pad rows stand 1.1 um from the north and south edges, so no pin is placed
+below a pad macro, where its wire would have to run along the edge to the
+next pin channel. The north and south pins therefore stand only where the
+pin channels (and the 1 um gaps between back-to-back macros) meet the edge,
+and the pins of each edge may take any of them in any order. With 8 channels
+of 12.5 um and 7 gaps of 1 um, 314 pins have 107 um, or one pin per 0.34 um,
+about seven M5 tracks at the 48 nm pitch. North and south I/O wires cross the
+pad rows on M5 and M7.
+
+Both rules come from global-route overflow (``runs/clock_route.rst``, section
+3). The jogs of pins placed below a pad macro overflowed the gcells along the
+edge. An earlier placement with a span of the edge for each bus gave the
+write data (about 130 pins) only two or three channels to cross its pad row,
+and those channels overflowed.
 
 13.4 M7 reservation
 -------------------
@@ -856,9 +921,9 @@ Run                       Content
 15.2 Results
 ------------
 
-The sign-off bench check of 20:29 ran the twelve testbench runs at
-``ROUND_UNITS`` = 5 and passed all of them. The figures it printed are given
-in the following table.
+The sign-off bench check has run at ``ROUND_UNITS`` = 2 since 21:00. The check
+of 22:30 passed all twelve testbench runs, and the figures it printed are
+given in the following table.
 
 ====================================  ==========  ============
 Figure                                Measured    Target
@@ -867,13 +932,23 @@ write hit throughput                  16 B/cycle  16 B/cycle
 read hit throughput                   16 B/cycle  16 B/cycle
 write hit latency (worst)             6 cycles    6 or fewer
 read hit latency                      3 cycles    3 or fewer
-miss pad rate                         0.499       0.5 at 5 units
+miss pad rate                         0.2         0.2 at 2 units
 ``BIST_CYCLES``                       20,484      under 40,000
 ====================================  ==========  ============
 
-The testbench has not yet been run at ``ROUND_UNITS`` = 2, so the miss pad rate
-of 0.2 at the chosen size comes only from the unit testbench of the pad
-generator (0.200 blocks per cycle, ``runs/round_unit_slow.rst``).
+The check of 20:29, at five units, passed the same runs with a miss pad rate
+of 0.499 against 0.5.
+
+The mutant check of 22:20 caught 26 of 30 mutants over all modules and 19 of
+20 in the control logic, both above the check's limits. It still ended in a
+failure, because the pending list keeps a row for the score over all modules
+that no longer applies. The four survivors over all modules lie in the
+clock-gate test enable, the south request queue's fill match, the tag
+store's fill enable and the qualified scan enable. The survivor in the
+control logic lies in the pad store's write select of macro 4.
+
+The coverage check of 21:15 passed, with 1,205 of 1,212 lines (99.4%) and
+542 of 549 branches (98.7%) covered.
 
 15.3 Other checks
 -----------------
@@ -886,14 +961,22 @@ Check                                              State
 =================================================  ==========================================
 Murphi models (``make model``)                     run, no error (``doc/models.rst``)
 Python reference model against FIPS-197 vectors    run, 27 of 27 pass (``doc/models.rst``)
-four-state simulation, no unknown control output   planned, not run
-scan shift simulation through every chain          not yet written
+four-state simulation, no unknown control output   run, passed (``make x-check``, 21:40)
+scan shift simulation through every chain          run, passed (``make scan-sim``, 21:40)
 equivalence of each flow netlist to the RTL        in CI after the flow
 placed timing, all three modes                     run, recorded in ``runs/``
-sign-off with ``signoff``, all three modes         bench check only, SIGNOFF PARTIAL
+clock tree and routing, ``func`` mode              run (22:15), 818 route violations
+sign-off with ``signoff``, all three modes         bench, coverage and mutant checks alone
 sign-off power and static IR                       not yet run
 static IR per BIST group (section 14)              not yet run
 =================================================  ==========================================
+
+The scan shift simulation flushes all 24 chains of the placed netlist (12,983
+flops in 1,250 shift cycles), finds no key or round-key word on ``scan_out``
+and every cleared register at 0. It failed on a copy with one
+broken chain and a cut-short entry (``make scan-sim-bad``). The four-state
+check found no unknown control output in 3,493 samples over four resets, and
+failed on a copy with an unknown ready output (``make x-check-bad``).
 
 The project writes no check of its own for what ``signoff`` covers. Results
 are recorded in ``runs/``.
