@@ -24,6 +24,13 @@ Run   Date (UTC)          Stage        RU    WNS (ps)           TNS (ps)      Ho
 6     2026-12-25 21:15    placement    2     func +17.5,        0             +5.0       n/a       n/a  not read    ``placement.rst``
                                              bist +17.5,
                                              shift +380.5
+7     2026-12-25 22:20    placement    2     func -1.7,         -1.7 (func)   +2.9       n/a       n/a  not read    ``placement.rst``
+                                             bist -99.7
+8     2026-12-25 22:15    tree         2     func +9.1          0             +4.6 (FF)  n/a       n/a  11,177      ``clock_route.rst``
+9     2026-12-25 22:15    global rt.   2     func +12.7         0             +6.4 (FF)  6 edges   n/a  11,439      ``clock_route.rst``
+10    2026-12-25 22:15    detail rt.   2     func -33.4         -62.3         +6.4 (FF)  n/a       818  11,439      ``clock_route.rst``
 ====  ==================  ===========  ====  =================  ============  =========  ========  ===  ==========  ==================================
 
-No run has reached the clock tree, routing or sign-off yet.
+Runs 8 to 10 used the reworked floorplan of ``clock_route.rst`` and
+repaired and timed the func mode alone after the tree. No run has reached
+the GDS or a whole sign-off yet.

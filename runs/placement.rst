@@ -52,7 +52,20 @@ of that run found a core of 374.65 by 249.75 um at 62.1% utilization, 24
 chains with at most 561 flops, 12,983 scan flops and 16.0% SLVT cells of
 89,532 placed cells.
 
-4. Not checked
+4. Same-set lookup (22:20)
+==========================
+
+The lookup change that lets requests of one set pass behind hits was
+placed in a clean clone, through the CI steps. Func met within 1.7 ps
+(``u_tag_store.g_macro[2]`` into ``u_lookup.l2_hit``, the tag compare in one
+stage), but bist missed by 99.7 ps from ``u_write_path.ahead`` into the core
+control state. That path runs through the BIST drain's no-data-ahead sign,
+which a weak gate drove across the band with a 397 ps slew, and which func
+holds off by case analysis, so repair did not see it. The flag is now a
+register loaded from the next count and holds the same value in the same
+cycle.
+
+5. Not checked
 ==============
 
 No clock tree was built, so every figure uses ideal clocks, and hold is not
