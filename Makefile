@@ -20,7 +20,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 FUNC_SDC    := constraints/ime_func.sdc constraints/ime_common.sdc
 
 .PHONY: all synth floorplan place cts global-route route final timing-place picture check-floorplan \
-        eqcheck clean FORCE
+        check-route gds eqcheck clean FORCE
 all: place
 
 FORCE:
@@ -166,6 +166,30 @@ check-floorplan: $(BUILD)/3_3_detail_place.odb scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/2_1_floorplan.def --placed $(BUILD)/3_place.def \
 	    --flow flow $(addprefix --lef ,$(LEFS))
 
+# The gate after routing reads the summary of the final stage, and lets a
+# fault pass only under a route_drc or route_slack row of signoff/pending.
+check-route: $(BUILD)/final.odb scripts/check_route.py signoff/pending
+	python3 scripts/check_route.py --summary $(BUILD)/reports/final_summary.txt --pending signoff/pending
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+# The kit's cell layouts and layer map are read in place. The SRAM macros
+# have no layout in the kit and stay empty cells.
+PYTHON_EXE ?= python3
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS      = $(sort $(wildcard $(PLATFORM_DIR)/gds/*.gds))
+
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/def_to_gds.py
+	@mkdir -p $(BUILD)/logs
+	$(PYTHON_EXE) scripts/def_to_gds.py --def $(BUILD)/final.def --tech $(KLAYOUT_TECH) --top ime \
+	    $(addprefix --lef ,$(LEFS)) $(addprefix --gds ,$(CELL_GDS)) --empty 'fake.*' --output $@ \
+	    > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	cat $(BUILD)/logs/gds.log
+
 # The picture is drawn by OpenROAD's viewer from the placed DEF.
 picture: doc/placed.png
 
@@ -178,13 +202,18 @@ doc/placed.png: $(BUILD)/3_3_detail_place.odb flow/picture.tcl
 # Equivalence
 # ------------------------------------------------------------------------------
 
-eqcheck: $(BUILD)/1_synth.v $(EQUIV_JOB)
+# The routed netlist is compared with the RTL. Scan is stitched in the layout
+# and its outputs are gated by test_mode, while the RTL ties them low, so
+# scan_out is taken off both sides and scan_en is held at 0 by the job.
+EQUIV_DROPPED_PORTS := scan_out
+
+eqcheck: $(BUILD)/final.odb $(EQUIV_JOB) scripts/equivalence_netlist.py
 	set -e; \
 	work=$$(cd $(BUILD) && pwd -P)/equivalence; \
 	rm -rf $$work; \
 	mkdir -p $$work/out; \
 	$(REFERENCE) -o $$work/out/ref.v $(RTL) > $$work/reference.log 2>&1 || { tail -20 $$work/reference.log; exit 1; }; \
-	cp $(BUILD)/1_synth.v $$work/out/net.v; \
+	python3 scripts/equivalence_netlist.py $(addprefix --drop-port ,$(EQUIV_DROPPED_PORTS)) $(BUILD)/final.v $$work/out/net.v; \
 	cp -r $(BUILD)/stages $$work/out/st; \
 	cp $(EQUIV_JOB) $$work/job.yaml; \
 	printf "liberty_files: [%s]\n" "$$(printf "'%s', " $(abspath $(CELL_LIBS) $(MACRO_LIBS)) | sed 's/, $$//')" >> $$work/job.yaml; \
@@ -197,7 +226,7 @@ eqcheck: $(BUILD)/1_synth.v $(EQUIV_JOB)
 clean:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.def $(BUILD)/stamps $(BUILD)/stages \
 	    $(BUILD)/logs $(BUILD)/reports $(BUILD)/equivalence $(BUILD)/lib $(BUILD)/lib_fast $(BUILD)/lib_cts \
-	    $(BUILD)/scan_chains.txt
+	    $(BUILD)/scan_chains.txt $(BUILD)/final.gds
 
 # ------------------------------------------------------------------------------
 # Sign-off runs and continuous integration
@@ -222,6 +251,9 @@ ci:
 	$(MAKE) place
 	$(MAKE) timing-place
 	$(MAKE) check-floorplan
+	$(MAKE) final
+	$(MAKE) check-route
+	$(MAKE) gds
 	$(MAKE) early
 	$(MAKE) eqcheck
 

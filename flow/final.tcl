@@ -42,3 +42,43 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_clock_skew -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ------------------------------------------------------------------------------
+# Summary for the route gate
+# ------------------------------------------------------------------------------
+
+# The router writes one "violation type" record for each marker, and nothing
+# when it is clean. Any other text stops the stage rather than count as zero.
+set drc_report $build_dir/reports/route_drc.rpt
+set drc_file [open $drc_report r]
+set drc_text [read $drc_file]
+close $drc_file
+set route_violations [regexp -all -line {^\s*violation type:} $drc_text]
+if {$route_violations == 0 && [string trim $drc_text] ne ""} {
+    error "unparsed router report $drc_report"
+}
+
+set unrouted_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted_nets
+    }
+}
+
+set summary [open $build_dir/reports/final_summary.txt w]
+puts $summary [format "%-24s %s" mode func]
+foreach corner $corners {
+    puts $summary [format "%-24s %.3f" setup_slack_${corner}_ps [sta::worst_slack -max -scene $corner]]
+    puts $summary [format "%-24s %.3f" hold_slack_${corner}_ps [sta::worst_slack -min -scene $corner]]
+}
+puts $summary [format "%-24s %.3f" setup_tns_ps [sta::total_negative_slack -max]]
+puts $summary [format "%-24s %.3f" hold_tns_ps [sta::total_negative_slack -min]]
+puts $summary [format "%-24s %d" route_violations $route_violations]
+puts $summary [format "%-24s %d" unrouted_nets $unrouted_nets]
+close $summary
