@@ -14,9 +14,10 @@ EQUIV_THREADS ?= 8
 # CELL_LIBS, MACRO_LIBS and SYNTH_SDC in the environment.
 SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
 
-# The flat word-level reference of the RTL for equivalence.
+# The flat word-level reference of the RTL for equivalence, without the
+# ports in EQUIV_DROPPED_PORTS.
 REFERENCE = gatesyn ref --top ime --threads $(EQUIV_THREADS) \
-    $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS))
+    $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) $(addprefix --remove-port ,$(EQUIV_DROPPED_PORTS))
 
 # ------------------------------------------------------------------------------
 # Layout
