@@ -254,6 +254,8 @@ ci:
 	$(MAKE) final
 	$(MAKE) check-route
 	$(MAKE) gds
+	$(MAKE) scan-sim
+	$(MAKE) x-check
 	$(MAKE) early
 	$(MAKE) eqcheck
 
