@@ -29,8 +29,12 @@ Run   Date (UTC)          Stage        RU    WNS (ps)           TNS (ps)      Ho
 8     2026-12-25 22:15    tree         2     func +9.1          0             +4.6 (FF)  n/a       n/a  11,177      ``clock_route.rst``
 9     2026-12-25 22:15    global rt.   2     func +12.7         0             +6.4 (FF)  6 edges   n/a  11,439      ``clock_route.rst``
 10    2026-12-25 22:15    detail rt.   2     func -33.4         -62.3         +6.4 (FF)  n/a       818  11,439      ``clock_route.rst``
+11    2026-12-25 22:31    detail rt.   2     func +0.9          0             +6.2 (FF)  2 edges   0    not read    ``signoff_timing.rst`` (flow)
+12    2026-12-25 23:00    sign-off     2     func -2.8,         -3.9 (func)   shift      n/a       n/a  n/a         ``signoff_timing.rst``
+      (timing only)                          bist -2.8                        -65.3
 ====  ==================  ===========  ====  =================  ============  =========  ========  ===  ==========  ==================================
 
-Runs 8 to 10 used the reworked floorplan of ``clock_route.rst`` and
-repaired and timed the func mode alone after the tree. No run has reached
+Runs 8 to 12 used the reworked floorplan of ``clock_route.rst``, and the
+flow repaired and timed the func mode alone after the tree. Run 11 is the
+first clean route; run 12 is the sign-off timing group on it. No run has reached
 the GDS or a whole sign-off yet.

@@ -11,9 +11,11 @@ integration as a partition.
 
 ![Placed layout: pad macro rows north and south, tags, buffers and logic in the centre band](doc/placed.png)
 
-The design is **not signed off**. The layout has been taken through detailed
-placement; clock tree, routing, GDS and the whole sign-off run have not been
-done yet.
+The design is **not signed off**. The layout has been taken through the clock
+tree, detailed routing with no router violation, and the GDS, and the
+sign-off timing group has been run on it once. A whole sign-off run (power,
+IR drop, DRC, LVS) has not been made yet, and the misses found so far stand
+in `signoff/pending` and below.
 
 ## Targets and measured results
 
@@ -22,20 +24,23 @@ measured so far, with the run and commit that gave it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 21 ps | 694 ps | func +17.5 ps, bist +17.5 ps, shift +380.5 ps (placed, ideal clocks) | `runs/placement.rst` 21:15, eca1680 |
-| Hold at FF, 8 ps | 0 ps slack | not run (no clock tree) | |
-| Write hit, request to ciphertext | 6 cycles | 6 | sign-off bench, eca1680 |
-| Read data with a resident pad | 3 cycles | 3 | sign-off bench, eca1680 |
-| Hit throughput, each direction | 16 B/cycle | 16 write, 16 read | sign-off bench, eca1680 |
-| Miss throughput at `ROUND_UNITS` = 2 | 0.2 blocks/cycle | 0.201 | sign-off bench, eca1680 |
-| Memory BIST over 44 macros | < 40,000 cycles | 20,484 | sign-off bench, eca1680 |
-| Cells (planned size) | about 80,000 | 79,301 synthesized, 89,532 placed | `runs/sizing.rst`, `runs/placement.rst` |
-| SLVT share of cells | at most 28% | 16.0% (placed) | floorplan check, 21:15 run |
-| Starting utilization, aspect | 62%, 1.5:1 | 62.1%, 1.500 (374.65 x 249.75 um core) | floorplan check, 21:15 run |
-| Scan | 24 chains, at most 600 flops | 24 chains, longest 561 | floorplan check, 21:15 run |
-| M7 reservation | one third of the tracks | 16 full-height channels, 33.4% of the width | floorplan check, 21:15 run |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 21 ps | 694 ps | func and bist -2.8 ps on 2 endpoints (sign-off, routed); +0.85 ps by the flow's own extraction | `runs/signoff_timing.rst`, run 12 |
+| Hold, 8 ps, every corner | 0 ps slack | func +6.2 ps at FF; shift -65.3 ps on 4 scan inputs (sign-off, routed) | `runs/signoff_timing.rst`, run 12 |
+| Write hit, request to ciphertext | 6 cycles | 6, including a write-back one cycle behind a read of its set | sign-off bench check, 8fcfdf8 |
+| Read data with a resident pad | 3 cycles | 3 | sign-off bench check, 8fcfdf8 |
+| Hit throughput, each direction | 16 B/cycle | 16 write, 16 read; one-set mixed stream 16 each way | sign-off bench check, 8fcfdf8 |
+| Miss throughput at `ROUND_UNITS` = 2 | 0.2 blocks/cycle | 0.2 | sign-off bench check, 8fcfdf8 |
+| Memory BIST over 44 macros | < 40,000 cycles | 20,484 | sign-off bench check, 8fcfdf8 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | sign-off mutant check, 8fcfdf8 |
+| Coverage of lines and branches | 90% | 1,205 of 1,212 lines, 542 of 549 branches | sign-off coverage check, 21:11 |
+| Cells (planned size) | about 80,000 | 79,301 synthesized | `runs/sizing.rst` |
+| SLVT share of cells | at most 28% | 18.0% (placed) | floorplan check, CI |
+| Starting utilization, aspect | 62%, 1.5:1 | 62.1%, 1.500 | floorplan check, CI |
+| Scan | 24 chains, at most 600 flops | 24 chains, longest 561, every chain flushed, no key bit on scan_out | floorplan check and `make scan-sim` |
+| M7 reservation | one third of the tracks | 16 full-height channels, 33.4% of the width | floorplan check, CI |
+| Router violations, unrouted nets | 0 | 0, 0 | `make check-route`, run 11 |
 | Static IR drop per rail | 2.5% | not run | |
-| Setup and hold, every mode, extracted | 0 ps slack | not run | |
+| DRC, LVS, power | clean | not run | |
 
 Figures from the SRAM macros rest on their abstract, typical-only views and
 are estimates.
@@ -47,10 +52,12 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off checks of lock, design, bench and mutants, synthesis and
-the layout through detailed placement at full size, placed timing in every
-mode, the floorplan and scan check (`scripts/check_floorplan.py`), the early
-constraint check on the placed DEF, and equivalence of the synthesized
-netlist with the RTL. `make model` runs the reference model's tests and the
+the layout at full size through detailed routing and the GDS, placed timing
+in every mode, the floorplan and scan check (`scripts/check_floorplan.py`),
+the route gate (`scripts/check_route.py`: no router violation, no unrouted
+net, no negative slack), the scan shift simulation and the four-state reset
+check, the early constraint check on the placed DEF, and equivalence of the
+routed netlist with the RTL. It takes about 20 minutes. `make model` runs the reference model's tests and the
 Murphi models outside CI.
 
 The project needs the installed `signoff` command, which is the project's
@@ -62,13 +69,17 @@ single level, so flat timing across a hierarchy does not apply to it.
 
 ## Open items
 
-- Clock tree, routing, GDS, the hand-off views and a whole sign-off run.
+- A whole sign-off run, with power, IR drop, DRC and LVS, and the IR run for
+  each BIST group of four pad macros.
+- Sign-off timing on the routed layout: 2.8 ps of setup on the north
+  write-data valid, 65 ps of hold on four scan inputs in shift, 17 pins
+  0.9 ps over the slew limit and 30 ports without a port buffer
+  (`runs/signoff_timing.rst`). These go to an ECO stage.
 - The locked limits give the fabric, controller and APB port budgets in func
   and bist only, and the scan budgets in shift only, so the constraint check
   finds ports without a delay in the other modes (`signoff/pending`).
-- Coverage, gate-level simulation, the scan shift simulation and the
-  four-state simulation of the reset state are not run yet.
-- IR drop, including one run for each BIST group of four pad macros.
+- The south pin order has not been matched to the controller's abstract.
+- Gate-level simulation and the RTL freeze.
 
 ## Contents
 
