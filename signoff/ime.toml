@@ -57,3 +57,14 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+# Lines are 64-byte aligned and APB registers are 32-bit words, so the low
+# address bits carry no information.
+[[allow]]
+what   = "unread_input"
+names  = ["n_req_addr[0]", "n_req_addr[1]", "n_req_addr[2]", "n_req_addr[3]", "n_req_addr[4]", "n_req_addr[5]", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "line addresses have bits 5:0 zero and APB addresses are word aligned, as the interface specification states"
