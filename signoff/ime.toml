@@ -68,3 +68,42 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what   = "unread_input"
 names  = ["n_req_addr[0]", "n_req_addr[1]", "n_req_addr[2]", "n_req_addr[3]", "n_req_addr[4]", "n_req_addr[5]", "apb_paddr[0]", "apb_paddr[1]"]
 reason = "line addresses have bits 5:0 zero and APB addresses are word aligned, as the interface specification states"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+# The APB bridge passes each transfer with a four-phase request and
+# acknowledge; each level crosses through a two-flop synchronizer whose
+# stages are reset by the synchronized reset of their own domain.
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_apb_bridge.request", "u_apb_bridge.ack"]
+gated_by = ["u_apb_reset_sync.released", "u_bridge_reset_sync.released"]
+reason   = "four-phase request and acknowledge of the APB bridge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.meta", "u_core_reset_sync.released", "u_north_reset_sync.meta", "u_north_reset_sync.released", "u_south_reset_sync.meta", "u_south_reset_sync.released"]
+reason = "core reset, asserted asynchronously and released through its synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset_sync.meta", "u_apb_reset_sync.released", "u_bridge_reset_sync.meta", "u_bridge_reset_sync.released"]
+reason = "APB reset, synchronized into the APB domain and into the core-side half of the bridge"
+
+# Address, data and direction are held from the request until the
+# acknowledge, so the core samples them only once the synchronized request
+# has arrived; the response is held likewise until the APB side sees the
+# synchronized acknowledge.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.held_write", "u_apb_bridge.held_addr", "u_apb_bridge.held_wdata"]
+reason = "APB transfer held stable until the acknowledge, sampled after the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.core_error", "u_apb_bridge.core_rdata"]
+reason = "core response held stable until the request falls, sampled after the acknowledge synchronizer"
