@@ -32,6 +32,7 @@ Run   Date (UTC)          Stage        RU    WNS (ps)           TNS (ps)      Ho
 11    2026-12-25 22:31    detail rt.   2     func +0.9          0             +6.2 (FF)  2 edges   0    not read    ``signoff_timing.rst`` (flow)
 12    2026-12-25 23:00    sign-off     2     func -2.8,         -3.9 (func)   shift      n/a       n/a  n/a         ``signoff_timing.rst``
       (timing only)                          bist -2.8                        -65.3
+13    2026-12-25 23:22    sign-off     2     as run 12          as run 12     as run 12  n/a       n/a  n/a         ``signoff_whole1.rst`` (unfinished)
 ====  ==================  ===========  ====  =================  ============  =========  ========  ===  ==========  ==================================
 
 Runs 8 to 12 used the reworked floorplan of ``clock_route.rst``, and the

@@ -13,8 +13,9 @@ integration as a partition.
 
 The design is **not signed off**. The layout has been taken through the clock
 tree, detailed routing with no router violation, and the GDS, and the
-sign-off timing group has been run on it once. A whole sign-off run (power,
-IR drop, DRC, LVS) has not been made yet, and the misses found so far stand
+sign-off timing group has been run on it once. A first whole sign-off run had
+passed LVS, power, IR drop, equivalence and the bench when this was written,
+but had not reached DRC and the clock checks; the misses found so far stand
 in `signoff/pending` and below.
 
 ## Targets and measured results
@@ -39,8 +40,9 @@ measured so far, with the run and commit that gave it.
 | Scan | 24 chains, at most 600 flops | 24 chains, longest 561, every chain flushed, no key bit on scan_out | floorplan check and `make scan-sim` |
 | M7 reservation | one third of the tracks | 16 full-height channels, 33.4% of the width | floorplan check, CI |
 | Router violations, unrouted nets | 0 | 0, 0 | `make check-route`, run 11 |
-| Static IR drop per rail | 2.5% | not run | |
-| DRC, LVS, power | clean | not run | |
+| Static IR drop per rail | 2.5% | VDD 1.66%, VSS 2.22%, fed over the M9 pins (not yet at bump sites) | `runs/signoff_whole1.rst` |
+| LVS, power, grid, equivalence, crossings | pass | pass (LVS with the SRAMs as black boxes) | `runs/signoff_whole1.rst` |
+| DRC | clean | not run to its end | |
 
 Figures from the SRAM macros rest on their abstract, typical-only views and
 are estimates.
@@ -69,8 +71,9 @@ single level, so flat timing across a hierarchy does not apply to it.
 
 ## Open items
 
-- A whole sign-off run, with power, IR drop, DRC and LVS, and the IR run for
-  each BIST group of four pad macros.
+- A whole sign-off run to its end (DRC and the clock checks had not
+  finished), IR drop fed at the bump sites, and the IR run for each BIST
+  group of four pad macros.
 - Sign-off timing on the routed layout: 2.8 ps of setup on the north
   write-data valid, 65 ps of hold on four scan inputs in shift, 17 pins
   0.9 ps over the slew limit and 30 ports without a port buffer
