@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup_corners.tcl]
 
 read_db $build_dir/4_1_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+source [file join [file dirname [info script]] modes.tcl]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
@@ -25,6 +25,7 @@ report_tns -digits 1
 
 # The SRAM gates' enables now meet a clock that runs ahead of their
 # registers by the offset and the gated branch, so setup is repaired first.
+# Hold is repaired in func and shift at both corners.
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 4
@@ -32,9 +33,9 @@ repair_timing -hold -hold_margin 4
 detailed_placement
 check_placement -verbose
 
-foreach corner $corners {
-    report_checks -path_delay max -scenes $corner -format slack_only -digits 1
-    report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+foreach scene $scenes {
+    report_checks -path_delay max -scenes $scene -format slack_only -digits 1
+    report_checks -path_delay min -scenes $scene -format slack_only -digits 1
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -15,6 +15,17 @@ set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7_75t_*}
 # Repair
 # ------------------------------------------------------------------------------
 
+# Every port that switches gets its own buffer. The scan outputs are
+# constant in func, where test_mode gates them, so they are buffered by name.
+buffer_ports
+foreach port [get_ports scan_out*] {
+    set port_net [get_nets -of_objects $port]
+    set driver [get_cells -of_objects [get_pins -of_objects $port_net -filter "direction == output"]]
+    if {![string match BUF* [get_property $driver ref_name]]} {
+        insert_buffer -net $port_net -buffer_cell BUFx2_ASAP7_75t_L -buffer_name scan_out_buffer
+    }
+}
+
 # The scan enable now reaches every scan flop, and gets its buffer tree here.
 estimate_parasitics -placement
 repair_design

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup_corners.tcl]
 
 read_db $build_dir/4_2_cts_repair.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+source [file join [file dirname [info script]] modes.tcl]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
@@ -37,9 +37,12 @@ report_tns -digits 1
 # Repair at both corners
 # ------------------------------------------------------------------------------
 
+# Detailed routing and extraction read a few ps of setup and about 1 ps of
+# slew worse than the global routes (runs/signoff_timing.rst), so repair
+# keeps that much in hand. Hold is repaired in func and shift.
 global_route -start_incremental
-repair_design
-repair_timing -setup
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 4
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
@@ -47,9 +50,9 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 estimate_parasitics -global_routing
 check_placement -verbose
 
-foreach corner $corners {
-    report_checks -path_delay max -scenes $corner -format slack_only -digits 1
-    report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+foreach scene $scenes {
+    report_checks -path_delay max -scenes $scene -format slack_only -digits 1
+    report_checks -path_delay min -scenes $scene -format slack_only -digits 1
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
