@@ -19,7 +19,7 @@ RTL         := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FUNC_SDC    := constraints/ime_func.sdc constraints/ime_common.sdc
 
-.PHONY: all synth floorplan place cts global-route route final timing-place picture check-floorplan \
+.PHONY: all synth floorplan place cts global-route route eco final timing-place picture check-floorplan \
         check-route gds eqcheck clean FORCE
 all: place
 
@@ -118,16 +118,18 @@ STAGES = 2_1_floorplan 2_2_macro_place 2_3_pin_place 2_4_pdn 2_5_scan_swap \
 
 # From the clock tree on, each stage times hold at the fast corner too. The
 # port budgets follow the tree there, so their file counts among the inputs.
-TREE_SDC := $(FUNC_SDC) constraints/ime_ports.sdc
+TREE_SDC := $(FUNC_SDC) constraints/ime_ports.sdc constraints/ime_shift.sdc
+MODES    := flow/modes.tcl
 
 INPUTS_4_1_cts          = $(BUILD)/3_3_detail_place.odb $(TREE_SDC) $(FAST_LIBS) $(CTS_MACRO_LIBS) \
                           $(SETUP_CORNERS) flow/cts.tcl
-INPUTS_4_2_cts_repair   = $(BUILD)/4_1_cts.odb $(TREE_SDC) $(FAST_LIBS) $(SETUP_CORNERS) flow/cts_repair.tcl
-INPUTS_5_1_global_route = $(BUILD)/4_2_cts_repair.odb $(TREE_SDC) $(FAST_LIBS) $(SETUP_CORNERS) flow/global_route.tcl
+INPUTS_4_2_cts_repair   = $(BUILD)/4_1_cts.odb $(TREE_SDC) $(FAST_LIBS) $(SETUP_CORNERS) $(MODES) flow/cts_repair.tcl
+INPUTS_5_1_global_route = $(BUILD)/4_2_cts_repair.odb $(TREE_SDC) $(FAST_LIBS) $(SETUP_CORNERS) $(MODES) flow/global_route.tcl
 INPUTS_5_2_detail_route = $(BUILD)/5_1_global_route.odb $(TREE_SDC) $(FAST_LIBS) $(SETUP_CORNERS) flow/detail_route.tcl
-INPUTS_final            = $(BUILD)/5_2_detail_route.odb $(TREE_SDC) $(FAST_LIBS) $(SETUP_CORNERS) flow/final.tcl
+INPUTS_5_3_eco          = $(BUILD)/5_2_detail_route.odb $(TREE_SDC) $(FAST_LIBS) $(SETUP_CORNERS) $(MODES) flow/eco.tcl
+INPUTS_final            = $(BUILD)/5_3_eco.odb $(TREE_SDC) $(FAST_LIBS) $(SETUP_CORNERS) $(MODES) flow/final.tcl
 
-STAGES += 4_1_cts 4_2_cts_repair 5_1_global_route 5_2_detail_route final
+STAGES += 4_1_cts 4_2_cts_repair 5_1_global_route 5_2_detail_route 5_3_eco final
 
 $(foreach stage,$(STAGES),$(BUILD)/$(stage).odb): $(BUILD)/%.odb: $(BUILD)/stamps/%.sha
 	@mkdir -p $(BUILD)/logs
@@ -143,6 +145,8 @@ cts: $(BUILD)/4_2_cts_repair.odb
 global-route: $(BUILD)/5_1_global_route.odb
 
 route: $(BUILD)/5_2_detail_route.odb
+
+eco: $(BUILD)/5_3_eco.odb
 
 final: $(BUILD)/final.odb
 
@@ -235,15 +239,35 @@ clean:
 SIGNOFF_CONFIG := signoff/ime.toml
 SIGNOFF_JOBS   ?= 8
 
-.PHONY: bench early ci
+.PHONY: bench early ci signoff signoff-run
 
-# Lock, design, the testbench on the RTL, and mutants.
+# Lock, design, the testbench on the RTL, its coverage, and mutants.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(SIGNOFF_JOBS)
 
 # Constraints and taps on the placed layout, in every mode and corner.
 early: $(BUILD)/3_3_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/early -j $(SIGNOFF_JOBS)
+
+# The whole sign-off from a clean checkout: the layout to GDS, the command
+# over every check, then the project's own checks. Every step runs, and the
+# target fails at the end if any step failed or the verdict is not SIGNOFF
+# PASS.
+SIGNOFF_WHOLE_JOBS ?= 4
+OWN_CHECKS := check-floorplan check-final check-clock check-route scan-sim x-check eqcheck
+
+signoff-run: $(BUILD)/final.gds
+	@mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/ime -j $(SIGNOFF_WHOLE_JOBS) 2>&1 | tee build/signoff/ime.log
+	@tail -1 build/signoff/ime.log | grep -q '^SIGNOFF PASS'
+
+signoff:
+	@failed=""; \
+	for step in gds signoff-run $(OWN_CHECKS); do \
+	    $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: SIGNOFF PASS and every own check passed"
 
 # The test command of the README: every step must pass, in this order.
 ci:

@@ -83,7 +83,7 @@ proc register_mean {corner} {
     set count 0
     foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
         set cell [$pin instance]
-        if {[get_property $cell is_macro]} continue
+        if {[get_property $cell is_macro] || [get_property $cell is_memory]} continue
         if {[string match ICG* [get_property $cell ref_name]]} continue
         set sum [expr {$sum + [clock_arrival $pin $corner]}]
         incr count

@@ -4,9 +4,9 @@
 
 source [file join [file dirname [info script]] setup_corners.tcl]
 
-read_db $build_dir/5_2_detail_route.odb
+read_db $build_dir/5_3_eco.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+source [file join [file dirname [info script]] modes.tcl]
 source $platform_dir/setRC.tcl
 
 # ------------------------------------------------------------------------------
@@ -33,9 +33,9 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1
-foreach corner $corners {
-    report_checks -path_delay max -scenes $corner -format slack_only -digits 1
-    report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+foreach scene $scenes {
+    report_checks -path_delay max -scenes $scene -format slack_only -digits 1
+    report_checks -path_delay min -scenes $scene -format slack_only -digits 1
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -47,9 +47,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Summary for the route gate
 # ------------------------------------------------------------------------------
 
-# The router writes one "violation type" record for each marker, and nothing
-# when it is clean. Any other text stops the stage rather than count as zero.
-set drc_report $build_dir/reports/route_drc.rpt
+# The router of the ECO stage writes one "violation type" record for each
+# marker, and nothing when it is clean. Any other text stops the stage rather than count as zero.
+set drc_report $build_dir/reports/eco_drc.rpt
 set drc_file [open $drc_report r]
 set drc_text [read $drc_file]
 close $drc_file
@@ -72,10 +72,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 set summary [open $build_dir/reports/final_summary.txt w]
-puts $summary [format "%-24s %s" mode func]
-foreach corner $corners {
-    puts $summary [format "%-24s %.3f" setup_slack_${corner}_ps [sta::worst_slack -max -scene $corner]]
-    puts $summary [format "%-24s %.3f" hold_slack_${corner}_ps [sta::worst_slack -min -scene $corner]]
+puts $summary [format "%-24s %s" modes "func,shift"]
+foreach scene $scenes {
+    puts $summary [format "%-24s %.3f" setup_slack_${scene}_ps [sta::worst_slack -max -scene $scene]]
+    puts $summary [format "%-24s %.3f" hold_slack_${scene}_ps [sta::worst_slack -min -scene $scene]]
 }
 puts $summary [format "%-24s %.3f" setup_tns_ps [sta::total_negative_slack -max]]
 puts $summary [format "%-24s %.3f" hold_tns_ps [sta::total_negative_slack -min]]

@@ -6,7 +6,8 @@
 import argparse
 import sys
 
-SLACK_KEYS = ["setup_slack_slow_ps", "hold_slack_slow_ps", "setup_slack_fast_ps", "hold_slack_fast_ps"]
+SLACK_KEYS = [f"{kind}_slack_{scene}_ps" for scene in ("slow", "fast", "shift_slow", "shift_fast")
+              for kind in ("setup", "hold")]
 TNS_KEYS = ["setup_tns_ps", "hold_tns_ps"]
 COUNT_KEYS = ["route_violations", "unrouted_nets"]
 
@@ -37,7 +38,7 @@ for number, line in enumerate(lines, 1):
         problems.append(f"line {number} unparsed: {line!r}")
         continue
     key, text = words
-    if key == "mode":
+    if key == "modes":
         values[key] = text
         continue
     if key not in SLACK_KEYS + TNS_KEYS + COUNT_KEYS:
@@ -48,11 +49,11 @@ for number, line in enumerate(lines, 1):
     except ValueError:
         problems.append(f"line {number} has no number: {line!r}")
 
-for key in ["mode"] + SLACK_KEYS + TNS_KEYS + COUNT_KEYS:
+for key in ["modes"] + SLACK_KEYS + TNS_KEYS + COUNT_KEYS:
     if key not in values:
         problems.append(f"no line {key}")
-if values.get("mode") not in (None, "func"):
-    problems.append(f"mode {values['mode']}, expected func")
+if values.get("modes") not in (None, "func,shift"):
+    problems.append(f"modes {values['modes']}, expected func,shift")
 
 if problems:
     for problem in problems:
