@@ -1,5 +1,5 @@
 # ==============================================================================
-# floorplan.tcl: outline, rows and tracks from the synthesized area
+# floorplan.tcl: outline, rows and tracks of the frozen design
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -12,10 +12,11 @@ read_sdc $::env(SDC_FUNC)
 # Core size
 # ------------------------------------------------------------------------------
 
-# The core holds the synthesized cells and the macros at 62% utilization, in a
-# rectangle 1.5 times as wide as it is tall.
-set utilization 0.62
-set aspect      1.5
+# The outline was fixed at RTL freeze from the frozen netlist: 48,875.9 um2
+# of macros and 9,219.8 um2 of cells at 62% utilization, 1.5 times as wide
+# as it is tall, on whole sites and rows (doc/spec.rst, section 13.1).
+set core_width  375.030
+set core_height 250.020
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -31,20 +32,15 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# Snap the core to whole sites and rows.
-set site_width  0.054
-set row_height  0.270
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-set core_width  [expr {$site_width * round($aspect * $core_height / $site_width)}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
 
 # The margin holds the pins and the edge of the grid.
+set site_width 0.054
+set row_height 0.270
 set margin_x [expr {$site_width * 20}]
 set margin_y [expr {$row_height * 4}]
 set die_width  [expr {$core_width + 2 * $margin_x}]
@@ -61,7 +57,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Record
 # ------------------------------------------------------------------------------
 
-puts [format "floorplan: cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
+puts [format "floorplan: cell area %.1f um2, macro area %.1f um2, utilization %.1f%%" \
+    $cell_area $macro_area [expr {100.0 * $utilization}]]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 write_db  $build_dir/2_1_floorplan.odb
