@@ -672,21 +672,40 @@ pin carries a clock-tree insertion delay of 40 ps, written by
 insertion delay, so it clocks the macros 40 ps early and still balances each
 gated branch against the free ones. Only the tree stage reads the copies, and
 it stops if a macro clock pin lies more than the skew limit (20 ps) from the
-offset. Timing and repair read the kit's views. The offsets measured in the
-run of 22:15 are given in the following table (``runs/clock_route.rst``,
-section 2).
+offset. Timing and repair read the kit's views. The offsets measured on the
+routed layout of run 14, with extracted wires, are given in the following
+table (``make check-clock``).
 
-=============  ===============
-Corner         Offset (ps)
-=============  ===============
-SS, 100 C      27.8 to 42.6
-FF, 0 C        9.5 to 26.9
-=============  ===============
+=============  ===============  =================================
+Corner         Offset (ps)      Register skew (ps)
+=============  ===============  =================================
+SS, 100 C      26.0 to 39.1     29.3
+FF, 0 C        11.6 to 21.8     22.2
+=============  ===============  =================================
 
 The offset is built at the slow corner and shrinks with the whole tree at the
-fast corner, where the macro inputs get 10 to 27 ps instead of the 33 ps
-estimated above. Hold repair at the fast corner covers the rest, and the
-run of 22:15 had +4.6 ps of hold there after the tree and its repair.
+fast corner, where the macro inputs get 12 to 22 ps instead of the 33 ps
+estimated above. Hold repair at the fast corner covers the rest.
+
+12.4 Clock tree limits
+----------------------
+
+The block holds its trees to the limits in the following table at the SS
+corner on the routed layout. They are design limits of the block. The skew
+limit is twice the 20 ps that the tree builder aims at, and the insertion
+limit leaves about 15% above the trees built so far, so that the integrator
+can plan the top's balance against it. ``make check-clock`` reads them and
+fails when one is missed.
+
+=================================  ============  ====================
+Figure                             Limit         Run 14
+=================================  ============  ====================
+SRAM clock offset                  40 ± 20 ps    26.0 to 39.1 ps
+``clk`` register skew              40 ps         29.3 ps
+``clk`` insertion delay, largest   400 ps        344.7 ps
+``pclk`` register skew             40 ps         2.3 ps
+``pclk`` insertion delay, largest  400 ps        125.7 ps
+=================================  ============  ====================
 
 13 Floorplan
 ============
@@ -694,9 +713,9 @@ run of 22:15 had +4.6 ps of hold there after the tree and its repair.
 13.1 Outline
 ------------
 
-The core is sized from the synthesized cell area at each run and is fixed at
-RTL freeze. The floorplan script sums the cell area A(cells) and the macro
-area A(macros) of the netlist and sets
+The core was sized from the synthesized cell area at each run until RTL
+freeze, and is fixed since. The cell area A(cells) and the macro area
+A(macros) of the netlist give
 
   A(core) = (A(cells) + A(macros)) / 0.62
 
@@ -716,7 +735,19 @@ Macro                   Size (um)       Count  Area (um2)
 total                                          48,876
 ======================  ==============  =====  ===============
 
-The outlines of the two placement runs are given in the following table.
+The frozen netlist has 9,219.8 um2 of cells, which gives the outline in the
+following table. The floorplan script sets it as fixed numbers and reports
+the utilization that the netlist gives in it (62.0% at freeze).
+
+=====================  ========================  ============
+Outline                Width x height (um)       Area (um2)
+=====================  ========================  ============
+core                   375.030 x 250.020         93,765.0
+die                    377.190 x 252.180         95,119.8
+=====================  ========================  ============
+
+The outlines of the two placement runs before freeze are given in the
+following table.
 
 =====================  ===============  =================  ===========
 Run                    ``ROUND_UNITS``  Core (um)          Pin channel

@@ -20,6 +20,7 @@ CHAIN_LIMIT = 600
 TOP_SIGNAL_LAYER = 7
 M7_RESERVED_SHARE = 1.0 / 3.0
 SLVT_LIMIT = 0.28
+M7_HALF_WIDTH_NM = 16
 TAP_DISTANCE_UM = 25.0
 
 failures = []
@@ -75,6 +76,30 @@ def read_lef(paths):
     return masters
 
 
+# The x extent of the M7 metal of each via that has some, in microns.
+def read_lef_vias(paths):
+    extents = {}
+    for path in paths:
+        via = None
+        layer = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "VIA":
+                    via = words[1]
+                elif via is None:
+                    continue
+                elif words[0] == "LAYER":
+                    layer = words[1]
+                elif words[0] == "RECT" and layer == "M7":
+                    extents[via] = (float(words[1]), float(words[3]))
+                elif words[0] == "END" and len(words) > 1 and words[1] == via:
+                    via = None
+    return extents
+
+
 # ------------------------------------------------------------------------------
 # DEF
 # ------------------------------------------------------------------------------
@@ -91,6 +116,7 @@ class Layout:
         self.vias = {}
         self.nets = {}
         self.wired_layers = set()
+        self.m7_signal = []
 
 
 def statements(lines):
@@ -106,8 +132,56 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def read_def(path):
+# The x extents of the M7 wires, patches and vias of one routed net.
+def m7_spans(statement, via_extents, dbu, half_width):
+    spans = []
+    for segment in re.split(r"\+ ROUTED|\+ FIXED|\+ COVER|\bNEW\b", statement)[1:]:
+        words = segment.split()
+        if not words:
+            continue
+        layer = words[0]
+        coordinates = []
+        for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", segment.split("RECT")[0]):
+            previous = coordinates[-1] if coordinates else (0, 0)
+            coordinates.append((previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y)))
+        if not coordinates:
+            continue
+        patch = re.search(r"RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", segment)
+        via = re.search(r"\)\s+(\w+)(?:\s+[NSEWF]{1,2})?\s*(?:\+.*)?;?$", segment.strip())
+        x = coordinates[-1][0]
+        if layer == "M7" and patch:
+            spans.append((x + int(patch.group(1)), x + int(patch.group(3))))
+        elif layer == "M7" and len(coordinates) >= 2:
+            xs = [point[0] for point in coordinates]
+            spans.append((min(xs) - half_width, max(xs) + half_width))
+        if via and via.group(1) in via_extents:
+            left, right = via_extents[via.group(1)]
+            spans.append((x + round(left * dbu), x + round(right * dbu)))
+    return spans
+
+
+# The x extent of a DEF via's M7 metal, from its rectangles or from its
+# generated rows and columns of cuts, in database units.
+def def_via_m7_extent(statement):
+    rects = re.findall(r"RECT M7 \( (-?\d+) -?\d+ \) \( (-?\d+) -?\d+ \)", statement)
+    if rects:
+        return min(int(left) for left, _ in rects), max(int(right) for _, right in rects)
+    layers = re.search(r"\+ LAYERS (\S+) \S+ (\S+)", statement)
+    if not layers or "M7" not in (layers.group(1), layers.group(2)):
+        return None
+    rule = re.search(r"CUTSIZE (\d+) \d+ .*CUTSPACING (\d+) \d+ .*ENCLOSURE (\d+) \d+ (\d+) \d+ .*ROWCOL \d+ (\d+)",
+                     statement)
+    if not rule or "ORIGIN" in statement or "OFFSET" in statement:
+        sys.exit(f"check_floorplan: unparsed M7 via {statement.split()[1]}")
+    cut, spacing, bottom, top, columns = (int(value) for value in rule.groups())
+    enclosure = bottom if layers.group(1) == "M7" else top
+    width = columns * cut + (columns - 1) * spacing + 2 * enclosure
+    return -(width // 2), width - width // 2
+
+
+def read_def(path, via_extents=None):
     layout = Layout()
+    via_extents = dict(via_extents) if via_extents is not None else None
     with open(path) as handle:
         lines = handle.read().splitlines()
 
@@ -142,6 +216,10 @@ def read_def(path):
         layers = re.search(r"\+ LAYERS (\S+) \S+ (\S+)", statement)
         if found and layers:
             layout.vias[found.group(1)] = {layers.group(1), layers.group(2)}
+        if found and via_extents is not None:
+            extent = def_via_m7_extent(statement)
+            if extent:
+                via_extents[found.group(1)] = (extent[0] / layout.dbu, extent[1] / layout.dbu)
 
     for statement in statements(sections["COMPONENTS"]):
         words = statement.split()
@@ -196,6 +274,8 @@ def read_def(path):
         layout.nets[name] = [(unescape(inst), pin) for inst, pin in pins]
         for layer in re.findall(r"(?:ROUTED|NEW) (M\d+)", statement):
             layout.wired_layers.add(layer)
+        if via_extents is not None and ("M7" in statement or "VIA" in statement):
+            layout.m7_signal += m7_spans(statement, via_extents, layout.dbu, M7_HALF_WIDTH_NM * layout.dbu // 1000)
     return layout
 
 
@@ -314,7 +394,7 @@ def check_layers(layout, flow_dir):
     check(not wires_high, f"signal wires on M{TOP_SIGNAL_LAYER} or below ({', '.join(sorted(wires_high)) or 'none above'})")
 
 
-def check_m7_reservation(layout):
+def check_m7_reservation(layout, routed):
     x0, y0, x1, y1 = layout.die
     channels = [block for block in layout.blockages if block[0] == "M7"]
     full = [block for block in channels if block[2] <= y0 and block[4] >= y1]
@@ -341,6 +421,13 @@ def check_m7_reservation(layout):
                and any(block[1] < pin["location"][0] < block[3] for block in full)]
     check(intruders == 0 and not pins_in,
           f"nothing of the block on M7 in the reserved channels ({intruders} grid shapes, {len(pins_in)} pins)")
+
+    if routed:
+        inside = [span for span in layout.m7_signal
+                  if any(span[1] > block[1] and span[0] < block[3] for block in full)]
+        check(layout.m7_signal and not inside,
+              f"no signal wire or via on M7 in the reserved channels ({len(inside)} of "
+              f"{len(layout.m7_signal)} M7 shapes inside{f', first at x {inside[0][0] / layout.dbu:.3f} um' if inside else ''})")
 
 
 def check_taps(layout, masters):
@@ -502,12 +589,15 @@ def check_scan(layout, masters):
           f"{': ' + problems[0] if problems else ''})")
 
 
+# Taps, fillers and decaps carry no logic and are left out of the share.
 def check_vt(layout, masters):
-    cells = [master for master, _ in layout.components.values()
-             if masters[master].kind.startswith("CORE") and masters[master].kind != "CORE WELLTAP"]
+    physical = ("CORE WELLTAP", "CORE SPACER")
+    core = [master for master, _ in layout.components.values() if masters[master].kind.startswith("CORE")]
+    cells = [master for master in core if masters[master].kind not in physical]
     slvt = sum(1 for master in cells if master.endswith("_SL"))
     share = slvt / len(cells) if cells else 1.0
-    check(share <= SLVT_LIMIT, f"SLVT share {share:.3f} of {len(cells)} cells (limit {SLVT_LIMIT})")
+    check(share <= SLVT_LIMIT, f"SLVT share {share:.3f} of {len(cells)} cells (limit {SLVT_LIMIT}, "
+          f"{len(core) - len(cells)} taps, fillers and decaps left out)")
 
 
 def main():
@@ -516,24 +606,27 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--flow", required=True, help="folder of the flow's stage scripts")
+    parser.add_argument("--routed", action="store_true", help="the DEF is routed, so its M7 wires are checked too")
     arguments = parser.parse_args()
 
     masters = read_lef(arguments.lef)
     floorplan = read_def(arguments.floorplan)
-    placed = read_def(arguments.placed)
+    placed = read_def(arguments.placed, read_lef_vias(arguments.lef) if arguments.routed else None)
     for layout in (floorplan, placed):
         missing = {master for master, _ in layout.components.values() if master not in masters}
         if missing:
             sys.exit(f"check_floorplan: no LEF for {sorted(missing)[0]}")
     if placed.die is None or not placed.rows or not placed.nets:
         sys.exit("check_floorplan: the placed DEF lacks its die, rows or nets")
+    if arguments.routed and not placed.wired_layers:
+        sys.exit("check_floorplan: the routed DEF has no signal wires")
 
     check_outline(floorplan, masters)
     boxes = macro_boxes(placed, masters)
     check_macros(placed, masters, boxes)
     check_pins(placed)
     check_taps(placed, masters)
-    check_m7_reservation(placed)
+    check_m7_reservation(placed, arguments.routed)
     check_layers(placed, arguments.flow)
     check_scan(placed, masters)
     check_vt(placed, masters)
