@@ -277,6 +277,8 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) final
 	$(MAKE) check-route
+	$(MAKE) check-final
+	$(MAKE) check-clock
 	$(MAKE) gds
 	$(MAKE) scan-sim
 	$(MAKE) x-check
