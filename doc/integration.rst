@@ -10,9 +10,8 @@ The IME block is a single hardened level, ``ime``, placed between the system
 fabric and one LPDDR5X channel controller. The application processor carries
 four copies, one per channel. The controller abuts the block's south edge, the
 fabric connects to its north edge, and APB, test, clocks and resets enter from
-the west. The outline is sized from the synthesized cell area and is fixed at
-RTL freeze. The placement run at ``ROUND_UNITS`` = 2 (20:51) gave a core of
-374.7 x 249.8 um inside a die of 376.8 x 251.9 um.
+the west. The outline was fixed at RTL freeze: a core of 375.030 x 250.020 um
+inside a die of 377.190 x 252.180 um (95,119.8 um2).
 
 1 Pins
 ======
@@ -158,26 +157,150 @@ analysis should use the block's own power, not an average over its area.
 6 Hand-off views
 ================
 
-The views delivered with the block are given in the following table. The
-Makefile builds every one of them from the routed layout.
+``make views`` writes the hand-off views into ``build/views/``. They are taken
+from the routed database and the GDS of ``make final`` and ``make gds``, which
+the target reads but never rebuilds, and each of them is written again when the
+database, the constraints or the scripts change. Every timing corner and every
+mode is written in a session of its own, so that no view carries values of
+another corner. The files are given in the following table.
 
 =============================  ================================================================
-View                           Content
+File                           Content
 =============================  ================================================================
-GDS                            the routed layout merged with the kit's cell and macro layouts
-abstract LEF                   outline, pins, obstructions on M1 to M6 and on M7 outside the
-                               reserved channels, power pins
-Liberty                        one timing view per corner (SS 0.63 V 100 C for setup, FF 0.77 V
-                               0 C for hold), each written in a run of its own
-netlist                        the routed Verilog netlist with scan inserted
-SPEF                           parasitics of the routed layout, per corner
-SDC                            one constraint set per mode (``func``, ``shift``, ``bist``)
-scan description               the 24 chains with their order, lengths, ``scan_in`` and
-                               ``scan_out`` bits (each ``scan_out`` gated by ``test_mode``),
-                               and the test-mode entry sequence
-BIST description               the APB sequence, the 44 result registers with their macros, and
-                               the expected run length
+``ime.gds``                    routed layout merged with the kit's cell layouts. The SRAM
+                               macros have no layout in the kit and stay empty cells.
+``ime.lef``                    abstract: outline, signal pins on M4 (west) and M5 (north and
+                               south), ``VDD`` and ``VSS`` pins on the M9 straps, obstructions
+                               on M1 to M6, M8, M9 and the six threshold-voltage layers over
+                               the whole block and on M7 outside the reserved channels
+``ime.v``                      routed netlist with scan chains and clock tree, without fillers,
+                               decaps and tap cells, which have no timing view
+``ime_SS.lib``                 timing model of cell ``ime`` at SS, 0.63 V, 100 C (setup)
+``ime_FF.lib``                 timing model of cell ``ime`` at FF, 0.77 V, 0 C (hold)
+``ime_SS.spef``                parasitics of the routed layout, extracted for the SS model
+``ime_FF.spef``                parasitics of the routed layout, extracted for the FF model
+``ime_func.sdc``               functional constraints as the block was timed
+``ime_shift.sdc``              scan shift constraints
+``ime_bist.sdc``               at-speed memory BIST constraints
+``ime_scan_chains.txt``        scan chain list (section 6.4)
 =============================  ================================================================
+
+6.1 Abstract
+------------
+
+The reserved M7 channels are read from the M7 blockages of the routed DEF,
+which the power grid step places over the pad macro columns.
+``scripts/lef_m7_obstruction.py`` replaces the M7 obstruction of the written
+abstract with the die area less these channels. It fails, and writes no LEF,
+when the channels hold less than one third of the die width or of the M7
+tracks, when a pin or obstruction of the abstract lies on M7 inside a channel,
+or when any M7 wire, via or pin of the routed DEF does. ``make
+views-check-bad`` runs it on a pin moved into a channel, on channels narrowed
+by one track on each side and on channels widened by 1 um on each side, and
+passes only if all three runs fail, and it passed on the layout of run 14. The
+views of run 14 gave the figures in the following table.
+
+==================================  ===================================
+Quantity                            Value
+==================================  ===================================
+reserved channels                   16, each 7.872 um (123 tracks)
+reserved width                      125.952 of 377.190 um (33.4%)
+reserved M7 tracks                  1,968 of 5,894 (at least 1,965)
+M7 obstruction rectangles           17
+routed M7 shapes inside a channel   0 of 43,281
+signal pins                         763 (391 inputs, 372 outputs)
+pins on M4, west edge               135
+pins on M5, north and south edges   314 and 314
+==================================  ===================================
+
+6.2 Timing models
+-----------------
+
+The models are written from ``constraints/ime_views.sdc``, which reads the
+functional constraints without their driving cells, because a timing model
+counts the clock port's driver into each of its arcs. The model therefore
+starts every input from an ideal edge at the pin, and the chip times its own
+drivers. Each model is timed on the SPEF that is delivered with it. The kit's
+extraction rules hold one process corner, so the corners differ only in the
+cell libraries, and both SPEF files give every net the same total capacitance.
+In run 14 they differ on 13 of the 102,796 nets, only in the node numbering and
+in the split of the coupling capacitance, which the two extraction sessions
+ordered differently. The SRAM views are typical only and are derated by 10% in
+both corners, as in the constraints.
+
+The arcs of the models are summarised in the following table. Values are the
+first entry of each table (zero input slew, smallest load), rise and fall, over
+all pins of a group, from the views of run 14, in ps. The clock-to-output rows
+span the early and the late tables, and each insertion delay runs from the
+smallest entry of the minimum clock tree path to the largest of the maximum.
+
+==============================================  ==================  ==================
+Arc                                             SS                  FF
+==============================================  ==================  ==================
+``clk`` insertion delay, min to max             258 to 347          162 to 215
+``pclk`` insertion delay, min to max            96 to 110           62 to 67
+``clk`` minimum period                          676.8               539.1
+``n_*`` inputs, setup to ``clk``                -121 to 19          -92 to -8
+``n_*`` inputs, hold to ``clk``                 87 to 222           88 to 147
+``s_*`` inputs, setup to ``clk``                -148 to 52          -101 to 14
+``s_*`` inputs, hold to ``clk``                 49 to 232           68 to 150
+``apb_*`` inputs, setup to ``pclk``             26 to 907           -3 to 422
+``apb_*`` inputs, hold to ``pclk``              -271 to 37          -116 to 37
+``n_*`` outputs, ``clk`` to output              434 to 577          262 to 328
+``s_*`` outputs, ``clk`` to output              453 to 605          265 to 357
+``apb_*`` outputs, ``pclk`` to output           376 to 530          195 to 262
+==============================================  ==================  ==================
+
+Every input of the ``n_``, ``s_`` and ``apb_`` groups has setup and hold arcs,
+and every output has a clock-to-output arc, except eight inputs that drive
+nothing in the netlist (``n_req_addr[5:0]`` and ``apb_paddr[1:0]``).
+``rst_n`` and ``presetn`` have setup arcs only, because their hold is not
+timed. The arc of ``rst_n`` is related to ``clk``, and ``presetn`` has one to
+each clock. The models describe the functional mode alone. ``test_mode`` and
+``scan_en`` are held at 0, so they have no arc, and neither has ``scan_out``.
+Each ``scan_in`` bit still has setup and hold arcs to the clock of its chain
+(``pclk`` for bit 0, ``clk`` for the others), because the cell libraries give
+the ``SI`` pin of every scan flop setup and hold checks without a condition on
+``SE``. These arcs belong to shift and should not be used in functional
+timing. Shift and BIST are timed at the top with the SDC files. The writer leaves out the exceptions that name an
+end point, which here are the bounds and hold waivers between ``clk`` and
+``pclk``. Every ``apb_*`` arc is related to ``pclk`` alone. The ``presetn``
+arc to ``clk`` crosses the clocks, but it is bounded by the exception of the
+resets, which names a start point only, is kept in the models and takes
+precedence over the bound between the clocks. No arc of the models therefore
+depends on the exceptions that were left out.
+
+6.3 Constraints
+---------------
+
+The mode files in ``constraints/`` place each port budget against the clock
+arrival of a register near the mean of the clock tree, found when the file is
+read by a procedure of the sign-off installation. The delivered SDC files are
+written from the routed layout, one session a mode, and name that register,
+so they need nothing beyond the netlist and the cell libraries. The reference
+register is chosen at the SS corner.
+
+6.4 Scan and BIST descriptions
+------------------------------
+
+``ime_scan_chains.txt`` holds one line for each of the 24 chains: the chain
+number, which is also the bit of ``scan_in`` and ``scan_out``, the clock, the
+length, and the first and last flop. Chain 0 holds the 82 ``pclk`` flops, and
+chains 1 to 23 hold 561 or 562 ``clk`` flops each in run 14 (12,998 in all).
+Every scan flop drives its successor from ``QN``, either directly or through
+buffers and inverter pairs, most of which the hold repair of shift added, so
+each stage inverts. The order inside a chain is given by the ``SI``
+connections of ``ime.v`` and is not listed. In run 14 the list agrees with the
+chains traced through those connections. ``scan_out`` is held at 0 while
+``test_mode`` is 0. The test-mode entry
+sequence and the rules of the scan enable are given in the interface document
+(IME Inline Memory Encryption: Interface, section 8), and the shift timing in
+``ime_shift.sdc``.
+
+Memory BIST is run by software over APB, so no tester file is delivered for it.
+The sequence, the drain before BIST, the 44 result registers and their macros,
+and the run length are given in the interface document, section 5. At-speed
+BIST timing is in ``ime_bist.sdc``.
 
 The block is not signed off until its sign-off run passes in all three modes.
 The state of that run is given in the README.
