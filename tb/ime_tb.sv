@@ -279,6 +279,11 @@ module ime_tb;
   longint      same_set_gap     = 0;
   longint      last_accept      = 0;
 
+  // Write hits behind a read miss in the latency run, outside the figures
+  bit          probe_writes [bit [39:0]];
+  int          probe_latency = -1;
+  longint      probe_gap     = 0;
+
   // Closed window of the channel ports during BIST
   bit          ports_closed = 1'b0;
   int          reads_done = 0;
@@ -679,6 +684,9 @@ module ime_tb;
     if (req.write && same_set_writes.exists(req.addr)) begin
       same_set_gap = cycle - last_accept;
     end
+    if (req.write && probe_writes.exists(req.addr)) begin
+      probe_gap = cycle - last_accept;
+    end
     last_accept = cycle;
     exp_sreq_q.push_back(req);
     if (req.write) begin
@@ -760,6 +768,9 @@ module ime_tb;
     plain = nw_beats.pop_front();
     if (sw_beat == 0) begin
       make_candidates(rec, sw_cand);
+      if (probe_writes.exists(rec.addr)) begin
+        probe_latency = int'(cycle - longint'(rec.accept_cycle));
+      end
       if (rec.measure) begin
         int latency = int'(cycle - longint'(rec.accept_cycle));
         wr_lat_count++;
@@ -1707,6 +1718,26 @@ module ime_tb;
     measure_on = 1'b0;
     count("recently used way kept");
 
+    // Four lines fill every way of two sets in each half of the set range,
+    // so the fills write the tags of all eight tag macros. Every line is then
+    // written once on its own and must meet the hit bound.
+    for (int s = 0; s < 4; s++) begin
+      for (int t = 0; t < 4; t++) begin
+        issue_read(REGION_SLOT0 + SET_STRIDE * (20 + t) + 40'(64 * (60 + 256 * (s / 2) + s % 2)));
+      end
+    end
+    wait_drained();
+    measure_on = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      for (int t = 0; t < 4; t++) begin
+        issue_write(REGION_SLOT0 + SET_STRIDE * (20 + t) + 40'(64 * (60 + 256 * (s / 2) + s % 2)));
+        wait_drained();
+        wait_cycles(5);
+      end
+    end
+    measure_on = 1'b0;
+    count("write hits in every way and half");
+
     // A read and then a write hit to another tag of the same set, accepted in
     // consecutive cycles, first with the read a hit and then a miss. The read
     // waits only for its data, which returns 30 cycles later, so the
@@ -1752,6 +1783,40 @@ module ime_tb;
     end
     measure_reads = 1'b1;
     $display("A/V same-set write-hit latency %0d", same_set_worst);
+
+    // A write hit to another set, accepted 1 to 40 cycles after a read miss,
+    // so that its lookup meets the miss's victim tag write and later its
+    // fill's tag write. The interface (section 2.5) states that such a write
+    // is delayed and gives no bound for it, so its worst latency is printed
+    // and not judged.
+    begin
+      int probe_worst = -1;
+      int probe_worst_gap = 0;
+      for (int k = 1; k <= 40; k++) begin
+        bit [39:0] write_line = REGION_SLOT0 + 40'(64 * (100 + k % 4));
+        probe_writes[write_line] = 1'b1;
+        probe_latency = -1;
+        issue_read(REGION_SLOT0 + SET_STRIDE * (24 + k % 8) + 40'(64 * (400 + k)));
+        wait_cycles(k);
+        issue_write(write_line);
+        wait_drained();
+        probe_writes.delete(write_line);
+        count("write hit behind a read miss");
+        if (probe_latency < 0) begin
+          error($sformatf("no write latency measured behind the read miss at gap %0d", k));
+        end
+        note($sformatf("write hit 0x%010h accepted at read miss + %0d, latency %0d", write_line, probe_gap,
+                       probe_latency));
+        if (probe_latency > probe_worst) begin
+          probe_worst = probe_latency;
+          probe_worst_gap = int'(probe_gap);
+        end
+        wait_cycles(5);
+      end
+      $display("FIGURE write_hit_latency_behind_miss_cycles %0d", probe_worst);
+      note($sformatf("worst write hit behind a read miss: %0d cycles, accepted at read miss + %0d", probe_worst,
+                     probe_worst_gap));
+    end
 
     if (wr_lat_count == 0 || rd_lat_count == 0) begin
       error("no latency was measured");
@@ -2025,6 +2090,46 @@ module ime_tb;
       count("read misses held south");
     end
     srd_valid_pct = 100;
+
+    // A read miss waits in the south request queue, behind a plaintext read
+    // that the controller does not take, while the fills of the older misses
+    // complete. The controller takes requests again once the last older
+    // read's first beat has left north, which is before the waiting read's
+    // own fill can have completed. With one older miss and then seven, the
+    // waiting read takes miss entry 1 and then 7. Rounds of 3 and 9 requests
+    // move it through every entry of the eight-entry queue.
+    dram_lat_min = 4;
+    dram_lat_max = 4;
+    for (int round = 0; round < 16; round++) begin
+      int        older = round < 8 ? 1 : 7;
+      int        reads_before = reads_done;
+      bit [39:0] line [8];
+      longint    deadline;
+
+      for (int i = 0; i < 8; i++) begin
+        line[i] = REGION_SLOT5 + SET_STRIDE * (24 + round % 8) + 40'(64 * (16 * i + round));
+      end
+      for (int i = 0; i < older; i++) begin
+        issue_read(line[i]);
+      end
+      while (fab_req_q.size() > 0 || exp_sreq_q.size() > 0) begin
+        @(negedge clk);
+      end
+      sreq_hold = 1'b1;
+      issue_read(REGION_NONE + 40'(64 * (450 + round)));
+      issue_read(line[0] + 40'(64 * 256));
+      deadline = cycle + 2000;
+      while (reads_done - reads_before < older - 1 || (reads_done - reads_before == older - 1 && nr_beat == 0)) begin
+        if (cycle > deadline) begin
+          error($sformatf("older reads of round %0d not returned while the controller held requests", round));
+          break;
+        end
+        @(negedge clk);
+      end
+      sreq_hold = 1'b0;
+      wait_drained();
+      count("read miss queued across older fills");
+    end
   endtask
 
   // ===========================================================================
@@ -2828,6 +2933,39 @@ module ime_tb;
     configure_short();
     random_traffic(60, 50, 1);
     wait_drained();
+
+    // Test mode entered while idle, at the shift rate, with scan_en kept low
+    // after the clear, so the clock gates follow their own enables. Plaintext
+    // lines must pass intact with n_rdata_ready dropped at every beat
+    // position. Encrypted lines are left out, because the clear zeroes the
+    // pads of lines whose tags stay valid.
+    @(negedge clk);
+    clk_half_ns = SHIFT_HALF_NS;
+    test_mode = 1'b1;
+    wait_cycles(CLEAR_CYCLES);
+    for (int position = 0; position < 4; position++) begin
+      stall_position = position;
+      stall_length = 1 + position;
+      for (int i = 0; i < 4; i++) begin
+        issue_read(REGION_NONE + 40'(64 * (16 * position + i)));
+      end
+      issue_write(REGION_NONE + 40'(64 * (16 * position + 8)));
+      wait_drained();
+      count("plaintext lines in test mode, scan_en low");
+    end
+    stall_position = -1;
+    @(negedge clk);
+    test_mode = 1'b0;
+    clk_half_ns = period_ns / 2.0;
+
+    // Back to function after a core reset
+    wait_cycles(10);
+    fork
+      pulse_core_reset(RESET_MIN_NS + 0.5);
+    join_none
+    wait (rst_n === 1'b0);
+    wait (rst_n === 1'b1);
+    wait_ready();
   endtask
 
   // ===========================================================================
