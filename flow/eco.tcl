@@ -65,7 +65,7 @@ proc record_nets {block} {
 set before [record_nets $block]
 
 global_route -start_incremental
-repair_design -slew_margin 2 -cap_margin 2
+repair_design_test_inputs_free -slew_margin 2 -cap_margin 2
 repair_timing -setup -setup_margin 3
 repair_timing -hold -hold_margin 3
 detailed_placement

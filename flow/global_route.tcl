@@ -41,7 +41,7 @@ report_tns -digits 1
 # slew worse than the global routes (runs/signoff_timing.rst), so repair
 # keeps that much in hand. Hold is repaired in func and shift.
 global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
+repair_design_test_inputs_free -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 4
 detailed_placement

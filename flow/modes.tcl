@@ -17,3 +17,27 @@ foreach corner $corners {
 }
 
 set scenes {slow fast shift_slow shift_fast}
+
+# ------------------------------------------------------------------------------
+# Slew repair of the test inputs' trees
+# ------------------------------------------------------------------------------
+
+# test_mode and scan_en are constant in every mode, so the timer gives their
+# buffer trees no slew, while the sign-off slew check reads them. Slew and
+# load repair therefore runs with both inputs free, and the case analysis is
+# set again after it.
+proc repair_design_test_inputs_free {args} {
+    set test_inputs [get_ports {test_mode scan_en}]
+    foreach mode {shift func} {
+        set_mode $mode
+        unset_case_analysis $test_inputs
+    }
+    report_check_types -max_slew -max_capacitance -violators
+    repair_design {*}$args
+    report_check_types -max_slew -max_capacitance -violators
+
+    set_mode shift
+    set_case_analysis 1 $test_inputs
+    set_mode func
+    set_case_analysis 0 $test_inputs
+}
