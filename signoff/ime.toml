@@ -2,7 +2,7 @@
 # ime.toml: sign-off configuration of the IME block
 # ==============================================================================
 
-include = "signoff/ime.limits.toml"
+include = ["signoff/ime.limits.toml", "signoff/ime_power.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------------------
@@ -36,17 +36,36 @@ sdc  = ["constraints/ime_bist.sdc"]
 
 # The kit's simulation models write with an OR of the old word and have no
 # fault injection; the buffer macro's model has other pins than its LEF.
+# Power reads copies of the kit's views without internal power (make
+# power-views), because the specification's SRAM figures are added per macro.
+# The kit has one view for every corner, so the slow and fast roles name it,
+# or they would take the typical one too.
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
+
+[macro.lib]
+slow    = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
+typical = "build/flow/lib_power/fakeram_256x128.lib"
+fast    = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
 
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.v"]
 
+[macro.lib]
+slow    = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib"
+typical = "build/flow/lib_power/fakeram7_256x32.lib"
+fast    = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib"
+
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
+
+[macro.lib]
+slow    = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+typical = "build/flow/lib_power/fakeregfile_128x64.lib"
+fast    = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 
 # ------------------------------------------------------------------------------
 # Scan
