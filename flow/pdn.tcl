@@ -87,6 +87,16 @@ set band_straps [expr {int(($band_top - $band_bottom) / double($dbu) / 20.0)}]
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 20.00 \
     -offset $band_offset -number_of_straps $band_straps
 
+# The write buffer macros and the ring sit between two rows of VSS bumps,
+# and the band's M6 straps carried most of the lateral current there, so
+# the band also gets a second set of M6 straps, midway between the first.
+set m6_band_first [expr {int(ceil(($band_bottom - $core_bottom) / double($dbu) / 5.40))}]
+set m6_band_offset [expr {0.513 + 2.70 + 5.40 * $m6_band_first}]
+set m6_band_straps [expr {int(($band_top - $core_bottom) / double($dbu) / 5.40) - $m6_band_first - 1}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 \
+    -offset $m6_band_offset -number_of_straps $m6_band_straps
+puts [format "pdn: %d extra M6 strap pairs over the band from %.3f um" $m6_band_straps $m6_band_offset]
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
