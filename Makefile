@@ -194,13 +194,21 @@ $(BUILD)/final.gds: $(BUILD)/final.odb scripts/def_to_gds.py
 	    > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 	cat $(BUILD)/logs/gds.log
 
-# The picture is drawn by OpenROAD's viewer from the placed DEF.
-picture: doc/placed.png
+# The pictures are drawn by OpenROAD's viewer from the placed and the final
+# DEF.
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl
+
+picture: doc/placed.png doc/layout.png
 
 doc/placed.png: $(BUILD)/3_3_detail_place.odb flow/picture.tcl
 	@mkdir -p $(BUILD)/logs
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 \
-	    || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+	PICTURE=placed PICTURE_DEF=$(BUILD)/3_place.def PICTURE_FILE=$@ $(PICTURE) > $(BUILD)/logs/picture_placed.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/picture_placed.log; exit 1; }
+
+doc/layout.png: $(BUILD)/final.odb flow/picture.tcl
+	@mkdir -p $(BUILD)/logs
+	PICTURE=routed PICTURE_DEF=$(BUILD)/final.def PICTURE_FILE=$@ $(PICTURE) > $(BUILD)/logs/picture_routed.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/picture_routed.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Equivalence

@@ -1,9 +1,9 @@
 # ==============================================================================
-# picture.tcl: small picture of the placed layout
+# picture.tcl: small pictures of the placed and routed layout
 # ==============================================================================
 
 set platform_dir $::env(PLATFORM_DIR)
-set build_dir    $::env(BUILD_DIR)
+set picture      $::env(PICTURE)
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -12,8 +12,21 @@ foreach vt {R L SL} {
 foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64} {
     read_lef $platform_dir/lef/$macro.lef
 }
-read_def $build_dir/3_place.def
+read_def $::env(PICTURE_DEF)
 
-# The viewer takes one display option per picture. Turning the layers off
-# keeps the power grid from hiding the outlines of macros and cells.
-save_image -width 640 -display_option {Layers/* false} doc/placed.png
+# Placed: the layers are turned off, so that the power grid does not hide the
+# outlines of macros and cells. Routed: the supply nets, the M8 and M9
+# straps that stand for the chip's grid, and the M7 reservation are left out,
+# so that the signal wires show.
+if {$picture eq "placed"} {
+    save_image -width 640 -display_option {Layers/* false} $::env(PICTURE_FILE)
+} else {
+    save_image -width 800 \
+        -display_option {Layers/M9 false} \
+        -display_option {Layers/M8 false} \
+        -display_option {Layers/V8 false} \
+        -display_option {Nets/Power false} \
+        -display_option {Nets/Ground false} \
+        -display_option {Blockages/Routing false} \
+        $::env(PICTURE_FILE)
+}
