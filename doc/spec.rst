@@ -924,13 +924,17 @@ Run                       Content
                           ``read_hit_bytes_per_cycle`` and ``miss_pad_blocks_per_cycle``, and gives
                           the activity for power.
 ``test=latency``          directed write and read hits, a read and a write-back of one set one cycle
-                          apart with the read hitting and missing, and collisions of the streams on
-                          one pad macro. Prints ``write_hit_latency_cycles`` (worst) and
-                          ``read_hit_latency_cycles``.
+                          apart with the read hitting and missing, collisions of the streams on
+                          one pad macro, and write hits in every way of sets in both halves of the
+                          set range after their fills. Prints ``write_hit_latency_cycles`` (worst)
+                          and ``read_hit_latency_cycles``. Also prints, outside the judged figures,
+                          ``write_hit_latency_behind_miss_cycles``: the worst latency of a write hit
+                          accepted 1 to 40 cycles after a read miss of another set.
 ``test=ordering``         back-to-back requests to one line and one set in both orders, eviction
                           followed by the victim's write-back and read, all ways pinned, a fill
-                          completing against a lookup, one miss followed by two hits, and the
-                          models' counterexamples
+                          completing against a lookup, one miss followed by two hits, a read miss
+                          held in every position of the south request queue while older fills
+                          complete, and the models' counterexamples
 ``test=rdata_stall``      ``n_rdata_ready`` dropped in every beat position, with pads resident and not
 ``test=rotate``           key rotation under traffic, a region remap with a read and then a write of
                           one line, and an enable change under traffic
@@ -943,7 +947,8 @@ Run                       Content
 ``test=bist_entry``       BIST requested with a line waiting for its request, with a line partly
                           sent, and with a read ahead of a buffered write
 ``test=test_mode``        test-mode entry in mid-traffic with a known key, checking that every key,
-                          round-key and pad register and every pad and buffer macro word is cleared
+                          round-key and pad register and every pad and buffer macro word is cleared,
+                          then traffic in test mode with ``scan_en`` low after the clear
 ``test=random``           random traffic, regions and key changes against the reference model
 ``test=resets_together``  both resets at their minimum lengths from a random start state, in each
                           cycle of a transfer between the clocks
@@ -970,13 +975,20 @@ miss pad rate                         0.2         0.2 at 2 units
 The check of 20:29, at five units, passed the same runs with a miss pad rate
 of 0.499 against 0.5.
 
-The mutant check of 22:20 caught 26 of 30 mutants over all modules and 19 of
-20 in the control logic, both above the check's limits. It still ended in a
-failure, because the pending list keeps a row for the score over all modules
-that no longer applies. The four survivors over all modules lie in the
-clock-gate test enable, the south request queue's fill match, the tag
-store's fill enable and the qualified scan enable. The survivor in the
-control logic lies in the pad store's write select of macro 4.
+The mutant check of 01:26 on the present testbench caught 29 of 30
+mutants over all modules and 19 of 20 in the control logic, both above the
+check's limits. Two survivors change nothing that a port or register shows.
+One holds the test enable of a write buffer clock gate at 0, which only
+removes clock edges while the macro's write enable is low, and no flop is
+clocked by that gate. The other holds the write-stream select of pad macro 4
+at 1, which adds reads of that macro whose data no register takes. Neither
+is seen by the scan or four-state simulations either.
+
+The write hit latency behind a read miss is 7 cycles when the write's
+lookup falls on the miss's victim tag write (2 cycles after the miss) or on
+its fill's tag write (31 cycles after), and 6 at every other distance. The
+interface states this condition (IME Inline Memory Encryption: Interface,
+section 2.5), and the figure is printed but not judged.
 
 The coverage check of 21:15 passed, with 1,205 of 1,212 lines (99.4%) and
 542 of 549 branches (98.7%) covered.
