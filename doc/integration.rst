@@ -122,21 +122,64 @@ positions follow the pad macro columns and are read from the LEF.
 
 The block uses M1 to M7 for signals, and M1, M2, M5, M6 and M7 (outside the
 reserved channels) for its own grid. Its M8 and M9 straps stand for the chip's
-grid over the block and are the power pins of the abstract. Sign-off feeds them
-at one VDD and one VSS bump every 50 um on M9. Over the centre band (the middle
-74 to 79 um of the height, about 2.4 W/mm2) the horizontal M8 straps are twice
-as dense as over the pad rows. The vertical M9 straps keep one 20 um pitch over
+grid over the block and are the power pins of the abstract. Over the centre
+band (the middle 74 to 79 um of the height) the horizontal M6 and M8 straps
+are twice as dense as over the pad rows. The vertical M9 straps keep one 20 um pitch over
 the whole block, because each of them crosses both pad rows. The chip's own
 grid and bumps over the block must be at least as dense as those the block
 was signed off with.
 
-The block's power is estimated at about 90 mW at full traffic, of which about
-40 mW are in the SRAMs at the specification's figures and about 50 mW in logic,
-most of it in the AES ring. These are estimates until sign-off power has been
-run on the routed layout.
+Power is computed at the typical corner (TT) in ``func`` mode, from the
+testbench's sustained workload on the routed netlist. The SRAM views read for
+power are run-time copies of the kit's Liberty without their internal power
+groups (``make power-views``), so that the SRAM power is only the
+specification's figures from the limits plus the kit's leakage of 128.9 uW per
+macro. Timing at the slow and fast corners reads the kit's views unchanged.
+The sign-off power run on the final layout of run 17 gave the figures in the
+following table. The SRAM figures rest on abstract models and are
+estimates.
 
-5.1 IR budget
--------------
+===============================================  ========
+Part                                             Power
+===============================================  ========
+standard cells                                   32.1 mW
+of which clock network                           8.4 mW
+SRAMs at the specification's figures             39.6 mW
+SRAMs from Liberty (leakage, output switching)   5.9 mW
+total                                            77.6 mW
+===============================================  ========
+
+5.1 Bump feeds
+--------------
+
+The chip's bump array is not fixed relative to the block, so sign-off assumes
+one on a 25 um grid of sites centred on the die, 15 columns by 10 rows. VDD
+takes the sites whose column and row are both even, VSS those whose column and
+row are both odd, so each rail has one bump every 50 um and VSS is offset from
+VDD by half a pitch in x and in y. A footprint is as wide as the strap pitch of
+one net, so every bump covers at least one M9 strap of its net wherever the
+array falls. Each bump feeds the straps of its net under its footprint at
+points 2 um apart, never whole straps. The array is given in the following
+table.
+
+=======================  ==========================================
+Item                     Value
+=======================  ==========================================
+bump pitch, per rail     50 um in x and y
+VSS offset from VDD      25 um in x and 25 um in y
+footprint                20 x 20 um
+M9 straps, per net       1.6 um wide, 20 um pitch
+feed points per bump     10 on each covered strap, 2 um apart
+bumps (points)           VDD 40 (400), VSS 35 (350)
+=======================  ==========================================
+
+``scripts/bump_sources.py`` places the array on the routed DEF and writes the
+points to ``signoff/ime_power.toml`` (``make bump-sources``). It stops when a
+bump covers no strap of its net or a point lies off the net's M9 wires, so the
+file is written again whenever the grid changes.
+
+5.2 IR drop
+-----------
 
 Static IR drops of the levels add, so the chip's budget is shared between
 them. The block's share is given in the following table.
@@ -148,11 +191,53 @@ block: M9 feed points to cell and macro pins, per rail     2.5% (block sign-off)
 chip: package, bumps and chip grid down to the M9 feeds    chip budget less 2.5%
 =========================================================  ==========================
 
-The block's 2.5% is to be met with the SRAM power spread as in the limits.
-Sign-off power and static IR have not been run. The local drop of four active
-pad macros during memory BIST and the forced clear is to be checked by a static
-IR run for each BIST group, which has not been run either. The chip's IR
-analysis should use the block's own power, not an average over its area.
+The sign-off IR run of run 17 (the power run above, fed at the bumps of
+section 5.1) gave the drops in the following table. The map of both rails is
+``doc/ir_map.png`` (``make ir-map``).
+
+======  ======================  ==============================================  ====================
+Rail    Worst drop              Place (um)                                      Worst macro pin
+======  ======================  ==============================================  ====================
+VDD     2.03% (14.2 mV)         clock buffer in the band, (235.7, 119.6)        1.75% (12.3 mV)
+VSS     1.88% (13.2 mV)         clock buffer in the band, (235.7, 119.9)        1.85% (12.9 mV)
+======  ======================  ==============================================  ====================
+
+The worst drop lies in the band's hot spot (x 200 to 245 um, y 100 to 130
+um), where the AES ring and both write buffers sit, midway between two rows
+of VSS bumps. On the layout of run 14, whose band had M6 straps at the pitch
+of the pad rows, VSS read 2.60% at write-data buffer macro 0 and missed the
+limit. Runs of the analysis of section 5.3 by hand on that layout, with one
+layer's resistance halved at a time, lowered the worst VSS drop by 19% for
+M6, 11% for M5, 8% for M8, 5% for M9 and 1% for M1 and M2 together, so a
+second set of M6 straps was put over the band (``flow/pdn.tcl``).
+
+5.3 IR during memory BIST
+-------------------------
+
+During memory BIST four pad macros run at once (IME Inline Memory Encryption:
+Specification, section 9.3), while sign-off spreads the four active macros'
+power over all 32. ``make ir-bist`` repeats the static analysis in OpenROAD
+(``analyze_power_grid``) for each of the eight pad passes with that pass's
+macros at 3.5 mW above their Liberty power, the other pad macros at it, the
+tag and buffer macros at their figures from the limits, the standard cells at
+the sign-off power run's figures and the feeds of section 5.1. It fails when
+a rail exceeds 2.5%. The run on the layout of run 17 passed every pass, as
+given in the following table. The active pad macros themselves read at most
+10.9 mV (1.55%), and the worst drop stays in the band's hot spot.
+
+=================  ==================  ==================
+Pad pass           Worst VDD           Worst VSS
+=================  ==================  ==================
+0 to 4, 6, 7       2.16 to 2.19%       2.02 to 2.03%
+5 (17 to 23 odd)   2.21%               2.06%
+=================  ==================  ==================
+
+This analysis reads higher than sign-off's. With every pad macro at the
+averaged figure it gave 2.65% and 3.01% on the layout of run 14, against
+sign-off's 2.20% and 2.60%. The difference lay at the macros (up to 3 mV
+more) while cells read about 0.4 mV less. Its cause has not been found. It
+is not the layout format, the M8 and M9 resistance or the size of the feed
+points, each of which was tried.
 
 6 Hand-off views
 ================
