@@ -33,9 +33,19 @@ Run   Date (UTC)          Stage        RU    WNS (ps)           TNS (ps)      Ho
 12    2026-12-25 23:00    sign-off     2     func -2.8,         -3.9 (func)   shift      n/a       n/a  n/a         ``signoff_timing.rst``
       (timing only)                          bist -2.8                        -65.3
 13    2026-12-25 23:22    sign-off     2     as run 12          as run 12     as run 12  n/a       n/a  n/a         ``signoff_whole1.rst`` (unfinished)
+14    2026-12-26 01:01    ECO, GDS     2     func +15.9         0             +7.8 (FF)  2 edges   0    11,595      ``eco_shift_hold.rst`` (flow; shift hold +7.8)
+15    2026-12-26 01:07    sign-off     2     all modes met      0             all met    n/a       n/a  n/a         ``signoff_whole2.rst`` (run 14)
+                          (whole)
+16    2026-12-26 01:57    ECO, GDS     2     func +17.5         0             +7.8 (FF)  2 edges   0    not read    ``signoff_whole2.rst``, section 3
+17    2026-12-26 02:26    ECO, GDS     2     func +21.1         0             +8.1 (FF)  1 edge    0    not read    ``signoff_whole2.rst``, section 4
+18    2026-12-26 02:47    sign-off     2     all modes +17.0    0             +7.9       n/a       n/a  n/a         ``signoff_whole2.rst``, section 4
+                          (groups)
 ====  ==================  ===========  ====  =================  ============  =========  ========  ===  ==========  ==================================
 
 Runs 8 to 12 used the reworked floorplan of ``clock_route.rst``, and the
 flow repaired and timed the func mode alone after the tree. Run 11 is the
-first clean route; run 12 is the sign-off timing group on it. No run has reached
-the GDS or a whole sign-off yet.
+first clean route and run 12 the sign-off timing group on it. From run 14 on
+the flow repairs hold in func and shift and ends with the ECO stage, and the
+figures of runs 14, 16 and 17 are the flow's own extraction. Run 15 is the
+first whole sign-off run to reach every check, and run 18 the slack,
+electrical, power and IR groups on run 17, the final layout.

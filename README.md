@@ -9,43 +9,60 @@ earlier needs no new AES pass. The block is implemented flat on ASAP7 at
 1.44 GHz, with about 80,000 cells and 44 SRAM macros, and is handed to chip
 integration as a partition.
 
-![Placed layout: pad macro rows north and south, tags, buffers and logic in the centre band](doc/placed.png)
+![Routed layout of run 17: pad macro rows north and south, the centre band between them, signal wires on M1 to M7 without the supply grid](doc/layout.png)
 
-The design is **not signed off**. The layout has been taken through the clock
-tree, detailed routing with no router violation, and the GDS, and the
-sign-off timing group has been run on it once. A first whole sign-off run had
-passed LVS, power, IR drop, equivalence and the bench when this was written,
-but had not reached DRC and the clock checks; the misses found so far stand
-in `signoff/pending` and below.
+The design is **not signed off**. The routed layout of run 17 meets setup
+and hold in all three modes at every corner and every electrical limit in
+the sign-off timing groups, and its static IR drop at the bump sites is
+within the limit. The one whole sign-off run (run 15, on the layout of run
+14) passed every check but three: the slew limit on the scan enable tree,
+which run 16 mended, the record of the main figures, which was written
+afterwards, and the port delays that the locked limits give in some modes
+only. RTL freeze was declared at commit 8fcfdf8, and the outline is fixed
+since (`doc/spec.rst`, section 13.1). Open items stand in `signoff/pending`
+and below.
 
 ## Targets and measured results
 
 The next table gives each target of the specification against the figure
-measured so far, with the run and commit that gave it.
+measured, with the run and commit that gave it. Runs are listed in
+`runs/README.rst`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 21 ps | 694 ps | func and bist -2.8 ps on 2 endpoints (sign-off, routed); +0.85 ps by the flow's own extraction | `runs/signoff_timing.rst`, run 12 |
-| Hold, 8 ps, every corner | 0 ps slack | func +6.2 ps at FF; shift -65.3 ps on 4 scan inputs (sign-off, routed) | `runs/signoff_timing.rst`, run 12 |
-| Write hit, request to ciphertext | 6 cycles | 6, including a write-back one cycle behind a read of its set | sign-off bench check, 8fcfdf8 |
-| Read data with a resident pad | 3 cycles | 3 | sign-off bench check, 8fcfdf8 |
-| Hit throughput, each direction | 16 B/cycle | 16 write, 16 read; one-set mixed stream 16 each way | sign-off bench check, 8fcfdf8 |
-| Miss throughput at `ROUND_UNITS` = 2 | 0.2 blocks/cycle | 0.2 | sign-off bench check, 8fcfdf8 |
-| Memory BIST over 44 macros | < 40,000 cycles | 20,484 | sign-off bench check, 8fcfdf8 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | sign-off mutant check, 8fcfdf8 |
-| Coverage of lines and branches | 90% | 1,205 of 1,212 lines, 542 of 549 branches | sign-off coverage check, 21:11 |
-| Cells (planned size) | about 80,000 | 79,301 synthesized | `runs/sizing.rst` |
-| SLVT share of cells | at most 28% | 18.0% (placed) | floorplan check, CI |
-| Starting utilization, aspect | 62%, 1.5:1 | 62.1%, 1.500 | floorplan check, CI |
-| Scan | 24 chains, at most 600 flops | 24 chains, longest 561, every chain flushed, no key bit on scan_out | floorplan check and `make scan-sim` |
-| M7 reservation | one third of the tracks | 16 full-height channels, 33.4% of the width | floorplan check, CI |
-| Router violations, unrouted nets | 0 | 0, 0 | `make check-route`, run 11 |
-| Static IR drop per rail | 2.5% | VDD 1.66%, VSS 2.22%, fed over the M9 pins (not yet at bump sites) | `runs/signoff_whole1.rst` |
-| LVS, power, grid, equivalence, crossings | pass | pass (LVS with the SRAMs as black boxes) | `runs/signoff_whole1.rst` |
-| DRC | clean | not run to its end | |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 21 ps | 694 ps | +17.0 ps in func and bist, every corner met (sign-off, routed) | run 17, a64bfdc |
+| Hold, 8 ps, every mode and corner | 0 ps slack | +7.9 ps (FF); shift +7.9 ps | run 17, a64bfdc |
+| Slew, capacitance, port buffers | Liberty limits | met in every mode | run 17, a64bfdc |
+| Write hit, request to ciphertext | 6 cycles | 6 (7 behind a read miss's tag write, a stated condition) | run 15 bench; edd1d82 |
+| Read data with a resident pad | 3 cycles | 3 | run 15 bench, 9955cb7 |
+| Hit throughput, each direction | 16 B/cycle | 16 write, 16 read | run 15 bench, 9955cb7 |
+| Miss throughput at `ROUND_UNITS` = 2 | 0.2 blocks/cycle | 0.2 | run 15 bench, 9955cb7 |
+| Memory BIST over 44 macros | < 40,000 cycles | 20,484 | run 15 bench, 9955cb7 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | mutant check of 01:26, edd1d82 |
+| Coverage of lines and branches | 90% | passed | run 15, 9955cb7 |
+| Cells (planned size) | about 80,000 | 79,301 synthesized, 97,057 placed with repair and hold buffers | `runs/sizing.rst`; run 17 |
+| SLVT share of cells | at most 28% | 22.4% (routed) | run 17, `make check-final` |
+| Starting utilization, aspect | 62%, 1.5:1 | 62.0%, 1.500; core 375.030 x 250.020 um | frozen outline, 9955cb7 |
+| Scan | 24 chains, at most 600 flops | 24 chains, longest 562, every chain flushed, no key bit on scan_out | run 17, `make check-final`, `make scan-sim` |
+| M7 reservation | one third of the tracks | 16 channels, 33.4% of the width, no block shape in them | run 17, `make check-final`, `make views` |
+| Clock tree (block limits, spec 12.4) | skew 40 ps, insertion 400 ps, SRAM offset 40 ± 20 ps | 14.4 ps, 374.3 ps, 33.4 to 46.7 ps | run 17, `make check-clock` |
+| Router violations, unrouted nets | 0 | 0, 0 | run 17, `make check-route` |
+| Static IR drop per rail, fed at bumps | 2.5% | VDD 2.03%, VSS 1.88%; every pad BIST pass at most 2.21% | run 17, `make ir-bist` |
+| Power at the workload | (none) | 77.6 mW, of which 45.4 mW SRAM | run 17 |
+| LVS, equivalence, crossings, clocks, sdc, exceptions | pass | pass (LVS with the SRAMs as black boxes) | run 15, 9955cb7 |
+| DRC | no class beyond a stock block's | pass (198 windows of 988) | run 15, 9955cb7 |
 
 Figures from the SRAM macros rest on their abstract, typical-only views and
 are estimates.
+
+## RTL freeze
+
+The RTL is frozen at commit 8fcfdf8, the last RTL change, which the runs of
+this README were built from. From freeze on, an RTL change needs a reason
+from a report, a review finding or a failing test, and the coverage check
+runs in CI. The outline was fixed at freeze from the frozen netlist (9,219.8
+um2 of cells and 48,875.9 um2 of macros at 62%, 1.5:1): a core of 375.030 x
+250.020 um inside a die of 377.190 x 252.180 um (95,119.8 um2).
 
 ## Building and testing
 
@@ -53,14 +70,25 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off checks of lock, design, bench and mutants, synthesis and
-the layout at full size through detailed routing and the GDS, placed timing
-in every mode, the floorplan and scan check (`scripts/check_floorplan.py`),
-the route gate (`scripts/check_route.py`: no router violation, no unrouted
-net, no negative slack), the scan shift simulation and the four-state reset
-check, the early constraint check on the placed DEF, and equivalence of the
-routed netlist with the RTL. It takes about 20 minutes. `make model` runs the reference model's tests and the
+It runs the sign-off checks of lock, design, bench, coverage and mutants,
+synthesis and the layout at full size through detailed routing, the ECO
+stage and the GDS, placed timing in every mode, the floorplan and scan check
+on the placed and on the final layout (`scripts/check_floorplan.py`), the
+route gate (`scripts/check_route.py`: no router violation, no unrouted net,
+no negative slack in func or shift), the clock tree check, the scan shift
+simulation and the four-state reset check, the early constraint check on the
+placed DEF, and equivalence of the routed netlist with the RTL. It takes
+about 30 minutes. `make model` runs the reference model's tests and the
 Murphi models outside CI.
+
+`make signoff` rebuilds the layout from a clean checkout to the GDS, runs
+the whole sign-off (`signoff run signoff/ime.toml`) and then the project's
+own checks (`check-floorplan`, `check-final`, `check-clock`, `check-route`,
+`scan-sim`, `x-check`, `eqcheck`), and fails unless the verdict is SIGNOFF
+PASS and every own check passes. `make views` writes the hand-off views
+(LEF, Liberty and SPEF for SS and FF, netlist, SDC for each mode, GDS, scan
+chains), `make ir-bist` the static IR drop of each pad BIST pass after a
+power run, and `make picture` the layout pictures.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off: only SIGNOFF PASS signs the block off, and each open item stands in
@@ -71,30 +99,34 @@ single level, so flat timing across a hierarchy does not apply to it.
 
 ## Open items
 
-- A whole sign-off run to its end (DRC and the clock checks had not
-  finished), IR drop fed at the bump sites, and the IR run for each BIST
-  group of four pad macros.
-- Sign-off timing on the routed layout: 2.8 ps of setup on the north
-  write-data valid, 65 ps of hold on four scan inputs in shift, 17 pins
-  0.9 ps over the slew limit and 30 ports without a port buffer
-  (`runs/signoff_timing.rst`). These go to an ECO stage.
 - The locked limits give the fabric, controller and APB port budgets in func
-  and bist only, and the scan budgets in shift only, so the constraint check
-  finds ports without a delay in the other modes (`signoff/pending`).
+  and bist only, and the scan budgets in shift only, while the specification
+  gives the port delays without a mode. The constraint check therefore finds
+  ports without a delay in the other modes (`signoff/pending`).
+- No whole sign-off run has been made on the final layout of run 17. Its
+  timing, electrical, power and IR groups passed, and the record of its main
+  figures was written with `--record`; DRC, LVS and the other layout checks
+  passed on run 14 (run 15).
+- A write hit whose lookup falls on an older miss's tag write takes 7 cycles,
+  as the interface states; the six-cycle figure holds otherwise. Two mutants
+  survive, one in a clock gate's test enable and one in a pad macro select,
+  neither visible at a port or register.
+- The own IR check per BIST pass reads about 0.4% above sign-off's analysis
+  at the macros, for a reason not yet found.
 - The south pin order has not been matched to the controller's abstract.
-- Gate-level simulation and the RTL freeze.
 
 ## Contents
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `ime` |
-| `tb/` | top-level testbench and the macro simulation models |
+| `tb/` | top-level testbench, scan and four-state benches, macro simulation models |
 | `model/`, `tests/` | Python reference model and its tests, Murphi models |
-| `constraints/` | SDC for the func, shift and bist modes |
-| `flow/` | layout stages (floorplan to detailed placement) |
+| `constraints/` | SDC for the func, shift and bist modes, and for the timing models |
+| `flow/` | layout stages from floorplan to ECO and final, views, pictures |
 | `tools/` | tool command lines, synthesis script, tool notes |
-| `scripts/` | floorplan and scan check, cell count by unit |
-| `signoff/` | sign-off configuration, locked limits, pending list |
-| `doc/` | specification, interface, integration notes, design review, models |
-| `runs/` | run table and run records |
+| `scripts/` | own checks, GDS merge, power views, bump feeds, IR map |
+| `mk/` | make includes of the checks, views, power and tests |
+| `signoff/` | sign-off configuration, locked limits, bump feeds, pending list |
+| `doc/` | specification, interface, integration notes, design review, models, pictures |
+| `runs/` | run table, run records and the sign-off record |
