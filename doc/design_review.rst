@@ -138,8 +138,10 @@ those of the specification, section 3.
      - Every macro clock is gated by its access enable, the power Liberty of
        the macros drops internal power, feeds are spread over each bump, and
        the band's M8 and M9 straps are doubled.
-     - sign-off power and IR (not yet run)
-     - Sign-off power and IR have not been run.
+     - sign-off power and IR, runs 15 and 18
+     - Power 77.6 mW at the workload. Fed at the bump sites, VSS first read
+       2.60% at the write buffer macros; with the band's M6 straps doubled as
+       well, run 18 read 2.03% on VDD and 1.88% on VSS (``runs/signoff_whole2.rst``).
    * - R11
      - BIST multiplexers on every pad macro input, 32 comparators and two read
        trees put the total near 89,000 cells, so the sizing rule picks four
@@ -228,8 +230,9 @@ those of the specification, section 3.
      - A static IR run for each BIST group with 3.5 mW on each of its four
        macros and none on the other pads, and the pad-row grid sized to meet
        2.5%.
-     - static IR per BIST group (planned, not run)
-     - The static IR run per BIST group has not been run.
+     - static IR per BIST group (``make ir-bist``)
+     - Every pad pass of run 17 within the limit, worst 2.21% on VDD
+       (IME Inline Memory Encryption: Integration, section 5.3).
 
    * - R19
      - A write hit heads the write queue with its pads resident but its data

@@ -999,20 +999,22 @@ The coverage check of 21:15 passed, with 1,205 of 1,212 lines (99.4%) and
 The other checks are listed in the following table, with their state at the
 time of writing.
 
-=================================================  ==========================================
+=================================================  ==============================================
 Check                                              State
-=================================================  ==========================================
+=================================================  ==============================================
 Murphi models (``make model``)                     run, no error (``doc/models.rst``)
 Python reference model against FIPS-197 vectors    run, 27 of 27 pass (``doc/models.rst``)
-four-state simulation, no unknown control output   run, passed (``make x-check``, 21:40)
-scan shift simulation through every chain          run, passed (``make scan-sim``, 21:40)
-equivalence of each flow netlist to the RTL        in CI after the flow
+four-state simulation, no unknown control output   run, passed (``make x-check``, in CI)
+scan shift simulation through every chain          run, passed (``make scan-sim``, in CI)
+equivalence of the routed netlist to the RTL       run, passed (``make eqcheck``, in CI)
 placed timing, all three modes                     run, recorded in ``runs/``
-clock tree and routing, ``func`` mode              run (22:15), 818 route violations
-sign-off with ``signoff``, all three modes         bench, coverage and mutant checks alone
-sign-off power and static IR                       not yet run
-static IR per BIST group (section 14)              not yet run
-=================================================  ==========================================
+route gate, func and shift                         run 17, no marker, all slack met
+clock tree limits (section 12.4)                   run 17, passed (``make check-clock``)
+floorplan and scan targets on the final layout     run 17, passed (``make check-final``)
+whole sign-off with ``signoff``, all three modes   run 15 on run 14, every check but three passed
+sign-off timing, electrical, power and static IR   run 17, passed, fed at the bump sites
+static IR per BIST group (section 14)              run 17, passed, worst 2.21% (``make ir-bist``)
+=================================================  ==============================================
 
 The scan shift simulation flushes all 24 chains of the placed netlist (12,983
 flops in 1,250 shift cycles), finds no key or round-key word on ``scan_out``
