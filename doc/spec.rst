@@ -895,15 +895,22 @@ band then carries about 70 mW on 377 x 76 um (0.029 mm2), or 2.4 W/mm2. M8
 runs horizontally, so a second set of M8 straps between the pad rows halves
 the M8 pitch over the band. M9 stays at one 20 um pitch everywhere, because a
 vertical strap crosses both pad rows and cannot be made denser over the band
-alone. These figures are estimates until sign-off power has been run.
+alone. The M6 straps are doubled over the band as well, because the band's
+lateral current runs mostly on M6. Sign-off power of run 17 read 77.6 mW at
+the workload, of which 45.4 mW in the SRAMs, and a static drop of 2.03% on
+VDD and 1.88% on VSS, fed at the bump sites (IME Inline Memory Encryption:
+Integration, section 5).
 
 An active pad macro draws 3.5 mW on 1,404 um2, or 2.5 W/mm2, which is as dense
 as the band. BIST and the forced clear keep the same four macros active for a
 pass of 2,560 cycles (1.8 us), so the load is steady and local. The sign-off
 limits spread the pad power over all 32 macros, which would hide that drop, so
 the pad-row grid is sized by a static IR run for each BIST group with 3.5 mW on
-each of its four macros and none on the other pads, and for the worst
-functional group. These runs are planned and have not been run.
+each of its four macros and the other pads at their Liberty power
+(``make ir-bist``). On run 17 every pass stayed within the limit, with the
+worst drop of 2.21% on VDD in pass 5. A run for the worst functional group
+of four macros has not been made, since the BIST passes load the same
+macros.
 
 15 Verification
 ===============
