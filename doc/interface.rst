@@ -151,7 +151,9 @@ wait for each other, so it also holds for a write accepted in the cycle after a
 read of its set, whether the read hits or misses, unless that miss evicts the
 write's own line. No lookup starts in a cycle in which an older miss is about
 to write its victim's tag or a fill writes its tag, and a write whose lookup
-falls in such a cycle is delayed by it. The read hit latency holds for a read
+falls in such a cycle is delayed by one cycle, to 7 cycles. For a write hit
+accepted behind a read miss that is the case 2 cycles after the miss (the
+victim's tag) and about 31 cycles after it (the fill's tag). The read hit latency holds for a read
 whose pads are resident, which waits behind no read that lacks its pads, and
 whose first beat arrives at least 16 cycles after its request left south, so
 that its pads have been prefetched. Plaintext lines meet the same bounds. The
@@ -577,5 +579,9 @@ has no effect before the clear has finished or outside test mode. ``scan_out``
 is held at 0 while ``test_mode`` is 0. The ``pclk`` flops form a chain of their
 own. Dropping ``test_mode`` clears the clear-done flag, and a new rise of
 ``test_mode`` runs the clear again.
+
+After the clear, with ``scan_en`` low, the channels work as in functional
+operation, so that capture cycles between shifts see the functional logic.
+Lines that waited for a discarded pad job stay blocked, as above.
 
 In functional operation ``test_mode`` and ``scan_en`` must be 0.
