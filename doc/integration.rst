@@ -101,7 +101,8 @@ test mode needs at least 2,200 ``clk`` cycles with ``test_mode`` high and
 and memory that can hold key material or data. The full sequence is in the
 interface document, section 8. A core reset must follow test mode before
 functional use, because a test-mode entry in mid-traffic leaves lines in the
-engine that never complete. The 24 scan chains hold at most 600 flops each
+engine that never complete, and after a scan shift both resets must be
+asserted, because the shift leaves chain data in the APB bridge too. The 24 scan chains hold at most 600 flops each
 (561 in the placement run of 20:51), and chain 0 holds the ``pclk`` flops.
 In functional operation ``test_mode`` and ``scan_en`` must be tied low.
 

@@ -568,7 +568,9 @@ as ``test_mode`` is held, which the shift timing assumes.
 Test mode may be entered in mid-traffic. The clear then discards the pad jobs
 waiting in the pad generator, and the lines that wait for them stay in the
 engine, so ``STATUS.IDLE`` stays 0 and those lines never complete. A core
-reset must follow test mode before functional use.
+reset must follow test mode before functional use. After a scan shift every
+flop holds chain data, the APB bridge's included, which only ``presetn``
+resets, so both ``rst_n`` and ``presetn`` must then be asserted.
 
 8.2 Scan
 --------

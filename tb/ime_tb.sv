@@ -2921,14 +2921,17 @@ module ime_tb;
     count("scan words searched");
     note($sformatf("searched %0d chains of %0d bits for %0d secret words", CHAINS, SHIFT_CYCLES, known.size()));
 
-    // Back to function after a core reset
+    // Back to function after both resets, because the shift has filled
+    // every flop with chain data, the APB bridge's pclk half included
     wait_cycles(10);
     fork
       pulse_core_reset(RESET_MIN_NS + 0.5);
+      pulse_apb_reset(RESET_MIN_NS + 0.5);
     join_none
     wait (rst_n === 1'b0);
     checking_on = 1'b1;
     wait (rst_n === 1'b1);
+    wait (presetn === 1'b1);
     wait_ready();
     configure_short();
     random_traffic(60, 50, 1);
