@@ -11,16 +11,15 @@ integration as a partition.
 
 ![Routed layout of run 17: pad macro rows north and south, the centre band between them, signal wires on M1 to M7 without the supply grid](doc/layout.png)
 
-The design is **not signed off**. The routed layout of run 17 meets setup
-and hold in all three modes at every corner and every electrical limit in
-the sign-off timing groups, and its static IR drop at the bump sites is
-within the limit. The one whole sign-off run (run 15, on the layout of run
-14) passed every check but three: the slew limit on the scan enable tree,
-which run 16 mended, the record of the main figures, which was written
-afterwards, and the port delays that the locked limits give in some modes
-only. RTL freeze was declared at commit 8fcfdf8, and the outline is fixed
-since (`doc/spec.rst`, section 13.1). Open items stand in `signoff/pending`
-and below.
+The design is **not signed off**. `make signoff` from a clean checkout
+(run 19) rebuilt the final layout of run 17 and passed every sign-off check
+but three, and every own check. Gate-level simulation failed one testbench
+run, whose test asserted only the core reset after a scan shift; the test
+and the interface were corrected and that check then passed alone. The
+record of main figures lacked four figures, which were added. The port
+delays that the locked limits give in some modes only stay open in
+`signoff/pending`. RTL freeze was declared at commit 8fcfdf8, and the
+outline is fixed since (`doc/spec.rst`, section 13.1).
 
 ## Targets and measured results
 
@@ -33,13 +32,13 @@ measured, with the run and commit that gave it. Runs are listed in
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV, 21 ps | 694 ps | +17.0 ps in func and bist, every corner met (sign-off, routed) | run 17, a64bfdc |
 | Hold, 8 ps, every mode and corner | 0 ps slack | +7.9 ps (FF); shift +7.9 ps | run 17, a64bfdc |
 | Slew, capacitance, port buffers | Liberty limits | met in every mode | run 17, a64bfdc |
-| Write hit, request to ciphertext | 6 cycles | 6 (7 behind a read miss's tag write, a stated condition) | run 15 bench; edd1d82 |
-| Read data with a resident pad | 3 cycles | 3 | run 15 bench, 9955cb7 |
-| Hit throughput, each direction | 16 B/cycle | 16 write, 16 read | run 15 bench, 9955cb7 |
-| Miss throughput at `ROUND_UNITS` = 2 | 0.2 blocks/cycle | 0.2 | run 15 bench, 9955cb7 |
-| Memory BIST over 44 macros | < 40,000 cycles | 20,484 | run 15 bench, 9955cb7 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | mutant check of 01:26, edd1d82 |
-| Coverage of lines and branches | 90% | passed | run 15, 9955cb7 |
+| Write hit, request to ciphertext | 6 cycles | 6 (7 behind a read miss's tag write, a stated condition) | run 19 bench, 9d84541 |
+| Read data with a resident pad | 3 cycles | 3 | run 19 bench, 9d84541 |
+| Hit throughput, each direction | 16 B/cycle | 16 write, 16 read | run 19 bench, 9d84541 |
+| Miss throughput at `ROUND_UNITS` = 2 | 0.2 blocks/cycle | 0.2 | run 19 bench, 9d84541 |
+| Memory BIST over 44 macros | < 40,000 cycles | 20,484 | run 19 bench, 9d84541 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | run 19, 9d84541 |
+| Coverage of lines and branches | 90% | passed | run 19, 9d84541 |
 | Cells (planned size) | about 80,000 | 79,301 synthesized, 97,057 placed with repair and hold buffers | `runs/sizing.rst`; run 17 |
 | SLVT share of cells | at most 28% | 22.4% (routed) | run 17, `make check-final` |
 | Starting utilization, aspect | 62%, 1.5:1 | 62.0%, 1.500; core 375.030 x 250.020 um | frozen outline, 9955cb7 |
@@ -49,8 +48,9 @@ measured, with the run and commit that gave it. Runs are listed in
 | Router violations, unrouted nets | 0 | 0, 0 | run 17, `make check-route` |
 | Static IR drop per rail, fed at bumps | 2.5% | VDD 2.03%, VSS 1.88%; every pad BIST pass at most 2.21% | run 17, `make ir-bist` |
 | Power at the workload | (none) | 77.6 mW, of which 45.4 mW SRAM | run 17 |
-| LVS, equivalence, crossings, clocks, sdc, exceptions | pass | pass (LVS with the SRAMs as black boxes) | run 15, 9955cb7 |
-| DRC | no class beyond a stock block's | pass (198 windows of 988) | run 15, 9955cb7 |
+| LVS, equivalence, crossings, clocks, sdc, exceptions | pass | pass (LVS with the SRAMs as black boxes) | run 19, 9d84541 |
+| DRC | no class beyond a stock block's | pass (198 windows of 988) | run 19, 9d84541 |
+| Gate-level simulation, 12 runs on two netlists | pass | 24 of 24 after the test-mode fix (23 of 24 in run 19) | `runs/signoff_whole3.rst`, 3375ba3 |
 
 Figures from the SRAM macros rest on their abstract, typical-only views and
 are estimates.
@@ -103,10 +103,8 @@ single level, so flat timing across a hierarchy does not apply to it.
   and bist only, and the scan budgets in shift only, while the specification
   gives the port delays without a mode. The constraint check therefore finds
   ports without a delay in the other modes (`signoff/pending`).
-- No whole sign-off run has been made on the final layout of run 17. Its
-  timing, electrical, power and IR groups passed, and the record of its main
-  figures was written with `--record`; DRC, LVS and the other layout checks
-  passed on run 14 (run 15).
+- The whole sign-off has not been repeated since the test-mode fix and the
+  added record figures of run 19; those checks were run alone and passed.
 - A write hit whose lookup falls on an older miss's tag write takes 7 cycles,
   as the interface states; the six-cycle figure holds otherwise. Two mutants
   survive, one in a clock gate's test enable and one in a pad macro select,
