@@ -10,9 +10,13 @@ ime,bench_write_hit_latency_cycles,6
 ime,cell_area_um2,11573.9
 ime,core_area_um2,93765
 ime,die_area_um2,95119.8
+ime,excepted_endpoints,540
+ime,exceptions,10
 ime,hold_slack_ns,0.007888
+ime,max_delays_ns,0.694
 ime,period_ns,0.694
 ime,power_mw,77.5626
 ime,setup_slack_ns,0.016999
 ime,synth_cells,80033
+ime,timed_endpoints,94014
 ime,wire_length_um,1.30079e+06
