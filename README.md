@@ -103,8 +103,10 @@ single level, so flat timing across a hierarchy does not apply to it.
   and bist only, and the scan budgets in shift only, while the specification
   gives the port delays without a mode. The constraint check therefore finds
   ports without a delay in the other modes (`signoff/pending`).
-- The whole sign-off has not been repeated since the test-mode fix and the
-  added record figures of run 19; those checks were run alone and passed.
+- The whole sign-off has not been repeated since run 19. The test-mode fix
+  was checked with the bench and gate-level simulation alone, and the
+  missing record figures were written with `--record` (commit 5210733), so
+  the record check has not yet compared a run against the full file.
 - A write hit whose lookup falls on an older miss's tag write takes 7 cycles,
   as the interface states; the six-cycle figure holds otherwise. Two mutants
   survive, one in a clock gate's test enable and one in a pad macro select,
