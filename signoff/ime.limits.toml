@@ -54,38 +54,37 @@ uncertainty_ns = [0.008, 0.021]
 # Port budgets
 # ------------------------------------------------------------------------------
 
+# The channel and APB budgets hold in every mode, because the specification
+# gives them without a mode.
+
 # North edge, system fabric
 [[timing.port]]
 name      = "n_*"
-modes     = ["func", "bist"]
 input_ns  = [0.0, 0.310]
 output_ns = [0.0, 0.310]
 
 # South edge, abutted channel controller
 [[timing.port]]
 name      = "s_*"
-modes     = ["func", "bist"]
 input_ns  = [0.0, 0.250]
 output_ns = [0.0, 0.250]
 
 # West edge, APB
 [[timing.port]]
 name      = "apb_*"
-modes     = ["func", "bist"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# West edge, scan chain ends. The 100 MHz shift clock gets the same 40% budget
-# as the APB, the other 100 MHz interface on that edge.
+# West edge, scan chain ends. They get 40% of their clock's period in every
+# mode, as the APB does at 100 MHz: 4 ns in shift, where they are timed, and
+# 40% of the core period in func and bist, where test_mode holds them off.
 [[timing.port]]
-name      = "scan_in*"
-modes     = ["shift"]
-input_ns  = [0.0, 4.0]
+name       = "scan_in*"
+input_pct  = [0.0, 40.0]
 
 [[timing.port]]
-name      = "scan_out*"
-modes     = ["shift"]
-output_ns = [0.0, 4.0]
+name       = "scan_out*"
+output_pct = [0.0, 40.0]
 
 # Every port, clocks included: the neighbour's driver and a wire load. This
 # entry stays last, because an entry after a catch-all only tightens it.
@@ -121,3 +120,22 @@ max    = 3
 [[goal]]
 figure = "bench_bist_cycles"
 max    = 39999
+
+# Miss pad rate at the chosen ROUND_UNITS = 2, one block every five cycles
+[[goal]]
+figure = "bench_miss_pad_blocks_per_cycle"
+min    = 0.2
+
+# The write-hit bound covers a write accepted while an older miss writes a tag
+[[goal]]
+figure = "bench_write_hit_latency_behind_miss_cycles"
+max    = 6
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze: 62% starting utilization, 1.5:1
+# ------------------------------------------------------------------------------
+
+# Die 377.190 x 252.180 um around a core of 375.030 x 250.020 um
+[[goal]]
+figure = "die_area_um2"
+max    = 95120
