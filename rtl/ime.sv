@@ -342,6 +342,8 @@ module ime #(
   // Line addresses only, so bits 5:0 are ignored
   assign unused_addr_bits = n_req_addr[5:0];
 
+  logic        tag_write_soon;
+
   ime_req_in u_req_in (
     .clk            (clk),
     .core_reset     (core_reset),
@@ -352,6 +354,7 @@ module ime #(
     .n_req_region   (n_req_region),
     .n_req_id       (n_req_id),
     .accept_enable  (req_open),
+    .tag_write_soon (tag_write_soon),
     .write_accepted (write_accepted),
     .issue_valid    (issue_valid),
     .issue_line     (issue_line),
@@ -369,7 +372,7 @@ module ime #(
   logic [8:0]   tag_read_set;
   logic [127:0] tag_rdata;
   logic         victim_write;
-  logic         victim_pending;
+  logic         victim_scheduled;
   logic [8:0]   victim_set;
   logic [1:0]   victim_way;
 
@@ -385,6 +388,8 @@ module ime #(
   logic [2:0]   alloc_slot;
   logic [1:0]   alloc_way;
 
+  logic         fill_announce;
+  logic         fill_scheduled;
   logic         fill_tag_write;
   logic [8:0]   fill_tag_set;
   logic [1:0]   fill_tag_way;
@@ -433,7 +438,7 @@ module ime #(
     .tag_rdata       (tag_rdata),
     .tag_busy        (walk_busy),
     .victim_write    (victim_write),
-    .victim_pending  (victim_pending),
+    .victim_scheduled (victim_scheduled),
     .victim_set      (victim_set),
     .victim_way      (victim_way),
     .enable          (enable),
@@ -474,6 +479,9 @@ module ime #(
     .idle            (lookup_idle)
   );
 
+  // A victim or fill tag write is announced two cycles ahead
+  assign tag_write_soon = alloc_valid | fill_announce;
+
   ime_tag_store u_tag_store (
     .clk              (clk),
     .core_reset       (core_reset),
@@ -482,10 +490,12 @@ module ime #(
     .tag_read_set     (tag_read_set),
     .tag_rdata        (tag_rdata),
     .victim_write     (victim_write),
-    .victim_pending   (victim_pending),
+    .victim_scheduled (victim_scheduled),
     .victim_set       (victim_set),
     .victim_way       (victim_way),
     .fill_tag_write   (fill_tag_write),
+    .fill_scheduled   (fill_scheduled),
+    .tag_write_soon   (tag_write_soon),
     .fill_tag_set     (fill_tag_set),
     .fill_tag_way     (fill_tag_way),
     .fill_tag_data    (fill_tag_data),
@@ -563,6 +573,8 @@ module ime #(
     .f_pad           (f_pad),
     .f_grant         (f_grant),
     .tag_busy        (walk_busy),
+    .fill_announce   (fill_announce),
+    .fill_scheduled  (fill_scheduled),
     .fill_tag_write  (fill_tag_write),
     .fill_tag_set    (fill_tag_set),
     .fill_tag_way    (fill_tag_way),

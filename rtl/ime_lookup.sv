@@ -28,7 +28,7 @@ module ime_lookup (
   input  logic [127:0] tag_rdata,
   input  logic         tag_busy,
   output logic         victim_write,
-  output logic         victim_pending,
+  output logic         victim_scheduled,
   output logic [8:0]   victim_set,
   output logic [1:0]   victim_way,
 
@@ -122,15 +122,19 @@ module ime_lookup (
   logic        l2_redo;
   logic        room;
 
-  // A victim write, a fill's tag write or the walker owns the tag port, so
-  // issue stops while an allocation is in stage 2. Issue also pauses while a
-  // lookup is sent back from stage 2, because the replay restarts it there.
-  assign needs_alloc  = l2_valid & ~l2_bypass & ~l2_hit & ~l2_match & ~l2_redo;
-  assign room         = south_room &&
-                        reads_outstanding <= 6'(LIMIT) &&
-                        writes_outstanding <= 6'(LIMIT);
-  assign issue_take   = issue_valid & ~lookup_hold & ~tag_busy & ~fill_tag_write &
-                        ~needs_alloc & ~l2_redo & room;
+  // Tag writes are announced two cycles ahead and the request port refuses
+  // the request that would issue in a write cycle, so only a request that
+  // already waits meets one. Issue also pauses while stage 2 holds or sends
+  // back a lookup, because the replay restarts it there.
+  logic tag_write_now;
+
+  assign needs_alloc   = l2_valid & ~l2_bypass & ~l2_hit & ~l2_match & ~l2_redo;
+  assign room          = south_room &&
+                         reads_outstanding <= 6'(LIMIT) &&
+                         writes_outstanding <= 6'(LIMIT);
+  assign tag_write_now = victim_write | fill_tag_write;
+  assign issue_take    = issue_valid & ~lookup_hold & ~tag_busy & ~tag_write_now &
+                         ~l2_blocked & ~l2_redo & room;
 
   assign tag_read     = issue_take;
   assign tag_read_set = issue_line[8:0];
@@ -211,7 +215,39 @@ module ime_lookup (
     hit_way = {way_hit[3] | way_hit[2], way_hit[3] | way_hit[1]};
   end
 
-  // Miss-table match on line and slot, with fill completion forwarded
+  // Allocations of the last two cycles
+  logic [1:0] victim;
+  logic       alloc_last_valid;
+  logic [8:0] alloc_last_set;
+  logic [1:0] alloc_last_way;
+  logic [2:0] alloc_last_entry;
+  logic       alloc_old_valid;
+  logic [8:0] alloc_old_set;
+  logic [1:0] alloc_old_way;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      alloc_last_valid <= 1'b0;
+      alloc_old_valid  <= 1'b0;
+    end else begin
+      alloc_last_valid <= alloc_valid;
+      alloc_old_valid  <= alloc_last_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_last_set   <= l2_line[8:0];
+    alloc_last_way   <= victim;
+    alloc_last_entry <= miss_free_entry;
+    alloc_old_set    <= alloc_last_set;
+    alloc_old_way    <= alloc_last_way;
+  end
+
+  // Miss-table match on line and slot, with fill completion forwarded. The
+  // line compare of stage 1 was made before the last allocation wrote its
+  // entry, so that entry is left out and the stale check sends such a
+  // request back.
+  logic [7:0] entry_fresh;
   logic [7:0] entry_match;
   logic [2:0] match_entry;
   logic       any_match;
@@ -219,9 +255,15 @@ module ime_lookup (
   logic [1:0] match_way;
 
   always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      entry_fresh[n] = alloc_last_valid & (alloc_last_entry == 3'(n));
+    end
+  end
+
+  always_comb begin
     match_entry = 3'd0;
     for (int n = 0; n < 8; n++) begin
-      entry_match[n] = l1_line_match[n] & entry_valid[n] &
+      entry_match[n] = l1_line_match[n] & entry_valid[n] & ~entry_fresh[n] &
                        (entry_slot[3*n +: 3] == l1_slot);
       if (entry_match[n]) begin
         match_entry = 3'(n);
@@ -233,19 +275,33 @@ module ime_lookup (
   assign forward1  = any_match & fill_done & (fill_done_entry == match_entry);
   assign match_way = entry_way[2*match_entry +: 2];
 
-  // Against an allocation leaving stage 2
-  logic [1:0] victim;
-  logic       l1_keeps;
+  // Against the allocations of this cycle and the two before
+  logic       stale_now;
+  logic       stale_last;
+  logic       stale_old;
   logic       stale1;
 
-  // The request in stage 1 read the tags and the miss table before the
-  // allocation ahead of it wrote them. In its set, only a join or a hit
-  // outside the victim way still holds, and any other result is looked up
-  // again from issue.
-  assign l1_keeps = (any_match & ~forward1) |
-                    ((|way_hit) & ~way_hit[victim]) |
-                    (forward1 & (match_way != victim));
-  assign stale1   = alloc_valid & ~l1_bypass & (l1_line[8:0] == l2_line[8:0]) & ~l1_keeps;
+  logic       join1;
+  logic       keeps_now;
+  logic       keeps_last;
+  logic       keeps_old;
+
+  // The request in stage 1 read the tags before the victim tag write of an
+  // allocation of this cycle or the two before it, and the miss table before
+  // the entry of one of this cycle or the last. In its set, only a join or a
+  // hit outside the victim way still holds, and any other result is looked
+  // up again from issue.
+  assign join1      = any_match & ~forward1;
+  assign keeps_now  = join1 | ((|way_hit) & ~way_hit[victim]) | (forward1 & (match_way != victim));
+  assign keeps_last = join1 | ((|way_hit) & ~way_hit[alloc_last_way]) |
+                      (forward1 & (match_way != alloc_last_way));
+  assign keeps_old  = join1 | ((|way_hit) & ~way_hit[alloc_old_way]) |
+                      (forward1 & (match_way != alloc_old_way));
+
+  assign stale_now  = alloc_valid & (l1_line[8:0] == l2_line[8:0]) & ~keeps_now;
+  assign stale_last = alloc_last_valid & (l1_line[8:0] == alloc_last_set) & ~keeps_last;
+  assign stale_old  = alloc_old_valid & (l1_line[8:0] == alloc_old_set) & ~keeps_old;
+  assign stale1     = ~l1_bypass & (stale_now | stale_last | stale_old);
 
   // ===========================================================================
   // Pseudo-LRU state
@@ -355,20 +411,19 @@ module ime_lookup (
   logic [4:0]       read_tail;
   logic [3:0]       pins_next;
 
-  // Pins are gathered for the request in stage 1, with the pin of the hit or
-  // join leaving stage 2 in the same cycle added. Behind an allocation they
-  // are gathered again in stage 2, and an allocating request waits a cycle
-  // for them.
+  // Pins are gathered for the request in stage 1, with the pin of the request
+  // leaving stage 2 in the same cycle added. While stage 2 holds an
+  // allocation they are gathered for it instead.
   logic pins_early;
   logic pins_ok;
 
-  assign pins_early = l1_valid & ~needs_alloc;
+  assign pins_early = l1_valid & ~l2_blocked;
   assign pin_set    = pins_early ? l1_line[8:0] : l2_line[8:0];
 
   always_comb begin
     pins_next = write_pins;
     if (pins_early && l2_exit && !l2_bypass && l2_line[8:0] == l1_line[8:0]) begin
-      pins_next[l2_way] = 1'b1;
+      pins_next[job_way] = 1'b1;
     end
     for (int i = 0; i < READS; i++) begin
       if (read_live[i] && read_pinned[i] && read_set[i] == pin_set) begin
@@ -523,8 +578,7 @@ module ime_lookup (
   assign victim     = go_right ? {1'b1, (l2_plru[2] & ~pins[3]) | pins[2]}
                                : {1'b0, (l2_plru[1] & ~pins[1]) | pins[0]};
 
-  assign l2_blocked = needs_alloc & (~pins_ok | ~(left_free | right_free) | miss_full |
-                                     fill_tag_write | tag_busy);
+  assign l2_blocked = needs_alloc & (~pins_ok | ~(left_free | right_free) | miss_full | tag_busy);
   assign l2_exit    = l2_valid & ~l2_blocked & ~l2_redo;
   assign commit     = l2_exit;
   assign replay      = (l2_blocked & l1_valid) | rotate_hold | l2_redo;
@@ -582,13 +636,15 @@ module ime_lookup (
   assign alloc_slot   = l2_slot;
   assign alloc_way    = victim;
 
-  // The victim's tag is cleared at allocation, so no lookup hits the old line
-  // while the new line's pads are written.
-  assign victim_write   = alloc_valid;
-  assign victim_pending = needs_alloc;
-  assign victim_set   = l2_line[8:0];
-  assign victim_way   = victim;
+  // The victim's tag is cleared two cycles after allocation, in the slot that
+  // the request port kept free. Until then the stale check of stage 1 stands
+  // in for it, so no lookup hits the old line while the new pads are written.
+  assign victim_write     = alloc_old_valid;
+  assign victim_scheduled = alloc_last_valid | alloc_old_valid;
+  assign victim_set       = alloc_old_set;
+  assign victim_way       = alloc_old_way;
 
-  assign idle = ~l1_valid & ~l2_valid & (reads_outstanding == 6'd0) & (writes_outstanding == 6'd0);
+  assign idle = ~l1_valid & ~l2_valid & ~alloc_last_valid & ~alloc_old_valid &
+                (reads_outstanding == 6'd0) & (writes_outstanding == 6'd0);
 
 endmodule

@@ -49,6 +49,8 @@ module ime_miss_ctrl (
 
   // Tag write and completion
   input  logic         tag_busy,
+  output logic         fill_announce,
+  output logic         fill_scheduled,
   output logic         fill_tag_write,
   output logic [8:0]   fill_tag_set,
   output logic [1:0]   fill_tag_way,
@@ -70,7 +72,9 @@ module ime_miss_ctrl (
   logic [1:0]  way    [8];
   logic [3:0]  blocks [8];
   logic [7:0]  complete;
-  logic        done_valid;
+  logic        done_wait;
+  logic        done_soon;
+  logic        done_now;
   logic [2:0]  done_entry;
   logic        held;
   logic [2:0]  held_entry;
@@ -213,16 +217,33 @@ module ime_miss_ctrl (
   // Completion
   // ===========================================================================
 
-  // The tag is written valid after the fourth block is captured, unless the
-  // walker holds the tag port, and the entry is released at the end of that cycle.
+  // A completed line is announced two cycles before its tag write, so the
+  // request port can refuse the request whose lookup would meet that write.
+  // An allocation leaving the lookup announces its victim write in the same
+  // way and goes first, so one tag write at most is announced a cycle. The
+  // entry is released and the completion forwarded in the write cycle.
+  logic       announce;
+
+  assign announce = done_wait & ~alloc_valid & ~tag_busy;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      done_valid <= 1'b0;
-      done_entry <= 3'd0;
-    end else if (done_valid) begin
-      done_valid <= tag_busy;
-    end else if (|complete) begin
-      done_valid <= 1'b1;
+      done_wait <= 1'b0;
+      done_soon <= 1'b0;
+      done_now  <= 1'b0;
+    end else begin
+      done_soon <= announce;
+      done_now  <= done_soon;
+      if (announce) begin
+        done_wait <= 1'b0;
+      end else if (!done_wait && !done_soon && !done_now && |complete) begin
+        done_wait <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!done_wait && !done_soon && !done_now) begin
       for (int n = 7; n >= 0; n--) begin
         if (complete[n]) begin
           done_entry <= 3'(n);
@@ -231,11 +252,13 @@ module ime_miss_ctrl (
     end
   end
 
-  assign fill_tag_write  = done_valid;
+  assign fill_announce   = announce;
+  assign fill_scheduled  = done_soon | done_now;
+  assign fill_tag_write  = done_now;
   assign fill_tag_set    = line[done_entry][8:0];
   assign fill_tag_way    = way[done_entry];
   assign fill_tag_data   = {3'b000, slot[done_entry], 1'b1, line[done_entry][33:9]};
-  assign fill_done       = done_valid & ~tag_busy;
+  assign fill_done       = done_now;
   assign fill_done_entry = done_entry;
   assign fill_done_set   = fill_tag_set;
   assign fill_done_way   = fill_tag_way;

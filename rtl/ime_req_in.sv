@@ -16,6 +16,7 @@ module ime_req_in #(
   input  logic [2:0]  n_req_region,
   input  logic [7:0]  n_req_id,
   input  logic        accept_enable,
+  input  logic        tag_write_soon,
   output logic        write_accepted,
 
   // Lookup side
@@ -68,14 +69,16 @@ module ime_req_in #(
   end
 
   // Ready is a flop, so it looks one request ahead: it is set only when the
-  // queue still has room after this edge's accept.
+  // queue still has room after this edge's accept. It also falls for the
+  // cycle before an announced tag write, so that no request is accepted whose
+  // lookup would have to wait for the write.
   assign count_next = (tail + (PTR+1)'(accept)) - (head + (PTR+1)'(commit));
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       n_req_ready <= 1'b0;
     end else begin
-      n_req_ready <= accept_enable && count_next < (PTR+1)'(DEPTH);
+      n_req_ready <= accept_enable && !tag_write_soon && count_next < (PTR+1)'(DEPTH);
     end
   end
 

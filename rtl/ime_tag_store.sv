@@ -14,10 +14,12 @@ module ime_tag_store (
 
   // Writes
   input  logic         victim_write,
-  input  logic         victim_pending,
+  input  logic         victim_scheduled,
   input  logic [8:0]   victim_set,
   input  logic [1:0]   victim_way,
   input  logic         fill_tag_write,
+  input  logic         fill_scheduled,
+  input  logic         tag_write_soon,
   input  logic [8:0]   fill_tag_set,
   input  logic [1:0]   fill_tag_way,
   input  logic [31:0]  fill_tag_data,
@@ -59,30 +61,42 @@ module ime_tag_store (
   logic [7:0]  walk_hit;
   logic [31:0] macro_rdata [8];
   logic        walk_last;
+  logic        walk_waiting;
+  logic        walk_active;
+  logic        writes_clear;
 
-  assign walk_last = walk_addr == 8'd255 && (!rotate || phase == PHASE_WRITE);
+  // A walk starts only once the announced tag writes are done. While it
+  // waits, walk_busy already stops new allocations and announcements.
+  assign walk_last    = walk_addr == 8'd255 && (!rotate || phase == PHASE_WRITE);
+  assign writes_clear = ~victim_scheduled & ~fill_scheduled & ~tag_write_soon;
+  assign walk_busy    = walk_waiting | walk_active;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      walk_busy <= 1'b0;
-      walk_done <= 1'b0;
-      rotate    <= 1'b0;
-      slot      <= 3'd0;
-      phase     <= PHASE_READ;
-      walk_addr <= 8'd0;
+      walk_waiting <= 1'b0;
+      walk_active  <= 1'b0;
+      walk_done    <= 1'b0;
+      rotate       <= 1'b0;
+      slot         <= 3'd0;
+      phase        <= PHASE_READ;
+      walk_addr    <= 8'd0;
     end else begin
       walk_done <= 1'b0;
       if (!walk_busy) begin
         if (walk_start) begin
-          walk_busy <= 1'b1;
-          rotate    <= walk_rotate;
-          slot      <= walk_slot;
-          phase     <= PHASE_READ;
-          walk_addr <= 8'd0;
+          walk_waiting <= ~writes_clear;
+          walk_active  <= writes_clear;
+          rotate       <= walk_rotate;
+          slot         <= walk_slot;
+          phase        <= PHASE_READ;
+          walk_addr    <= 8'd0;
         end
+      end else if (walk_waiting) begin
+        walk_waiting <= ~writes_clear;
+        walk_active  <= writes_clear;
       end else if (walk_last) begin
-        walk_busy <= 1'b0;
-        walk_done <= 1'b1;
+        walk_active <= 1'b0;
+        walk_done   <= 1'b1;
       end else if (!rotate || phase == PHASE_WRITE) begin
         phase     <= PHASE_READ;
         walk_addr <= walk_addr + 8'd1;
@@ -109,22 +123,21 @@ module ime_tag_store (
   logic [31:0] wdata_root;
   logic        read_half;
 
-  // Lookups are not issued while a write is pending, so the address follows
-  // the pending writers and leaves the grant logic out of the address path.
+  // No lookup issues in a tag write cycle, and victim and fill writes never
+  // share one, so the address follows the writers without a grant.
   always_comb begin
-    if (walk_busy) begin
+    if (walk_active) begin
       addr = walk_addr;
     end else if (fill_tag_write) begin
       addr = fill_tag_set[7:0];
-    end else if (victim_pending) begin
+    end else if (victim_write) begin
       addr = victim_set[7:0];
     end else begin
       addr = tag_read_set[7:0];
     end
   end
 
-  // The lookup never reads while a fill or victim write is pending, so the
-  // three enables are simply ORed and the read does not wait for the others.
+  // The three enables never meet, so they are simply ORed
   logic [7:0] fill_ce;
   logic [7:0] victim_ce;
   logic [7:0] read_ce;
@@ -138,7 +151,7 @@ module ime_tag_store (
   end
 
   always_comb begin
-    if (walk_busy) begin
+    if (walk_active) begin
       we    = rotate ? (phase == PHASE_WRITE) : 1'b1;
       ce    = !rotate ? 8'hff : (phase == PHASE_READ) ? 8'hff :
               (phase == PHASE_WRITE) ? walk_hit : 8'h00;
