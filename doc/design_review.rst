@@ -283,8 +283,27 @@ those of the specification, section 3.
      - The ring met the stage with +17.5 ps at two units, placed with ideal
        clocks (run of 21:15). No test stalls the fill drain long enough to
        recirculate a block, which remains a gap of the testbench.
+   * - R23
+     - A write hit accepted 2 cycles behind a read miss issues its lookup in
+       the cycle of the miss's victim tag write, and one accepted about 31
+       cycles behind it in the cycle of the fill's tag write. Issue stops for
+       the tag port, and the write takes 7 cycles against 6.
+     - medium
+     - Every tag write is announced two cycles ahead (a victim's at its
+       allocation, a fill's before its write), and ``n_req_ready`` is low for
+       the cycle before it, so the wait falls before acceptance. Stage 1
+       checks its result against the allocations of the last three cycles,
+       because the victim write now lands two cycles late. One request cycle
+       is lost for each tag write, two for every miss.
+     - ``test=latency`` (write and read hits 1 to 40 cycles behind a read
+       miss, a write miss and two back-to-back misses), the lookup pipeline
+       model (``make model``)
+     - Fixed at commit a8e8386, after the RTL freeze. With the bench of that
+       commit the probe read 6 cycles at every distance (7 before), and all
+       twelve runs passed in the simulator.
 
-Findings R19 to R22 come from a review of the changes made after the plan:
+Finding R23 comes from a review of the frozen design against the write hit
+target. Findings R19 to R22 come from a review of the changes made after the plan:
 two round units, entry behind the S-boxes with recirculation, the rotation
 walk, the same-set spacing and the early macro reservation. The review also
 found consistent the refill share at two units (0.2 blocks a cycle against

@@ -145,15 +145,18 @@ miss pad rate                          ROUND_UNITS/10 blocks     pad blocks per 
 BIST run                               under 40,000 cycles       ``BIST_CYCLES``
 =====================================  ========================  ==========================================
 
-The write hit latency holds for a write whose pads are resident under its slot
-and whose first beat is presented with its request. Requests to one set do not
-wait for each other, so it also holds for a write accepted in the cycle after a
-read of its set, whether the read hits or misses, unless that miss evicts the
-write's own line. No lookup starts in a cycle in which an older miss is about
-to write its victim's tag or a fill writes its tag, and a write whose lookup
-falls in such a cycle is delayed by one cycle, to 7 cycles. For a write hit
-accepted behind a read miss that is the case 2 cycles after the miss (the
-victim's tag) and about 31 cycles after it (the fill's tag). The read hit latency holds for a read
+The write hit latency holds for every write whose pads are resident under its
+slot and whose first beat is presented with its request, while no older
+request waits at the lookup (a set with every way pinned, a full miss table, a
+same-set request looked up again as in section 6, a key rotation or the drain
+before BIST). Requests to one set do not wait for each other, so it also holds
+for a write accepted in the cycle after a read of its set, whether the read
+hits or misses, unless that miss evicts the write's own line. The tag entries
+that a miss invalidates and a fill validates are written in cycles that the
+engine announces two cycles ahead, and ``n_req_ready`` is low in the cycle
+before each such write. A request is therefore never accepted into a lookup
+that must wait for a tag write, at the cost of one request cycle for each tag
+write, two for every miss. The read hit latency holds for a read
 whose pads are resident, which waits behind no read that lacks its pads, and
 whose first beat arrives at least 16 cycles after its request left south, so
 that its pads have been prefetched. Plaintext lines meet the same bounds. The

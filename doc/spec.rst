@@ -249,8 +249,9 @@ Edge  Registered at this edge
 1     request, set address in the tag macros, region range matches and
       miss-table line matches
 2     hit, miss-table match with its entry and way, slot or plaintext decision
-3     pin, miss-table allocation or join, victim invalidation, lookup result
+3     pin, miss-table allocation or join, lookup result
 4     pseudo-LRU update
+5     victim invalidation in the tag macro
 ====  ==============================================================================
 
 A line is pinned while an outstanding read, a queued write or a busy miss
@@ -258,20 +259,31 @@ entry refers to it. On a miss the victim is the pseudo-LRU way if it is
 unpinned, and otherwise another unpinned way. The pins of a set are gathered
 into a register while its request is in stage 1, together with the pin of a
 hit or join that leaves stage 2 in the same cycle, so a request that must pick
-a victim finds them ready in stage 2. No pins are gathered for stage 1 while
-an allocation is in stage 2, so an allocation directly behind another
-allocation waits one cycle in stage 2 for its own. The victim's tag entry is
-written invalid at the edge at which its way is allocated, so no lookup can
-hit the old line while the new pads are written.
+a victim finds them ready in stage 2. The pin of an allocation leaving stage 2
+is its victim way. Pins are gathered for stage 2 only while an allocation
+waits there, so two allocations can leave in consecutive cycles.
 
-No request waits for an older request of its set. Issue stops only while an
-allocation is in stage 2, whatever its set, because its victim write holds the
-tag port at edge 3. The request in stage 1 behind an allocation of its set (at
-most one) has read the tags and the miss table before the allocation wrote
-them. It keeps its result if it joins a miss entry, or if it hits, directly or
-through fill forwarding, in a way other than the victim. A miss or a hit in the
-victim way is discarded, and the request is replayed from issue with every
-younger one (``l2_redo``), so it is looked up again 3 cycles later. Stage 1
+The victim's tag entry is written invalid two cycles after its allocation
+leaves stage 2, and a fill's tag is written two cycles after it is announced
+(section 6). Each tag write is therefore known two cycles ahead, and
+``n_req_ready`` is low for the cycle before it, so no request is accepted whose
+tag read would fall in the write cycle. No issue takes place in a tag write
+cycle, which only a request that already waits can meet. An allocation has
+priority over a fill's announcement, so one tag write at most is announced a
+cycle. Each tag write costs one request cycle at the port, two for every miss.
+The hit streams need one request every two cycles, so they keep 16 bytes a
+cycle in each direction.
+
+No request waits for an older request of its set. The request in stage 1 may
+have read the tags before the victim write of an allocation of its set that
+left stage 2 in the same cycle or in one of the two cycles before, and the miss
+table before the entry of one of the same or the last cycle was written. The
+entry written in the last cycle is therefore left out of its miss-table match.
+It keeps its result if it joins a miss entry, or if it hits, directly or
+through fill forwarding, in a way other than the victim of each such
+allocation. A miss or a hit in a victim way is discarded, and the request is
+replayed from issue with every younger one (``l2_redo``), so it is looked up
+again 3 cycles later. Stage 1
 takes the newest pseudo-LRU state of its set from the request leaving stage 2
 and from the two update registers, which the group read at issue can miss, so
 the tree follows every hit exactly. Hits and joins to one set are therefore
@@ -294,11 +306,11 @@ section 3), which found that the pipeline needs each of them.
    cycle that it waits. The request in stage 1 behind it is sent back to
    issue with every younger one, and issue stops while it waits. It keeps
    its miss result, which no other request can change while it waits.
-3. A request takes its pin, pseudo-LRU update, miss-table allocation or join
-   and victim invalidation at one edge. A younger request that read the tags
-   and the miss table before an older allocation of its set took effect
-   keeps its result only as a join or as a hit outside the victim way, and
-   is otherwise looked up again. In the RTL the pseudo-LRU write lands one
+3. A request takes its pin, pseudo-LRU update and miss-table allocation or
+   join at one edge, and its victim invalidation two edges later. A younger
+   request that read the tags or the miss table before an older allocation
+   of its set took effect keeps its result only as a join or as a hit outside
+   the victim way, and is otherwise looked up again. In the RTL the pseudo-LRU write lands one
    edge later, and stage 1 takes it, like the pin of a hit or join leaving
    stage 2, from the request ahead (5.2).
 4. Fill completion is one event. The tag is written valid, the miss entry is
@@ -325,9 +337,12 @@ On a read miss the request goes south as soon as a way is allocated, and the
 pads are generated while DRAM is read. On a write miss the data waits in the
 write-data buffer until the pads exist. Pad jobs go to the pad generator in
 allocation order, and each job takes the key and nonce of its slot when the
-generator accepts it. The tag entry is written valid in the cycle after the
-fourth pad block has been written, and the miss-table entry is released at the
-same edge. While the tag walker holds the tag port, the completion waits.
+generator accepts it. Once the fourth pad block has been written, the line is
+announced in the first cycle in which no allocation leaves the lookup and the
+tag walker is idle. Two cycles later its tag entry is written valid, the
+miss-table entry is released and every request waiting on it is released, at
+one edge. A walk starts only after every announced tag write is done, and it
+stops new allocations and announcements from its request on.
 
 The protocol of lookup, allocation, pinning, fill, eviction, rotation flush and
 in-order data is checked by a Murphi model of its messages. A second model
@@ -934,9 +949,10 @@ Run                       Content
                           apart with the read hitting and missing, collisions of the streams on
                           one pad macro, and write hits in every way of sets in both halves of the
                           set range after their fills. Prints ``write_hit_latency_cycles`` (worst)
-                          and ``read_hit_latency_cycles``. Also prints, outside the judged figures,
-                          ``write_hit_latency_behind_miss_cycles``: the worst latency of a write hit
-                          accepted 1 to 40 cycles after a read miss of another set.
+                          and ``read_hit_latency_cycles``. Then judges write and read hits accepted
+                          1 to 40 cycles behind a read miss, a write miss and two back-to-back
+                          misses of other sets, and prints the worst write hit among them as
+                          ``write_hit_latency_behind_miss_cycles``.
 ``test=ordering``         back-to-back requests to one line and one set in both orders, eviction
                           followed by the victim's write-back and read, all ways pinned, a fill
                           completing against a lookup, one miss followed by two hits, a read miss
@@ -991,11 +1007,11 @@ clocked by that gate. The other holds the write-stream select of pad macro 4
 at 1, which adds reads of that macro whose data no register takes. Neither
 is seen by the scan or four-state simulations either.
 
-The write hit latency behind a read miss is 7 cycles when the write's
-lookup falls on the miss's victim tag write (2 cycles after the miss) or on
-its fill's tag write (31 cycles after), and 6 at every other distance. The
-interface states this condition (IME Inline Memory Encryption: Interface,
-section 2.5), and the figure is printed but not judged.
+A write hit accepted 1 to 40 cycles behind a read miss took 7 cycles up to
+commit 8fcfdf8, at the distances where its lookup fell on the miss's victim
+tag write or its fill's tag write. Tag writes are now announced ahead and
+refuse the request port instead (5.2), and the probe is judged against the
+6-cycle bound.
 
 The coverage check of 21:15 passed, with 1,205 of 1,212 lines (99.4%) and
 542 of 549 branches (98.7%) covered.
