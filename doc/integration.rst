@@ -20,37 +20,42 @@ The pins are placed by edge, as given in the following table. The port
 functions and protocols are defined in the interface document (IME Inline
 Memory Encryption: Interface).
 
-======  ======================================================  =====  ========================
-Edge    Ports                                                   Pins   Neighbour
-======  ======================================================  =====  ========================
-north   ``n_req_*``, ``n_wdata*``, ``n_rdata*``                 314    system fabric
-south   ``s_req_*``, ``s_wdata*``, ``s_rdata*``                 314    channel controller, abutted
-west    ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``,   135    clock, reset, APB and
-        ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``          test distribution
-======  ======================================================  =====  ========================
+======  ======================================================  ===========================
+Edge    Ports                                                   Neighbour
+======  ======================================================  ===========================
+north   ``n_req_*``, ``n_wdata*``, ``n_rdata*``                 system fabric
+south   ``s_req_*``, ``s_wdata*``, ``s_rdata*``                 channel controller, abutted
+west    ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``,   clock, reset, APB and
+        ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``   test distribution
+======  ======================================================  ===========================
+
+.. include:: tables/pins_summary.rst
 
 On the north and south edges the pins stand only where the pad rows' pin
 channels (and the 1 um gaps between back-to-back pad macros) meet the edge,
 never below a pad macro, because the pad rows stand 1.1 um from the edge and
 such pins overflowed global routing. Within an edge the pin placer takes any
 channel and any order, since spans by bus overflowed the channels they were
-given. The positions are read from the abstract LEF.
+given. Every pin is listed with its coordinates in section 9.
 
-The south pins line up with the controller's pins by abutment, so the pin order
-of the south edge must match the controller's abstract. The pin placer does not
-read the controller's order, so matching the two is open. The block assumes the
-timing budgets of the following table outside its pins. Each port is driven by
-a ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
+The order of the south pins in section 9 is the block's own. The abutted
+controller follows it, with its pins at the same x positions, so the two meet
+without routing between them.
 
-==================  ===============  ===============  =========================
-Ports               Clock            Input delay      Output delay
-==================  ===============  ===============  =========================
-``n_*``             ``clk``          310 ps           310 ps
-``s_*``             ``clk``          250 ps           250 ps
-``apb_*``           ``pclk``         4 ns             4 ns
-``scan_in``         ``clk`` (shift)  4 ns
-``scan_out``        ``clk`` (shift)                   4 ns
-==================  ===============  ===============  =========================
+The block assumes the timing budgets of the following table outside its
+pins. Each port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
+
+==================  ================  ===============  =========================
+Ports               Clock             Input delay      Output delay
+==================  ================  ===============  =========================
+``n_*``             ``clk``           310 ps           310 ps
+``s_*``             ``clk``           250 ps           250 ps
+``apb_*``           ``pclk``          4 ns             4 ns
+``scan_in[0]``      ``pclk`` (shift)  4 ns
+``scan_out[0]``     ``pclk`` (shift)                   4 ns
+``scan_in[23:1]``   ``clk`` (shift)   4 ns
+``scan_out[23:1]``  ``clk`` (shift)                    4 ns
+==================  ================  ===============  =========================
 
 2 Clocks
 ========
@@ -63,16 +68,25 @@ Clock      Frequency    Source
 ``clk``    1.44 GHz     the channel clock that also times the fabric port and the
                         controller at this block's edges
 ``pclk``   100 MHz      the APB clock of the peripheral subsystem, asynchronous
-``clk``    100 MHz      the tester's shift clock in scan shift, through the chip's
-                        test clock multiplexer
+``clk``    100 MHz      the tester's shift clock of chains 1 to 23 in scan shift,
+                        through the chip's test clock multiplexer
+``pclk``   100 MHz      the tester's shift clock of chain 0 in scan shift
 =========  ===========  ===========================================================
 
 ``clk`` must be balanced between the block and both neighbours, because the
 north and south budgets assume a clock that arrives at the port registers of
-both sides together. The block's insertion delay and the skew at its port
-registers are given in its timing views. ``pclk`` needs no relation to
-``clk``, since the block synchronizes every crossing. Memory BIST runs on
-``clk`` at 1.44 GHz.
+both sides together. The top's tree must therefore reach the block's ``clk``
+pin earlier than the neighbours' registers by the block's insertion delay.
+``pclk`` needs no relation to ``clk``, since the block synchronizes every
+crossing, and its insertion delay matters only for the APB budget. Memory
+BIST runs on ``clk`` at 1.44 GHz.
+
+.. include:: tables/clock_insertion.rst
+
+The SRAM offset is built inside the block (IME Inline Memory Encryption:
+Specification, section 12.3) and needs nothing from the top. The top
+balances against the register arrival, or against the model's clock tree
+paths when it reads the timing models.
 
 3 Resets and test mode
 ======================
@@ -95,28 +109,38 @@ A reset of one side alone is allowed. ``presetn`` alone leaves the registers and
 the traffic as they were, and ``rst_n`` alone clears the registers and keys,
 which software must then load again.
 
-``test_mode`` is static and comes from the chip's test controller. Entry into
-test mode needs at least 2,200 ``clk`` cycles with ``test_mode`` high and
-``scan_en`` low before the first shift, while the block clears every register
-and memory that can hold key material or data. The full sequence is in the
-interface document, section 8. A core reset must follow test mode before
-functional use, because a test-mode entry in mid-traffic leaves lines in the
-engine that never complete, and after a scan shift both resets must be
-asserted, because the shift leaves chain data in the APB bridge too. The 24 scan chains hold at most 600 flops each
-(561 in the placement run of 20:51), and chain 0 holds the ``pclk`` flops.
-In functional operation ``test_mode`` and ``scan_en`` must be tied low.
+In functional operation ``test_mode`` and ``scan_en`` must be held low. Test
+mode, its entry sequence and the resets that must follow it are given in
+section 7.
 
-4 M7 reservation and the abstract
-=================================
+4 M7 reservation, keep-outs and the abstract
+============================================
 
-The chip runs the channel's PHY buses over the block on M7. One third of the M7
-tracks across the die width, rounded up, is left to them as 16 full-height
-vertical channels, one over each column of pad macros. In the placement run
-of 20:51 each channel is 123 tracks (7.87 um) wide.
-The block draws nothing on M7 inside these channels, its power grid included.
-The abstract LEF obstructs M1 to M6 over the whole block and M7 everywhere
-outside the channels, so the channels appear as free M7 in the abstract. Their
-positions follow the pad macro columns and are read from the LEF.
+The chip runs the channel's PHY buses over the block on M7. One third of the
+M7 tracks across the die width, rounded up, is left to them as 16 full-height
+vertical channels, one over each column of pad macros. The block draws nothing
+on M7 inside these channels, its power grid included. The channels are taken
+from the M7 blockages of the routed DEF and checked against the abstract
+(section 6.1).
+
+.. include:: tables/m7_channels.rst
+
+The abstract LEF obstructs M1 to M6, M8 and M9 over the whole die, and M7
+everywhere outside the channels, so the channels appear as free M7 in the
+abstract. The top must keep to the following rules over and around the block:
+
+* No cell and no wire of the top on M1 to M6 lies inside the die outline. The
+  signal pins are reached at the die edge, on M4 on the west edge and on M5 on
+  the north and south edges.
+* On M7 the top routes only inside the channels, and nothing of the block
+  enters them.
+* On M8 and M9 the top connects its grid to the block's ``VDD`` and ``VSS``
+  pins (section 5).
+* The top keeps a placement halo of 2 um around the die outline, the halo
+  that the floorplan keeps around each of the block's own macros
+  (``flow/macro_place.tcl``). The block's rows end 1.08 um inside the die on
+  every side, and that margin holds only the pins and the edge of the grid. A
+  smaller halo has not been tried.
 
 5 Power
 =======
@@ -268,8 +292,16 @@ File                           Content
 ``ime_func.sdc``               functional constraints as the block was timed
 ``ime_shift.sdc``              scan shift constraints
 ``ime_bist.sdc``               at-speed memory BIST constraints
-``ime_scan_chains.txt``        scan chain list (section 6.4)
+``ime_scan_chains.txt``        scan description, a copy of ``doc/tables/scan_chains.txt``
+                               made once it matches ``ime.v`` (section 7.2)
 =============================  ================================================================
+
+The pin, clock, channel, timing model and macro tables of sections 1, 2, 4,
+6.2, 8.3 and 9, and the scan description, are generated from the layout files
+and committed in ``doc/tables/``, each naming the run it comes from. ``make
+handoff-tables LAYOUT_RUN=17 SIGNOFF_RUN=18`` wrote them from the final layout
+of run 17 and its sign-off run 18. The same target writes them again for the
+final layout (run NN).
 
 6.1 Abstract
 ------------
@@ -277,27 +309,24 @@ File                           Content
 The reserved M7 channels are read from the M7 blockages of the routed DEF,
 which the power grid step places over the pad macro columns.
 ``scripts/lef_m7_obstruction.py`` replaces the M7 obstruction of the written
-abstract with the die area less these channels. It fails, and writes no LEF,
-when the channels hold less than one third of the die width or of the M7
-tracks, when a pin or obstruction of the abstract lies on M7 inside a channel,
-or when any M7 wire, via or pin of the routed DEF does. ``make
-views-check-bad`` runs it on a pin moved into a channel, on channels narrowed
-by one track on each side and on channels widened by 1 um on each side, and
-passes only if all three runs fail, and it passed on the layout of run 14. The
-views of run 14 gave the figures in the following table.
+abstract with the die area less these channels. It writes no LEF when the
+channels hold less than one third of the die width or of the M7 tracks, when a
+pin or obstruction of the abstract lies on M7 inside a channel, or when any M7
+wire, via or pin of the routed DEF does.
 
-==================================  ===================================
-Quantity                            Value
-==================================  ===================================
-reserved channels                   16, each 7.872 um (123 tracks)
-reserved width                      125.952 of 377.190 um (33.4%)
-reserved M7 tracks                  1,968 of 5,894 (at least 1,965)
-M7 obstruction rectangles           17
-routed M7 shapes inside a channel   0 of 43,281
-signal pins                         763 (391 inputs, 372 outputs)
-pins on M4, west edge               135
-pins on M5, north and south edges   314 and 314
-==================================  ===================================
+``make views`` then reads the finished abstract back against the routed DEF
+(``make views-check``). The check fails unless every M7 wire, via and pin of
+the layout lies under the abstract's M7 obstruction, no M7 obstruction or pin
+of the abstract overlaps a channel, and the channels hold at least one third of
+the M7 tracks, rounded up. A track counts only when its wire of default width
+lies wholly inside a channel. ``make views-check-bad`` gives the writer a pin
+moved into a channel, channels narrowed by one track on each side and channels
+widened by 1 um on each side, and gives the read-back check an obstruction
+over the first channel, the ninth M7 obstruction dropped and the narrowed
+channels. It passes only if all six runs fail. On the layout of run 17 the
+check passed, with no layout M7 shape outside the obstruction and no
+obstruction over a channel, and each of the six bad inputs failed with its
+own finding. The channels and their tracks are given in section 4.
 
 6.2 Timing models
 -----------------
@@ -314,43 +343,34 @@ in the split of the coupling capacitance, which the two extraction sessions
 ordered differently. The SRAM views are typical only and are derated by 10% in
 both corners, as in the constraints.
 
-The arcs of the models are summarised in the following table. Values are the
-first entry of each table (zero input slew, smallest load), rise and fall, over
-all pins of a group, from the views of run 14, in ps. The clock-to-output rows
-span the early and the late tables, and each insertion delay runs from the
-smallest entry of the minimum clock tree path to the largest of the maximum.
+A model arc and a flat slack measure different things. The arc is a
+constraint or a delay at the pin, taken from an ideal clock edge at the clock
+pin, and the top adds its own budget and clock arrival to it. The flat slack
+is that of the block's own sign-off, with the budgets of section 1, the
+block's clock tree, 5% OCV and the uncertainties. The two are placed side by
+side so that the top's timing with the models can be compared with the
+block's own.
 
-==============================================  ==================  ==================
-Arc                                             SS                  FF
-==============================================  ==================  ==================
-``clk`` insertion delay, min to max             258 to 347          162 to 215
-``pclk`` insertion delay, min to max            96 to 110           62 to 67
-``clk`` minimum period                          676.8               539.1
-``n_*`` inputs, setup to ``clk``                -121 to 19          -92 to -8
-``n_*`` inputs, hold to ``clk``                 87 to 222           88 to 147
-``s_*`` inputs, setup to ``clk``                -148 to 52          -101 to 14
-``s_*`` inputs, hold to ``clk``                 49 to 232           68 to 150
-``apb_*`` inputs, setup to ``pclk``             26 to 907           -3 to 422
-``apb_*`` inputs, hold to ``pclk``              -271 to 37          -116 to 37
-``n_*`` outputs, ``clk`` to output              434 to 577          262 to 328
-``s_*`` outputs, ``clk`` to output              453 to 605          265 to 357
-``apb_*`` outputs, ``pclk`` to output           376 to 530          195 to 262
-==============================================  ==================  ==================
+.. include:: tables/timing_model.rst
 
 Every input of the ``n_``, ``s_`` and ``apb_`` groups has setup and hold arcs,
 and every output has a clock-to-output arc, except eight inputs that drive
 nothing in the netlist (``n_req_addr[5:0]`` and ``apb_paddr[1:0]``).
 ``rst_n`` and ``presetn`` have setup arcs only, because their hold is not
 timed. The arc of ``rst_n`` is related to ``clk``, and ``presetn`` has one to
-each clock. The models describe the functional mode alone. ``test_mode`` and
+each clock. The models describe the functional mode. ``test_mode`` and
 ``scan_en`` are held at 0, so they have no arc, and neither has ``scan_out``.
+The bist mode differs from func only in the case analysis of the BIST select.
+``make views`` also writes the models from the bist constraints and fails
+unless they equal the func models, and on the layout of run 17 they were
+identical at both corners, so the func models serve the bist mode as well.
 Each ``scan_in`` bit still has setup and hold arcs to the clock of its chain
 (``pclk`` for bit 0, ``clk`` for the others), because the cell libraries give
 the ``SI`` pin of every scan flop setup and hold checks without a condition on
 ``SE``. These arcs belong to shift and should not be used in functional
-timing. Shift and BIST are timed at the top with the SDC files. The writer leaves out the exceptions that name an
-end point, which here are the bounds and hold waivers between ``clk`` and
-``pclk``. Every ``apb_*`` arc is related to ``pclk`` alone. The ``presetn``
+timing. Shift is timed at the top with its SDC file. The writer leaves out
+the exceptions that name an end point, which here are the bounds and hold
+waivers between ``clk`` and ``pclk``. Every ``apb_*`` arc is related to ``pclk`` alone. The ``presetn``
 arc to ``clk`` crosses the clocks, but it is bounded by the exception of the
 resets, which names a start point only, is kept in the models and takes
 precedence over the bound between the clocks. No arc of the models therefore
@@ -366,27 +386,197 @@ written from the routed layout, one session a mode, and name that register,
 so they need nothing beyond the netlist and the cell libraries. The reference
 register is chosen at the SS corner.
 
-6.4 Scan and BIST descriptions
-------------------------------
-
-``ime_scan_chains.txt`` holds one line for each of the 24 chains: the chain
-number, which is also the bit of ``scan_in`` and ``scan_out``, the clock, the
-length, and the first and last flop. Chain 0 holds the 82 ``pclk`` flops, and
-chains 1 to 23 hold 561 or 562 ``clk`` flops each in run 14 (12,998 in all).
-Every scan flop drives its successor from ``QN``, either directly or through
-buffers and inverter pairs, most of which the hold repair of shift added, so
-each stage inverts. The order inside a chain is given by the ``SI``
-connections of ``ime.v`` and is not listed. In run 14 the list agrees with the
-chains traced through those connections. ``scan_out`` is held at 0 while
-``test_mode`` is 0. The test-mode entry
-sequence and the rules of the scan enable are given in the interface document
-(IME Inline Memory Encryption: Interface, section 8), and the shift timing in
-``ime_shift.sdc``.
-
-Memory BIST is run by software over APB, so no tester file is delivered for it.
-The sequence, the drain before BIST, the 44 result registers and their macros,
-and the run length are given in the interface document, section 5. At-speed
-BIST timing is in ``ime_bist.sdc``.
-
 The block is not signed off until its sign-off run passes in all three modes.
 The state of that run is given in the README.
+
+7 Scan test
+===========
+
+7.1 Protocol
+------------
+
+The block has full scan in 24 chains. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``. Chain 0 holds the ``pclk`` flops and shifts on ``pclk``, and
+chains 1 to 23 hold the ``clk`` flops and shift on ``clk``. The scan enable
+seen by the flops and clock gates is ``scan_en`` AND ``test_mode`` AND a
+clear-done flag, which the forced clear sets when it ends (IME Inline Memory
+Encryption: Interface, section 8). The tester runs the steps of the following
+table. ``rst_n`` and ``presetn`` stay high from step 1 to step 4.
+
+====  ================  ===========  =========  ==================================  ==============================
+Step  Action            test_mode    scan_en    Clocks                              Length
+====  ================  ===========  =========  ==================================  ==============================
+1     entry and         rises to 1   0          ``clk`` running at 100 MHz or       at least 2,200 ``clk`` cycles
+      forced clear                              slower, ``pclk`` running
+2     load              1            1          ``clk`` and ``pclk`` at up to       as many cycles as the longest
+                                                100 MHz                             chain (section 7.2)
+3     capture           1            0          one pulse of ``clk`` or of          one cycle at the shift rate
+                                                ``pclk``, never both
+4     unload and load   1            1          as in step 2                        as in step 2
+5     exit              falls to 0   0          both running                        ``rst_n`` and ``presetn``
+                                                                                    asserted together for at least
+                                                                                    40 ns, then released
+====  ================  ===========  =========  ==================================  ==============================
+
+Steps 3 and 4 repeat for every pattern. The forced clear of step 1 zeroes
+every key, nonce, staging, round-key, state and pad register and the data
+registers of the write and read paths, and overwrites every word of the 32
+pad macros and the four buffer macros, four pad macros at a time. It ends
+2,055 ``clk`` cycles after ``test_mode`` rises (IME Inline Memory Encryption:
+Specification, section 9.2), and the 2,200 cycles of step 1 leave a margin
+for it. Until it ends the scan enable stays 0, so an early shift moves no
+chain. A core reset during the clear starts it again.
+
+The following rules apply to the steps:
+
+* ``test_mode`` and ``scan_en`` change only while ``clk`` and ``pclk`` are
+  stopped low, at least one shift period before the next edge. Both are held
+  constant by case analysis in every mode, so their own paths are not timed.
+* Capture pulses one clock only, because the paths between ``clk`` and
+  ``pclk`` are bounded by maximum delays and exempt from hold. Capture is not
+  a mode of its own. With ``scan_en`` low the logic is the functional one,
+  which the func mode times at 1.44 GHz.
+* The shift mode is timed at 100 MHz on both clocks, with 4 ns of budget at
+  the scan ports (section 1), in ``ime_shift.sdc``.
+* Step 5 is required before functional use. A test-mode entry in mid-traffic
+  leaves lines in the engine that never complete, and after a shift every
+  flop, the APB bridge's included, holds chain data, which only both resets
+  clear. The channel ports open within 270 ``clk`` cycles of ``rst_n``
+  rising, and software must load the keys again.
+
+After the forced clear no chain carries a key, a nonce, a round key, an AES
+state or a pad, and the SRAM macros, which hold pads and buffered data, are
+on no chain. The scan shift simulation (``make scan-sim``) loads a key into
+slot 0 through the chains and finds it again in the unload, which shows that
+its search works. On the first unload after the entry sequence it then looks
+for every word of the schedules of two test keys, one rotated into a slot and
+one left in the staging registers, and checks that the registers listed in
+``tests/cases/scan_cleared.txt`` read 0. On the placed layout of run 17 it
+found no key word among the 12,998 flops, and all 5,118 flops of those
+registers read 0. The data registers of the write and read paths are cleared
+by the same signal in the RTL, but they are not in that list, so the
+simulation does not check them.
+
+7.2 Scan description
+--------------------
+
+The scan description is ``doc/tables/scan_chains.txt``, delivered as
+``ime_scan_chains.txt``. For each chain it gives the scan input and output
+ports, the clock, the length and the flops in shift order, by their instance
+names in ``ime.v``, and its header gives the number of flops and the longest
+chain. Position 1 takes ``scan_in``, and the last position drives
+``scan_out`` through an AND gate with ``test_mode``, so ``scan_out`` is 0
+outside test mode. Every flop drives the next stage from ``QN``, directly or
+through buffers and inverter pairs, so a bit is inverted once per flop. For a
+chain of length L the following holds:
+
+* To load the value b into the flop at position k, the tester applies
+  b XOR ((k - 1) mod 2) at ``scan_in`` in shift cycle L - k + 1.
+* The flop at position k appears at ``scan_out`` after L - k shifts, as its
+  value XOR ((L - k + 1) mod 2).
+
+``scripts/scan_description.py`` writes the description from the routed
+netlist and the stitch record (``make scan-description``). It traces every
+chain from ``scan_out`` back to ``scan_in`` through the ``SI`` connections,
+and stops if a chain differs from the stitch record, mixes clocks or has an
+odd number of inverters between two flops. ``make views`` copies the file
+into the views only after it has matched every chain of ``ime.v`` flop for
+flop. ``make scan-sim`` reads the same file and stops before the simulation
+when a chain of the placed netlist differs from it, and ``make
+scan-description-bad`` shows that on a copy in which two neighbouring flops of
+chain 7 are swapped.
+
+8 Memory BIST
+=============
+
+8.1 Sequence
+------------
+
+Memory BIST is run by software over APB at the ``clk`` rate, so no tester
+file is delivered for it. The register accesses of a run are given in the
+following table. The rules behind them, including when ``BIST_SELECT`` may be
+written, are given in the interface document, section 5.1.
+
+====  ======  ========  ================  ===========  ======================================================
+Step  Access  Address   Register          Value        Action or check
+====  ======  ========  ================  ===========  ======================================================
+1     write   0x010     ``BIST_CTRL``     0x0000_0001  requests BIST. ``STATUS.BIST_BUSY`` (bit 2) rises and
+                                                       the engine drains its traffic.
+2     read    0x004     ``STATUS``                     repeated until ``BIST_DONE`` (bit 3) is 1. ``READY``
+                                                       (bit 0) is 0 from BIST start.
+3     read    0x004     ``STATUS``                     ``BIST_FAIL`` (bit 4) is 1 if any macro failed.
+4     read    0x014     ``BIST_CYCLES``                20,484, the length of the run in ``clk`` cycles
+5     read    0x200 to  ``BIST_RESULTm``               read for m = 0 to 43 at 0x200 + 4m. ``FAIL`` is bit 31
+              0x2AC                                    and the first failing word address ``ADDR`` is bits
+                                                       7:0 (interface document, section 5.3).
+6     write   0x010     ``BIST_CTRL``     0x0000_0000  returns to function. The tag walker invalidates every
+                                                       tag entry.
+7     read    0x004     ``STATUS``                     repeated until ``READY`` (bit 0) is 1, about 256
+                                                       ``clk`` cycles. The channel ports are then open.
+====  ======  ========  ================  ===========  ======================================================
+
+The run itself takes 20,484 ``clk`` cycles (14.2 us at 1.44 GHz) once the
+drain has ended. Every APB transfer completes within 8 ``pclk`` cycles.
+
+8.2 Algorithm and groups
+------------------------
+
+Every macro runs March C- with solid backgrounds: up w0, up (r0, w1), up
+(r1, w0), down (r0, w1), down (r1, w0), down r0. That is 10 operations per
+word, one a cycle. Each wrapper compares the read data with the background
+of the previous cycle and keeps the first failing address. The macros run in
+the three groups of the following table. The tags and the buffers run in
+parallel with pad pass 0, so the pads set the length of the run.
+
+==========  ==========  ===============  ======  ===============  ======  ===========
+Group       Macros (m)  Macros per pass  Words   Cycles per pass  Passes  Cycles
+==========  ==========  ===============  ======  ===============  ======  ===========
+pads        0 to 31     4                256     2,560            8       20,480
+tags        32 to 39    8                256     2,560            1       with pass 0
+buffers     40 to 43    4                128     1,280            1       with pass 0
+start                                                                     4
+total                                                                     20,484
+==========  ==========  ===============  ======  ===============  ======  ===========
+
+The four cycles beyond the passes cover the start of the run and the drain of
+the last compares and result registers. The total is the value that
+``BIST_CYCLES`` reads after a run.
+
+Pad pass p (0 to 7) tests the four pad macros with {m[4:3], m[0]} = p, which
+are the four blocks of one way and one half of the sets. The pass of every
+macro is given in section 8.3. The testbench run ``test=bist`` of run 19
+measured 20,484 cycles, under the specification's limit of 40,000.
+
+8.3 Macros
+----------
+
+The result index m of every macro follows the rule of the interface document,
+section 5.3. The table below is generated from the placed instances of the
+routed DEF and the result connections of ``rtl/ime.sv`` (``make
+bist-macro-table``). The generator stops if a macro has no result bit or a
+result bit has no macro. The testbench run ``test=bist`` injects stuck-at faults by
+these instance names and checks the result of each faulty macro.
+
+.. include:: tables/bist_macros.rst
+
+8.4 Traffic and keys across a run
+---------------------------------
+
+The drain before BIST, and what the fabric and the controller must do for it
+to end, are given in the interface document, section 5.2. From BIST start until ``READY`` rises again the request and
+data ports are held not ready. BIST writes only the 44 macros, so the keys,
+nonces, staged values, region table and ``CTRL.ENABLE`` keep their values
+across a run. The pad cache does not, because BIST leaves the pad and tag
+macros undefined and the tag walker then invalidates every tag, so every
+line misses once after BIST and its pads are generated again. The testbench
+run ``test=bist_entry`` reads lines written before BIST back after it. A key
+rotation must not be requested while ``BIST_SELECT`` is 1 (interface
+document, section 4.4).
+
+9 Pin coordinates
+=================
+
+The pins are listed by edge below, each in its order along the edge. The
+south list is the block's own order, which the abutted controller follows.
+
+.. include:: tables/pins.rst

@@ -10,7 +10,7 @@ TEST_TIMEOUT ?= 900
 CELL_MODELS  := $(filter-out %/dff.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v))
 MACRO_MODELS := tb/macros/fakeram_256x128.v tb/macros/fakeram7_256x32.v tb/macros/fakeregfile_128x64.v
 
-.PHONY: scan-sim scan-sim-bad scan-check-bad x-check x-check-bad
+.PHONY: scan-sim scan-sim-bad scan-check-bad scan-description-bad x-check x-check-bad
 
 # -----------------------------------------------------------------------------
 # Scan shift simulation
@@ -21,6 +21,10 @@ PLACED_DB     := $(BUILD)/3_3_detail_place.odb
 SCAN_RECORD   := $(BUILD)/scan_chains.txt
 SCAN_KEYS     := tests/cases/scan_keys.txt
 SCAN_CLEARED  := tests/cases/scan_cleared.txt
+
+# Committed scan description of the hand-off, which every built chain must
+# match flop for flop
+SCAN_DESCRIPTION ?= doc/tables/scan_chains.txt
 
 # Chain of the broken copy that scan-sim-bad simulates
 SCAN_BROKEN_CHAIN ?= 5
@@ -50,8 +54,9 @@ scan-sim:
 	        $(LAYOUT) $(CURDIR)/scripts/scan_netlist.tcl > $(CURDIR)/$(SCAN_NETLIST_LOG) 2>&1 \
 	        || { tail -20 $(CURDIR)/$(SCAN_NETLIST_LOG); echo "scan-sim: FAIL, netlist not written"; exit 1; }; \
 	fi
+	@test -f $(SCAN_DESCRIPTION) || { echo "scan-sim: FAIL, no scan description $(SCAN_DESCRIPTION)"; exit 1; }
 	@python3 scripts/scan_prepare.py --netlist $(SCAN_BUILD)/scan_netlist.v --record $(SCAN_RECORD) \
-	    --keys $(SCAN_KEYS) --out $(SCAN_BUILD) --break-chain $(SCAN_BROKEN_CHAIN) \
+	    --description $(SCAN_DESCRIPTION) --keys $(SCAN_KEYS) --out $(SCAN_BUILD) --break-chain $(SCAN_BROKEN_CHAIN) \
 	    || { echo "scan-sim: FAIL, chain map not built"; exit 1; }
 	@test -f $(SCAN_SIM_NETLIST) || { echo "scan-sim: FAIL, no netlist $(SCAN_SIM_NETLIST)"; exit 1; }
 	@rm -f $(SCAN_BUILD)/scan_unload.txt
@@ -88,6 +93,47 @@ scan-check-bad: scan-sim
 	grep -q "key 1 word .* on the first unload" $(SCAN_BAD)/check.log
 	grep -q "u_regs.key_flat: .* not 0 after the clear" $(SCAN_BAD)/check.log
 	@echo "scan-check-bad: PASS, the key on the first unload was caught"
+
+# The altered copy of the scan description swaps two neighbouring flops of
+# one chain, so the built chain no longer matches it. scan-sim must stop
+# before the simulation, and the check that make views runs before it hands
+# the description off must fail on the routed netlist. A copy of the routed
+# netlist with an inverter put into the SI connections of positions 100 and
+# 200 keeps the parity of the chain, so only the check of every stage can
+# find it.
+SCAN_ALTERED_CHAIN ?= 7
+SCAN_ALTERED       := $(SCAN_BAD)/scan_chains_altered.txt
+
+# Each flop named in FLOPS takes its SI through a new inverter.
+SCAN_INVERT = BEGIN { @flops = split " ", $$ENV{FLOPS}; $$count = 0; $$added = "" } \
+    for my $$flop (@flops) { $$count++; \
+        s/(\\\Q$$flop\E\s+\([^;]*?\.SI\()([^()]*?)(\s*\))/$$added .= \
+        " INVx1_ASAP7_75t_R scan_bad_inverter_$$count (.A($$2 ), .Y(scan_bad_$$count));\n"; \
+        "$$1scan_bad_$$count$$3"/se or die "no SI of $$flop\n" } \
+    s/\nendmodule/\n$$added endmodule/ or die "no endmodule\n"
+
+scan-description-bad:
+	@mkdir -p $(SCAN_BAD)
+	awk -v chain=$(SCAN_ALTERED_CHAIN) '$$1 == "chain" { current = $$2 } \
+	    current == chain && $$1 == 100 { held = $$2; next } \
+	    current == chain && $$1 == 101 { print "  100  " $$2; print "  101  " held; next } { print }' \
+	    $(SCAN_DESCRIPTION) > $(SCAN_ALTERED)
+	! cmp -s $(SCAN_DESCRIPTION) $(SCAN_ALTERED)
+	! $(MAKE) --no-print-directory scan-sim SCAN_DESCRIPTION=$(SCAN_ALTERED) > $(SCAN_BAD)/altered.log 2>&1
+	grep -q "chain $(SCAN_ALTERED_CHAIN): position 100 is .* in the netlist" $(SCAN_BAD)/altered.log
+	! python3 scripts/scan_description.py --netlist $(BUILD)/final.v --record $(SCAN_RECORD) \
+	    --check $(SCAN_ALTERED) > $(SCAN_BAD)/altered_views.log
+	grep -q "chain $(SCAN_ALTERED_CHAIN): position 100 is .* in the netlist" $(SCAN_BAD)/altered_views.log
+	first=$$(awk -v chain=$(SCAN_ALTERED_CHAIN) '$$1 == "chain" { current = $$2 } \
+	        current == chain && $$1 == 100 { print $$2 }' $(SCAN_DESCRIPTION)); \
+	    second=$$(awk -v chain=$(SCAN_ALTERED_CHAIN) '$$1 == "chain" { current = $$2 } \
+	        current == chain && $$1 == 200 { print $$2 }' $(SCAN_DESCRIPTION)); \
+	    FLOPS="$$first $$second" perl -0pe '$(SCAN_INVERT)' $(BUILD)/final.v > $(SCAN_BAD)/inverted.v
+	! python3 scripts/scan_description.py --netlist $(SCAN_BAD)/inverted.v --record $(SCAN_RECORD) \
+	    --check $(SCAN_DESCRIPTION) > $(SCAN_BAD)/inverted.log
+	grep -q "chain $(SCAN_ALTERED_CHAIN): odd number of inverters (1) between position 199 " $(SCAN_BAD)/inverted.log
+	@echo "scan-description-bad: PASS, scan-sim and the check of the views caught the altered chain" \
+	    "$(SCAN_ALTERED_CHAIN), and the check caught an inverter before positions 100 and 200"
 
 # -----------------------------------------------------------------------------
 # Four-state reset check

@@ -7,9 +7,11 @@ import argparse
 import math
 import re
 import sys
+import textwrap
 
 LAYER = "M7"
 RESERVED_SHARE = 1.0 / 3.0
+EPSILON = 1e-6
 
 
 class DefError(Exception):
@@ -218,7 +220,7 @@ def routed_shapes(text, net_width, vias, dbu):
 
 def read_def(path, tech):
     """Die, M7 channels, M7 tracks and every M7 shape of the routed layout."""
-    layout = {"channels": [], "tracks": None, "shapes": [], "die": None, "dbu": None}
+    layout = {"channels": [], "tracks": None, "shapes": [], "die": None, "dbu": None, "width": tech[1]}
     vias = dict(tech[0])
     section = None
     net_width = tech[1]
@@ -320,6 +322,30 @@ def overlaps(box, span):
     return box[0] < span[1] and box[2] > span[0]
 
 
+def tracks_inside(tracks, span, width):
+    """M7 tracks whose wire of default width lies wholly inside an x span."""
+    return sum(1 for track in tracks
+               if span[0] - EPSILON <= track - width / 2 and track + width / 2 <= span[1] + EPSILON)
+
+
+def covered(box, cover):
+    """True when the union of the cover boxes holds the whole box."""
+    near = [other for other in cover if other[0] < box[2] and other[2] > box[0]
+            and other[1] < box[3] and other[3] > box[1]]
+    edges = sorted({box[0], box[2]} | {value for other in near for value in (other[0], other[2])
+                                        if box[0] < value < box[2]})
+    for left, right in zip(edges, edges[1:]):
+        if right - left <= EPSILON:
+            continue
+        reach = box[1]
+        for other in sorted(near, key=lambda other: other[1]):
+            if other[0] <= left + EPSILON and other[2] >= right - EPSILON and other[1] <= reach + EPSILON:
+                reach = max(reach, other[3])
+        if reach < box[3] - EPSILON:
+            return False
+    return True
+
+
 # ------------------------------------------------------------------------------
 # LEF rewriting
 # ------------------------------------------------------------------------------
@@ -404,17 +430,11 @@ def obstruction_of(lines):
 
 
 # ------------------------------------------------------------------------------
-# Main
+# Abstract writing
 # ------------------------------------------------------------------------------
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--lef", required=True, help="abstract written by the layout tool")
-    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF with the M7 blockages")
-    parser.add_argument("--tech-lef", action="append", default=[], help="technology LEF for via shapes")
-    parser.add_argument("--output", required=True)
-    arguments = parser.parse_args()
-
+def write_abstract(arguments):
+    """The abstract with the M7 obstruction replaced by the die less the channels."""
     failures = []
     try:
         layout = read_def(arguments.def_file, read_tech(arguments.tech_lef))
@@ -441,7 +461,7 @@ def main():
     width = die[2] - die[0]
     reserved = sum(span[1] - span[0] for span in spans)
     tracks = layout["tracks"]
-    reserved_tracks = sum(1 for track in tracks if any(span[0] <= track < span[1] for span in spans))
+    reserved_tracks = sum(tracks_inside(tracks, span, layout["width"]) for span in spans)
     needed_tracks = math.ceil(len(tracks) * RESERVED_SHARE)
     print(f"channels         {len(spans)}")
     print(f"channel widths   {', '.join(sorted({f'{span[1] - span[0]:.3f}' for span in spans}))} um")
@@ -476,6 +496,110 @@ def main():
         lef.writelines(output)
     print("lef_m7_obstruction: PASS")
     return 0
+
+
+# ------------------------------------------------------------------------------
+# Check of a written abstract
+# ------------------------------------------------------------------------------
+
+def check_abstract(arguments):
+    """The abstract's M7 against the routed layout and its reserved channels."""
+    failures = []
+    try:
+        layout = read_def(arguments.def_file, read_tech(arguments.tech_lef))
+        spans = channel_spans(layout)
+        with open(arguments.lef) as lef:
+            lines = lef.readlines()
+        obstructions = obstruction_of(lines)
+        pins = rewrite_lef(lines, [])[1]
+    except (DefError, OSError, ValueError, IndexError, KeyError, AttributeError) as error:
+        print(f"lef_m7_obstruction: FAIL, {error}")
+        return 1
+    if not spans:
+        print("lef_m7_obstruction: FAIL, the routed DEF has no M7 channel")
+        return 1
+
+    # The abstract starts at 0, the layout at the die origin.
+    die = layout["die"]
+    cover = [[box[0] + die[0], box[1] + die[1], box[2] + die[0], box[3] + die[1]] for box in obstructions + pins]
+
+    # Every routed M7 shape under an obstruction
+    shapes = [[max(box[0], die[0]), max(box[1], die[1]), min(box[2], die[2]), min(box[3], die[3])]
+              for box in layout["shapes"]]
+    shapes = [box for box in shapes if box[2] > box[0] and box[3] > box[1]]
+    uncovered = [box for box in shapes if not covered(box, cover)]
+    print(f"layout M7 shapes {len(shapes)}, outside the abstract's M7 obstruction {len(uncovered)}")
+    for box in uncovered[:10]:
+        failures.append("layout M7 shape not under an obstruction: {:.3f} {:.3f} {:.3f} {:.3f}".format(*box))
+
+    # No obstruction over a channel
+    blocking = [(box, span) for box in cover for span in spans
+                if overlaps(box, span) and box[1] < die[3] and box[3] > die[1]]
+    print(f"M7 obstructions  {len(obstructions)}, M7 pin shapes {len(pins)}, over a channel {len(blocking)}")
+    for box, span in blocking[:10]:
+        failures.append("M7 obstruction over the channel at x {:.3f} to {:.3f}: {:.3f} {:.3f} {:.3f} {:.3f}".format(
+            *span, *box))
+
+    # Channel share of the M7 tracks
+    tracks = layout["tracks"]
+    counts = [tracks_inside(tracks, span, layout["width"]) for span in spans]
+    needed = math.ceil(len(tracks) * RESERVED_SHARE)
+    print(f"channels         {len(spans)}, holding {sum(counts)} of {len(tracks)} M7 tracks (at least {needed})")
+    if sum(counts) < needed:
+        failures.append(f"the channels hold {sum(counts)} M7 tracks, under {needed}")
+
+    if failures:
+        for failure in failures:
+            print(f"MISS  {failure}")
+        print("lef_m7_obstruction: FAIL")
+        return 1
+
+    if arguments.table:
+        write_table(arguments.table, arguments.run, die, spans, counts, len(tracks), needed)
+    print("lef_m7_obstruction: PASS")
+    return 0
+
+
+def write_table(path, run, die, spans, counts, total, needed):
+    rows = [[index, f"{span[0]:.3f}", f"{span[1]:.3f}", f"{span[1] - span[0]:.3f}", count]
+            for index, (span, count) in enumerate(zip(spans, counts))]
+    header = ["Channel", "x from (um)", "x to (um)", "Width (um)", "M7 tracks"]
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    text = (f"The {len(spans)} reserved M7 channels of the routed DEF of run {run} are given in the following "
+            f"table. Each runs the full height of the die, from y {die[1]:.3f} to {die[3]:.3f} um, and x is "
+            f"measured from the lower left corner of the die. Together they hold {sum(counts):,} of the "
+            f"{total:,} vertical M7 tracks (at least {needed:,} are needed), counting a track when its "
+            f"wire of default width lies wholly inside a channel.")
+    with open(path, "w") as stream:
+        stream.write(".. Generated by scripts/lef_m7_obstruction.py (make m7-table) from the abstract and the\n"
+                     f".. routed DEF of run {run}. Do not edit.\n\n")
+        stream.write(textwrap.fill(text, 100) + "\n\n")
+        stream.write("\n".join(lines) + "\n")
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", required=True, help="abstract, as written by the layout tool or as handed off")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF with the M7 blockages")
+    parser.add_argument("--tech-lef", action="append", default=[], help="technology LEF for via shapes")
+    target = parser.add_mutually_exclusive_group(required=True)
+    target.add_argument("--output", help="abstract to write with the M7 obstruction replaced")
+    target.add_argument("--check", action="store_true", help="check the M7 of a finished abstract")
+    parser.add_argument("--table", help="with --check, channel table to write")
+    parser.add_argument("--run", help="with --table, run that built the layout")
+    arguments = parser.parse_args()
+    if arguments.table and not (arguments.run and arguments.run.isdigit()):
+        print("lef_m7_obstruction: FAIL, --table needs --run with the number of the run that built the layout")
+        return 1
+    return check_abstract(arguments) if arguments.check else write_abstract(arguments)
 
 
 if __name__ == "__main__":

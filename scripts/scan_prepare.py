@@ -137,6 +137,87 @@ def read_record(path):
     return record
 
 
+def traced_chains(cells, drivers, record):
+    """Clock, flops from scan_in to scan_out and inversion parity of each chain."""
+    chains = []
+    for index in range(CHAINS):
+        order, inversion = trace_chain(index, drivers, cells)
+        clock, length, first, last = record[index]
+        if len(order) != length or order[0] != first or order[-1] != last:
+            fail(f"chain {index}: netlist has {len(order)} flops {order[0]} .. {order[-1]}, "
+                 f"the stitch record {length} flops {first} .. {last}")
+        # Chain 0 shifts on pclk and every other chain on clk.
+        wanted = "pclk" if index == 0 else "clk"
+        if clock != wanted:
+            fail(f"the stitch record gives chain {index} clock {clock}, not {wanted}")
+        for flop in order:
+            port = clock_port(cells[flop][1].get("CLK", ""), drivers, cells)
+            if port != wanted:
+                fail(f"chain {index}: {flop} is clocked from {port}, not {wanted}")
+        if inversion != length % 2:
+            fail(f"chain {index} has an inverter between flops")
+        chains.append((clock, order, inversion))
+    return chains
+
+
+# ------------------------------------------------------------------------------
+# Scan description
+# ------------------------------------------------------------------------------
+
+class DescriptionError(Exception):
+    pass
+
+
+def read_description(path):
+    """Ports, clock and flops in shift order of every chain of a scan description."""
+    chains = {}
+    current = None
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if fields[0] == "chain" and len(fields) == 6 and fields[1].isdigit() and fields[5].isdigit():
+                index = int(fields[1])
+                if index in chains:
+                    raise DescriptionError(f"{path} line {number}: chain {index} given twice")
+                current = {"scan_in": fields[2], "scan_out": fields[3], "clock": fields[4],
+                           "length": int(fields[5]), "flops": []}
+                chains[index] = current
+            elif len(fields) == 2 and fields[0].isdigit() and current is not None:
+                if int(fields[0]) != len(current["flops"]) + 1:
+                    raise DescriptionError(f"{path} line {number}: position {fields[0]} out of order")
+                current["flops"].append(fields[1])
+            else:
+                raise DescriptionError(f"{path} line {number} is not read: {line.strip()[:100]}")
+    if sorted(chains) != list(range(CHAINS)):
+        raise DescriptionError(f"{path} does not describe chains 0 to {CHAINS - 1}")
+    for index, chain in chains.items():
+        if chain["length"] != len(chain["flops"]):
+            raise DescriptionError(f"{path}: chain {index} gives length {chain['length']} "
+                                   f"and lists {len(chain['flops'])} flops")
+    return chains
+
+
+def description_differences(chains, description):
+    """One line for each chain whose ports, clock or flop order differ."""
+    differences = []
+    for index, (clock, order, inversion) in enumerate(chains):
+        described = description[index]
+        built = {"scan_in": f"scan_in[{index}]", "scan_out": f"scan_out[{index}]", "clock": clock,
+                 "length": len(order)}
+        for key, value in built.items():
+            if described[key] != value:
+                differences.append(f"chain {index}: {key} is {value} in the netlist, "
+                                   f"{described[key]} in the description")
+        for position, (flop, listed) in enumerate(zip(order, described["flops"]), 1):
+            if flop != listed:
+                differences.append(f"chain {index}: position {position} is {flop} in the netlist, "
+                                   f"{listed} in the description")
+                break
+    return differences
+
+
 # ------------------------------------------------------------------------------
 # Register bits of the flops
 # ------------------------------------------------------------------------------
@@ -169,6 +250,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--record", required=True)
+    parser.add_argument("--description", required=True, help="committed scan description")
     parser.add_argument("--keys", required=True)
     parser.add_argument("--out", required=True, help="output folder")
     parser.add_argument("--seed", type=int, default=1)
@@ -179,25 +261,18 @@ def main():
     text, cells = read_netlist(args.netlist)
     drivers = build_drivers(cells)
     record = read_record(args.record)
+    chains = traced_chains(cells, drivers, record)
 
-    chains = []
-    for index in range(CHAINS):
-        order, inversion = trace_chain(index, drivers, cells)
-        clock, length, first, last = record[index]
-        if len(order) != length or order[0] != first or order[-1] != last:
-            fail(f"chain {index}: netlist has {len(order)} flops {order[0]} .. {order[-1]}, "
-                 f"the stitch record {length} flops {first} .. {last}")
-        # Chain 0 shifts on pclk and every other chain on clk.
-        wanted = "pclk" if index == 0 else "clk"
-        if clock != wanted:
-            fail(f"the stitch record gives chain {index} clock {clock}, not {wanted}")
-        for flop in order:
-            port = clock_port(cells[flop][1].get("CLK", ""), drivers, cells)
-            if port != wanted:
-                fail(f"chain {index}: {flop} is clocked from {port}, not {wanted}")
-        if inversion != length % 2:
-            fail(f"chain {index} has an inverter between flops")
-        chains.append((clock, order, inversion))
+    # The committed scan description must list the chains as built.
+    try:
+        differences = description_differences(chains, read_description(args.description))
+    except (DescriptionError, OSError) as error:
+        fail(str(error))
+    for difference in differences:
+        print(f"scan_prepare: {difference}", file=sys.stderr)
+    if differences:
+        fail(f"the scan description {args.description} differs from the netlist in "
+             f"{len(differences)} of the {CHAINS} chains")
 
     # The kit ships cell models of the RVT flavour only, and the LVT and SLVT
     # cells are logically identical, so the simulated copy names RVT cells.
