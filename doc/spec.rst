@@ -950,9 +950,11 @@ Run                       Content
                           one pad macro, and write hits in every way of sets in both halves of the
                           set range after their fills. Prints ``write_hit_latency_cycles`` (worst)
                           and ``read_hit_latency_cycles``. Then judges write and read hits accepted
-                          1 to 40 cycles behind a read miss, a write miss and two back-to-back
-                          misses of other sets, and prints the worst write hit among them as
-                          ``write_hit_latency_behind_miss_cycles``.
+                          1 to 40 cycles behind a read miss, and 1 to 60 behind two back-to-back
+                          read misses of other sets, and prints the worst write hit among them as
+                          ``write_hit_latency_behind_miss_cycles``. Behind a write miss only the
+                          read hits are judged, because a write hit waits for the miss's beats
+                          (interface, section 2.4).
 ``test=ordering``         back-to-back requests to one line and one set in both orders, eviction
                           followed by the victim's write-back and read, all ways pinned, a fill
                           completing against a lookup, one miss followed by two hits, a read miss

@@ -180,6 +180,9 @@ module ime_tb;
     bit [63:0] accept_cycle;
     bit        measure;
     bit        bounded;
+    bit        probe;
+    bit        resident;
+    bit        clear_start;
   } record_t;
 
   string       test_name = "workload";
@@ -279,10 +282,21 @@ module ime_tb;
   longint      same_set_gap     = 0;
   longint      last_accept      = 0;
 
-  // Write hits behind a read miss in the latency run, outside the figures
-  bit          probe_writes [bit [39:0]];
-  int          probe_latency = -1;
-  longint      probe_gap     = 0;
+  // Hits behind misses in the latency run
+  bit          probe_on        = 1'b0;
+  bit          probe_hits [bit [39:0]];
+  longint      probe_origin    = -1;
+  longint      probe_miss_gap  = 0;
+  int          probe_write_latency = -1;
+  bit          probe_write_judged  = 1'b0;
+  longint      probe_write_gap     = 0;
+  int          probe_read_latency  = -1;
+  bit          probe_read_judged   = 1'b0;
+  longint      probe_read_gap      = 0;
+  longint      miss_pads_cycle     = 0;
+  int          late_return [bit [39:0]];
+  longint      rd_south_q [$];
+  bit          nr_judged           = 1'b0;
 
   // Closed window of the channel ports during BIST
   bit          ports_closed = 1'b0;
@@ -478,6 +492,7 @@ module ime_tb;
     nw_beats.delete();
     srd_data.delete();
     srd_cycle.delete();
+    rd_south_q.delete();
     dram_req_q.delete();
     dram_wbeats.delete();
     ret_data.delete();
@@ -654,6 +669,9 @@ module ime_tb;
         end
         value = dram[line];
         due = cycle + longint'(random_range(dram_lat_min, dram_lat_max));
+        if (late_return.exists(head.addr)) begin
+          due = cycle + longint'(late_return[head.addr]);
+        end
         if (due < last_due) begin
           due = last_due;
         end
@@ -684,10 +702,25 @@ module ime_tb;
     if (req.write && same_set_writes.exists(req.addr)) begin
       same_set_gap = cycle - last_accept;
     end
-    if (req.write && probe_writes.exists(req.addr)) begin
-      probe_gap = cycle - last_accept;
-    end
     last_accept = cycle;
+
+    // The write hit bound needs no older write still open, and the first beat
+    // taken or presented by the time of the request.
+    rec.probe = probe_on;
+    rec.resident = probe_on && probe_hits.exists(req.addr);
+    rec.clear_start = wr_q.size() == 0 && (nw_beats.size() > 0 || nwd_real);
+    if (probe_on && probe_origin < 0) begin
+      probe_origin = cycle;
+    end else if (probe_on && !rec.resident) begin
+      probe_miss_gap = cycle - probe_origin;
+    end
+    if (rec.resident) begin
+      if (req.write) begin
+        probe_write_gap = cycle - probe_origin;
+      end else begin
+        probe_read_gap = cycle - probe_origin;
+      end
+    end
     exp_sreq_q.push_back(req);
     if (req.write) begin
       wr_q.push_back(rec);
@@ -726,6 +759,7 @@ module ime_tb;
     end
     if (!actual.write) begin
       south_owed += 4;
+      rd_south_q.push_back(cycle);
     end
     dram_req_q.push_back(actual);
   endfunction
@@ -768,8 +802,9 @@ module ime_tb;
     plain = nw_beats.pop_front();
     if (sw_beat == 0) begin
       make_candidates(rec, sw_cand);
-      if (probe_writes.exists(rec.addr)) begin
-        probe_latency = int'(cycle - longint'(rec.accept_cycle));
+      if (rec.resident) begin
+        probe_write_latency = int'(cycle - longint'(rec.accept_cycle));
+        probe_write_judged = rec.clear_start;
       end
       if (rec.measure) begin
         int latency = int'(cycle - longint'(rec.accept_cycle));
@@ -834,7 +869,24 @@ module ime_tb;
     source = srd_data.pop_front();
     arrival = srd_cycle.pop_front();
     if (nr_beat == 0) begin
+      longint left_south = rd_south_q.size() > 0 ? rd_south_q.pop_front() : cycle;
       make_candidates(rec, nr_cand);
+
+      // A probed read hit is bounded when its first beat arrives 16 cycles
+      // after both its own request left south and every older miss had its
+      // pads. A miss has its pads at the latest when its first beat leaves.
+      nr_judged = rec.resident &&
+                  arrival - (left_south > miss_pads_cycle ? left_south : miss_pads_cycle) >= 16;
+      if (rec.probe && !rec.resident) begin
+        miss_pads_cycle = cycle;
+      end
+    end
+    if (rec.resident) begin
+      int latency = int'(cycle - arrival);
+      if (latency > probe_read_latency) begin
+        probe_read_latency = latency;
+      end
+      probe_read_judged = nr_judged;
     end
     if (!filter_candidates(nr_cand, rec.addr, nr_beat, source, n_rdata, expected)) begin
       error($sformatf("north read data of 0x%010h beat %0d is %032h, expected %032h",
@@ -1628,7 +1680,7 @@ module ime_tb;
     bit [39:0] read_lines [8];
     int        same_set_worst = -1;
 
-    cycle_limit = 30000;
+    cycle_limit = 50000;
     dram_lat_min = 30;
     dram_lat_max = 30;
 
@@ -1784,39 +1836,12 @@ module ime_tb;
     measure_reads = 1'b1;
     $display("A/V same-set write-hit latency %0d", same_set_worst);
 
-    // A write hit to another set, accepted 1 to 40 cycles after a read miss,
-    // so that its lookup meets the miss's victim tag write and later its
-    // fill's tag write. The interface (section 2.5) states that such a write
-    // is delayed and gives no bound for it, so its worst latency is printed
-    // and not judged.
-    begin
-      int probe_worst = -1;
-      int probe_worst_gap = 0;
-      for (int k = 1; k <= 40; k++) begin
-        bit [39:0] write_line = REGION_SLOT0 + 40'(64 * (100 + k % 4));
-        probe_writes[write_line] = 1'b1;
-        probe_latency = -1;
-        issue_read(REGION_SLOT0 + SET_STRIDE * (24 + k % 8) + 40'(64 * (400 + k)));
-        wait_cycles(k);
-        issue_write(write_line);
-        wait_drained();
-        probe_writes.delete(write_line);
-        count("write hit behind a read miss");
-        if (probe_latency < 0) begin
-          error($sformatf("no write latency measured behind the read miss at gap %0d", k));
-        end
-        note($sformatf("write hit 0x%010h accepted at read miss + %0d, latency %0d", write_line, probe_gap,
-                       probe_latency));
-        if (probe_latency > probe_worst) begin
-          probe_worst = probe_latency;
-          probe_worst_gap = int'(probe_gap);
-        end
-        wait_cycles(5);
-      end
-      $display("FIGURE write_hit_latency_behind_miss_cycles %0d", probe_worst);
-      note($sformatf("worst write hit behind a read miss: %0d cycles, accepted at read miss + %0d", probe_worst,
-                     probe_worst_gap));
+    // Hits behind misses, with the hit lines made resident again first
+    foreach (lines[i]) begin
+      issue_read(lines[i]);
     end
+    wait_drained();
+    probe_hits_behind_misses(lines);
 
     if (wr_lat_count == 0 || rd_lat_count == 0) begin
       error("no latency was measured");
@@ -1833,6 +1858,152 @@ module ime_tb;
     end
     $display("FIGURE write_hit_latency_cycles %0d", wr_lat_max);
     $display("FIGURE read_hit_latency_cycles %0d", rd_lat_max);
+  endtask
+
+  // ===========================================================================
+  // Hits behind misses
+  // ===========================================================================
+
+  // Read hits return 70 cycles after their request, so that their first beat
+  // comes 16 cycles after the last miss ahead of them has its pads.
+  localparam int PROBE_READ_RETURN = 70;
+
+  // A write hit and a read hit follow a read miss, a write miss, or two read
+  // misses to different sets, by 1 to 40 cycles (60 behind two misses), so
+  // their lookups meet the victim tag writes and the fills' tag writes. The
+  // hits go to sets that no miss uses.
+  task automatic probe_hits_behind_misses(bit [39:0] hits[$]);
+    int     write_worst      = -1;
+    string  write_worst_case = "";
+    int     read_worst       = -1;
+    string  read_worst_case  = "";
+    int     writes_open      = 0;
+    int     open_worst       = -1;
+    int     reads_open       = 0;
+    longint miss_gap_worst   = 0;
+    longint miss_gap_best    = 0;
+
+    foreach (hits[i]) begin
+      probe_hits[hits[i]] = 1'b1;
+      late_return[hits[i]] = PROBE_READ_RETURN;
+    end
+
+    for (int situation = 0; situation < 3; situation++) begin
+      int last_gap = situation == 2 ? 60 : 40;
+      for (int k = 1; k <= last_gap; k++) begin
+        bit [39:0] write_line = hits[k % hits.size()];
+        bit [39:0] read_line  = hits[(k + 4) % hits.size()];
+        string     label;
+        string     place;
+
+        probe_origin = -1;
+        probe_write_latency = -1;
+        probe_read_latency = -1;
+        probe_on = 1'b1;
+        case (situation)
+          0: begin
+            label = "a read miss";
+            issue_read(REGION_SLOT0 + SET_STRIDE * (24 + k % 8) + 40'(64 * (400 + k)));
+          end
+          1: begin
+            label = "a write miss";
+            issue_write(REGION_SLOT2 + SET_STRIDE * (24 + k % 8) + 40'(64 * (5 + k)));
+          end
+          default: begin
+            label = "two read misses";
+            issue_read(REGION_SLOT5 + SET_STRIDE * (24 + k % 8) + 40'(64 * (256 + k)));
+            issue_read(REGION_SLOT5 + SET_STRIDE * (16 + k % 8) + 40'(64 * (104 + k)));
+          end
+        endcase
+        wait_cycles(k);
+        issue_write(write_line);
+        issue_read(read_line);
+        wait_drained();
+        probe_on = 1'b0;
+        if (situation == 2) begin
+          if (probe_miss_gap > miss_gap_worst) begin
+            miss_gap_worst = probe_miss_gap;
+          end
+          if (miss_gap_best == 0 || probe_miss_gap < miss_gap_best) begin
+            miss_gap_best = probe_miss_gap;
+          end
+        end
+
+        count({"hits behind ", label});
+        if (probe_write_latency < 0 || probe_read_latency < 0) begin
+          error($sformatf("no hit latency measured behind a %s at gap %0d", label, k));
+        end
+
+        // Write hit
+        place = $sformatf("0x%010h, %0d cycles behind %s", write_line, probe_write_gap, label);
+        if (probe_write_judged) begin
+          if (probe_write_latency > WRITE_HIT_LIMIT) begin
+            error($sformatf("write hit %s, took %0d cycles, limit %0d", place, probe_write_latency,
+                            WRITE_HIT_LIMIT));
+          end
+          if (probe_write_latency > write_worst) begin
+            write_worst = probe_write_latency;
+            write_worst_case = place;
+          end
+        end else begin
+          writes_open++;
+          if (probe_write_latency > open_worst) begin
+            open_worst = probe_write_latency;
+          end
+        end
+
+        // Read hit
+        if (probe_read_judged) begin
+          if (probe_read_latency > READ_HIT_LIMIT) begin
+            error($sformatf("read hit 0x%010h, %0d cycles behind %s, took %0d cycles, limit %0d", read_line,
+                            probe_read_gap, label, probe_read_latency, READ_HIT_LIMIT));
+          end
+          if (probe_read_latency > read_worst) begin
+            read_worst = probe_read_latency;
+            read_worst_case = $sformatf("0x%010h, %0d cycles behind %s", read_line, probe_read_gap, label);
+          end
+          if (probe_read_latency > rd_lat_max) begin
+            rd_lat_max = probe_read_latency;
+          end
+        end else begin
+          reads_open++;
+        end
+
+        note($sformatf("behind %s, write hit at +%0d took %0d cycles%s, read hit at +%0d took %0d%s", label,
+                       probe_write_gap, probe_write_latency, probe_write_judged ? "" : " (not bounded)",
+                       probe_read_gap, probe_read_latency, probe_read_judged ? "" : " (not bounded)"));
+        wait_cycles(5);
+      end
+    end
+
+    foreach (hits[i]) begin
+      probe_hits.delete(hits[i]);
+      late_return.delete(hits[i]);
+    end
+
+    $display("FIGURE write_hit_latency_behind_miss_cycles %0d", write_worst);
+    note($sformatf("worst write hit behind a miss: %0d cycles, %s", write_worst, write_worst_case));
+    note($sformatf("worst read hit behind a miss: %0d cycles, %s", read_worst, read_worst_case));
+    note($sformatf("second of two read misses accepted %0d to %0d cycles after the first", miss_gap_best,
+                   miss_gap_worst));
+    count("two read misses in consecutive cycles");
+    if (miss_gap_best != 1) begin
+      error($sformatf("two read misses were never accepted in consecutive cycles, %0d at the closest",
+                      miss_gap_best));
+    end
+
+    // A write hit waits for an older write's beats by the order rule, so it
+    // has no bound while the write miss ahead of it is still open.
+    note($sformatf("write hits behind an open write, not bounded: %0d, worst %0d cycles", writes_open,
+                   open_worst));
+    count("write hit bound behind misses");
+    if (write_worst < 0) begin
+      error("no write hit behind a miss was bounded");
+    end
+    count("read hit bound behind misses");
+    if (read_worst < 0 || reads_open > 0) begin
+      error($sformatf("%0d read hits behind a miss came too early to be bounded", reads_open));
+    end
   endtask
 
   // ===========================================================================
