@@ -466,8 +466,8 @@ all four ways of a set pinned              A miss waits at the lookup, with ever
 fill completing against a lookup           A lookup whose matched miss entry completes before the lookup updates
                                            the tables becomes a hit in that entry's way. No second way is
                                            allocated.
-eviction, then the victim's write-back     The victim's tag is invalid from its allocation, so the write-back
-                                           misses and gets newly generated pads.
+eviction, then the victim's write-back     The victim's line counts as absent from its allocation on, so the
+                                           write-back misses and gets newly generated pads.
 pad macro wanted by several streams        Fixed priority (write stream, fills, read prefetcher). The write hit
                                            latency bound holds under any traffic.
 read pad prefetch                          Strictly in read order, skipping plaintext lines and stopping at the

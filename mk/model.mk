@@ -44,6 +44,23 @@ $(MODEL_BUILD)/no_stall.m: $(MURPHI_DIR)/ime_lookup_pipeline.m
 	sed 's/^\(  SET_CONFLICT_STALL: *\)true;/\1false;/' $< > $@
 	grep -q 'SET_CONFLICT_STALL: *false;' $@
 
+$(MODEL_BUILD)/no_stale_window.m: $(MURPHI_DIR)/ime_lookup_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^\(  STALE_WINDOW: *\)3;/\11;/' $< > $@
+	grep -q 'STALE_WINDOW: *1;' $@
+
+$(MODEL_BUILD)/no_ready_drop.m: $(MURPHI_DIR)/ime_lookup_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^\(  READY_DROP: *\)true;/\1false;/' $< > $@
+	grep -q 'READY_DROP: *false;' $@
+
+# The drain property runs at one key slot, where its final pass is short
+$(MODEL_BUILD)/pipeline_drain.m: $(MURPHI_DIR)/ime_lookup_pipeline.m
+	mkdir -p $(MODEL_BUILD)
+	sed -e 's/^\(  SLOTS: *\)2;/\11;/' -e 's/^\(  DRAIN_CHECK: *\)false;/\1true;/' $< > $@
+	grep -q 'SLOTS: *1;' $@
+	grep -q 'DRAIN_CHECK: *true;' $@
+
 # -----------------------------------------------------------------------------
 # Runs
 # -----------------------------------------------------------------------------
@@ -53,13 +70,22 @@ model-protocol: $(MODEL_BUILD)/ime_miss_protocol
 	grep -q 'No error found' $<.log
 	grep -A2 'State Space Explored' $<.log
 
-model-pipeline: $(MODEL_BUILD)/ime_lookup_pipeline
+model-pipeline: $(MODEL_BUILD)/ime_lookup_pipeline $(MODEL_BUILD)/pipeline_drain
 	timeout $(MODEL_TIMEOUT) $< --color=off > $<.log 2>&1 || (tail -40 $<.log; false)
 	grep -q 'No error found' $<.log
 	grep -A2 'State Space Explored' $<.log
+	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/pipeline_drain --color=off > $(MODEL_BUILD)/pipeline_drain.log 2>&1 || (tail -40 $(MODEL_BUILD)/pipeline_drain.log; false)
+	grep -q 'No error found' $(MODEL_BUILD)/pipeline_drain.log
+	grep -A2 'State Space Explored' $(MODEL_BUILD)/pipeline_drain.log
 
-model-counterexamples: $(MODEL_BUILD)/no_forwarding $(MODEL_BUILD)/no_stall
+COUNTEREXAMPLES := no_forwarding no_stall no_stale_window no_ready_drop
+
+model-counterexamples: $(addprefix $(MODEL_BUILD)/,$(COUNTEREXAMPLES))
 	! timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/no_forwarding --color=off > $(MODEL_BUILD)/no_forwarding.log 2>&1
 	grep -q 'no request waits on a released miss entry" failed' $(MODEL_BUILD)/no_forwarding.log
 	! timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/no_stall --color=off > $(MODEL_BUILD)/no_stall.log 2>&1
 	grep -q 'allocation of a busy miss entry' $(MODEL_BUILD)/no_stall.log
+	! timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/no_stale_window --color=off > $(MODEL_BUILD)/no_stale_window.log 2>&1
+	grep -q 'no two fills of one line and slot" failed' $(MODEL_BUILD)/no_stale_window.log
+	! timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/no_ready_drop --color=off > $(MODEL_BUILD)/no_ready_drop.log 2>&1
+	grep -q 'Assertion failed: .*request accepted at the last edge does not read the tags' $(MODEL_BUILD)/no_ready_drop.log

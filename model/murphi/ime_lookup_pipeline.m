@@ -13,8 +13,11 @@ const
   MISS_ENTRIES:       2;
   QUEUE_DEPTH:        2;
   SET_CONFLICT_STALL: true;
+  STALE_WINDOW:       3;
+  READY_DROP:         true;
   FILL_FORWARDING:    true;
   HIT_FORWARDING:     true;
+  DRAIN_CHECK:        false;
 
 -- Lines and slots are scalarsets, so states that differ only by a renaming
 -- of them are explored once.
@@ -26,7 +29,9 @@ type
   index_t: 0..QUEUE_DEPTH-1;
   count_t: 0..QUEUE_DEPTH;
   pins_t:  0..QUEUE_DEPTH+1;
+  delay_t: 1..2;
   kind_t:  enum { HIT, JOIN, ALLOC };
+  write_t: enum { NO_WRITE, VICTIM_WRITE, FILL_WRITE };
 
   tag_t: record
     valid: boolean;
@@ -41,27 +46,36 @@ type
     way:  way_t;
   end;
 
-  -- north input register, lookup registered at edge 0
-  stage_a_t: record
-    valid: boolean;
-    line:  line_t;
-    slot:  slot_t;
-    write: boolean;
+  -- announced tag write, by victim way or by miss entry
+  tag_write_t: record
+    kind:  write_t;
+    way:   way_t;
+    entry: entry_t;
   end;
 
-  -- tag read and miss-table match, registered at edge 1; stale when sampled
-  -- before an allocation's table update, with that allocation's victim
+  -- north input register, lookup registered at edge 0
+  stage_a_t: record
+    valid:    boolean;
+    line:     line_t;
+    slot:     slot_t;
+    write:    boolean;
+    accepted: boolean;
+  end;
+
+  -- tag read and miss-table match, registered at edge 1. A request held at
+  -- a tag-write edge keeps no sample. stale[w] is set when the sample came
+  -- before the victim write of an allocation of way w.
   stage_b_t: record
     valid:   boolean;
     line:    line_t;
     slot:    slot_t;
     write:   boolean;
+    sampled: boolean;
     hit:     boolean;
     hit_way: way_t;
     matched: boolean;
     match:   entry_t;
-    stale:   boolean;
-    victim:  way_t;
+    stale:   array [way_t] of boolean;
   end;
 
   -- hit, way and slot, registered at edge 2; tables update at edge 3
@@ -96,6 +110,7 @@ type
     c:       stage_c_t;
     queue:   array [index_t] of pending_t;
     count:   count_t;
+    due:     array [delay_t] of tag_write_t;
   end;
 
 var
@@ -118,6 +133,8 @@ end;
 -- tag read and miss-table match as seen by a read captured at this edge
 procedure sample(s: state_t; var b: stage_b_t);
 begin
+  assert s.due[1].kind = NO_WRITE "tag read in a tag-write cycle";
+  b.sampled := true;
   b.hit := false;
   undefine b.hit_way;
   b.matched := false;
@@ -136,30 +153,37 @@ begin
   end;
 end;
 
--- a lookup that matched the entry completing now hits in its way
-procedure forward(fill: 0..MISS_ENTRIES; done: entry_t; done_way: way_t; var b: stage_b_t);
+-- A sample is stale against an allocation updating the tables at this edge
+-- and against one of the edge before, whose victim tag is still valid. The
+-- allocation of the edge after is checked when B leaves.
+procedure mark(s: state_t; alloc_now: boolean; var b: stage_b_t);
 begin
-  if FILL_FORWARDING & fill > 0 then
-    if b.matched then
-      if b.match = done then
-        b.matched := false;
-        undefine b.match;
-        b.hit := true;
-        b.hit_way := done_way;
-      endif;
-    endif;
+  for w: way_t do
+    b.stale[w] := false;
+  end;
+  if STALE_WINDOW >= 2 & alloc_now then
+    b.stale[s.c.way] := true;
+  endif;
+  if STALE_WINDOW >= 3 & s.due[2].kind = VICTIM_WRITE then
+    b.stale[s.due[2].way] := true;
   endif;
 end;
 
--- a sample taken at the edge of an allocation's table update is stale
-procedure mark(alloc_now: boolean; c: stage_c_t; var b: stage_b_t);
+-- a held request loses its sample at a tag-write edge and reads again later
+procedure unsample(var b: stage_b_t);
 begin
-  b.stale := alloc_now;
-  if alloc_now then
-    b.victim := c.way;
-  else
-    undefine b.victim;
-  endif;
+  b.sampled := false;
+  undefine b.hit;
+  undefine b.hit_way;
+  undefine b.matched;
+  undefine b.match;
+  undefine b.stale;
+end;
+
+-- the fill of this entry is announced and not yet written
+function announced(s: state_t; e: entry_t): boolean;
+begin
+  return exists d: delay_t do s.due[d].kind = FILL_WRITE & s.due[d].entry = e end;
 end;
 
 -- the oldest pending request of one direction, or -1
@@ -193,7 +217,34 @@ begin
   if !s.a.valid then
     return true;
   endif;
+  if s.due[1].kind != NO_WRITE then
+    return false;
+  endif;
   return !s.b.valid | !s.c.valid | s.count < QUEUE_DEPTH | out;
+end;
+
+-- n_req_ready is low in the cycle after an announcement
+function ready(s: state_t): boolean;
+begin
+  return !READY_DROP | s.due[2].kind = NO_WRITE;
+end;
+
+-- an allocation leaves C at this edge, so no fill can be announced
+function allocating(s: state_t; read_out: boolean; write_out: boolean): boolean;
+var
+  count: -2..QUEUE_DEPTH;
+begin
+  if !s.c.valid then
+    return false;
+  endif;
+  count := s.count;
+  if read_out then
+    count := count - 1;
+  endif;
+  if write_out then
+    count := count - 1;
+  endif;
+  return s.c.kind = ALLOC & count < QUEUE_DEPTH;
 end;
 
 procedure remove(var s: state_t; i: index_t);
@@ -235,6 +286,10 @@ begin
   st.c.valid := false;
   undefine st.queue;
   st.count := 0;
+  for d: delay_t do
+    undefine st.due[d];
+    st.due[d].kind := NO_WRITE;
+  end;
 end;
 
 -- =============================================================================
@@ -242,30 +297,34 @@ end;
 -- =============================================================================
 
 -- request: the new north request, if valid
--- fill: 0 none, else 1 + the miss entry whose fourth pad block is written now
+-- announce: 0 none, else 1 + the miss entry whose fill is announced now
 -- read_out, write_out: the oldest read or write may leave at this edge
-procedure edge(request: stage_a_t; fill: 0..MISS_ENTRIES; read_out: boolean; write_out: boolean);
+procedure edge(request: stage_a_t; announce: 0..MISS_ENTRIES; read_out: boolean; write_out: boolean);
 var
-  old:       state_t;
-  seen:      state_t;
-  alloc_now: boolean;
-  kind:      kind_t;
-  way:       way_t;
-  fresh:     boolean;
-  c_leaves:  boolean;
-  b_leaves:  boolean;
-  a_leaves:  boolean;
-  done:      entry_t;
-  done_way:  way_t;
-  victim:    way_t;
-  free:      entry_t;
-  found:     boolean;
-  found_way: boolean;
-  i:         -1..QUEUE_DEPTH-1;
+  old:        state_t;
+  seen:       state_t;
+  write_now:  boolean;
+  fill:       boolean;
+  alloc_now:  boolean;
+  kind:       kind_t;
+  way:        way_t;
+  fresh:      boolean;
+  c_leaves:   boolean;
+  b_leaves:   boolean;
+  a_leaves:   boolean;
+  done:       entry_t;
+  done_way:   way_t;
+  victim:     way_t;
+  free:       entry_t;
+  found:      boolean;
+  found_way:  boolean;
+  i:          -1..QUEUE_DEPTH-1;
 begin
   old := st;
   done := 0;
   done_way := 0;
+  write_now := old.due[1].kind != NO_WRITE;
+  fill := old.due[1].kind = FILL_WRITE;
 
   -- data leaves in order, one read and one write at most
   if read_out then
@@ -291,9 +350,16 @@ begin
     endif; endif;
   endif;
 
-  -- fill completion: tag valid, pads written, entry released
-  if fill > 0 then
-    done := fill - 1;
+  -- victim tag write, two edges after its allocation
+  if old.due[1].kind = VICTIM_WRITE then
+    st.tag[old.due[1].way].valid := false;
+    undefine st.tag[old.due[1].way].line;
+    undefine st.tag[old.due[1].way].slot;
+  endif;
+
+  -- fill tag write: tag valid, pads written, entry released, waiters released
+  if fill then
+    done := old.due[1].entry;
     done_way := old.miss[done].way;
     st.tag[done_way].valid := true;
     st.tag[done_way].line := old.miss[done].line;
@@ -313,6 +379,11 @@ begin
     end;
   endif;
 
+  -- tag write schedule
+  st.due[1] := old.due[2];
+  undefine st.due[2];
+  st.due[2].kind := NO_WRITE;
+
   -- stage C: update tables at edge 3 and wait for data
   c_leaves := old.c.valid & st.count < QUEUE_DEPTH;
   if c_leaves then
@@ -324,7 +395,7 @@ begin
     undefine st.queue[i].entry;
     st.count := st.count + 1;
 
-    if old.c.kind = JOIN & FILL_FORWARDING & fill > 0 & old.c.entry = done then
+    if old.c.kind = JOIN & FILL_FORWARDING & fill & old.c.entry = done then
       st.queue[i].way := done_way;
     elsif old.c.kind = HIT then
       st.queue[i].way := old.c.way;
@@ -337,6 +408,8 @@ begin
       st.queue[i].waiting := true;
       st.queue[i].entry := old.c.entry;
     else
+      -- The victim's pads may be overwritten from now on, but its tag stays
+      -- valid until the write announced here.
       assert !old.miss[old.c.entry].busy "allocation of a busy miss entry";
       assert !pinned(old, old.c.way) "allocation of a pinned way";
       st.queue[i].way := old.c.way;
@@ -346,17 +419,18 @@ begin
       st.miss[old.c.entry].line := old.c.line;
       st.miss[old.c.entry].slot := old.c.slot;
       st.miss[old.c.entry].way := old.c.way;
-      st.tag[old.c.way].valid := false;
-      undefine st.tag[old.c.way].line;
-      undefine st.tag[old.c.way].slot;
-      st.pad[old.c.way] := st.tag[old.c.way];
+      st.pad[old.c.way].valid := false;
+      undefine st.pad[old.c.way].line;
+      undefine st.pad[old.c.way].slot;
+      st.due[2].kind := VICTIM_WRITE;
+      st.due[2].way := old.c.way;
     endif;
 
     st.pins[st.queue[i].way] := st.pins[st.queue[i].way] + 1;
     st.lru := other(st.queue[i].way);
     undefine st.c;
     st.c.valid := false;
-  elsif old.c.valid & FILL_FORWARDING & fill > 0 then
+  elsif old.c.valid & FILL_FORWARDING & fill then
     -- a lookup held before its update also takes the completion
     if old.c.kind = JOIN then
       if old.c.entry = done then
@@ -365,6 +439,13 @@ begin
         undefine st.c.entry;
       endif;
     endif;
+  endif;
+
+  -- fill announcement, which an allocation leaving C holds off
+  if announce > 0 then
+    assert st.due[2].kind = NO_WRITE "two tag writes announced for one cycle";
+    st.due[2].kind := FILL_WRITE;
+    st.due[2].entry := announce - 1;
   endif;
 
   -- stage B: hit, join or allocate, registered at edge 2
@@ -383,10 +464,10 @@ begin
     endif;
   endif;
   b_leaves := false;
-  if old.b.valid & (!old.c.valid | c_leaves) then
+  if old.b.valid & old.b.sampled & (!old.c.valid | c_leaves) then
     kind := ALLOC;
     undefine way;
-    if FILL_FORWARDING & fill > 0 & old.b.matched & old.b.match = done then
+    if FILL_FORWARDING & fill & old.b.matched & old.b.match = done then
       kind := HIT;
       way := done_way;
     elsif old.b.hit then
@@ -396,24 +477,19 @@ begin
       kind := JOIN;
     endif;
 
-    -- A result sampled before an allocation's table update stands only as a
-    -- join or as a hit outside the victim way. Otherwise B samples again.
+    -- A result sampled before the victim write of an allocation stands only
+    -- as a join or as a hit outside the victim way. Otherwise B samples again.
     fresh := true;
     if SET_CONFLICT_STALL & kind != JOIN then
-      if old.b.stale then
-        if kind = ALLOC then
-          fresh := false;
-        elsif way = old.b.victim then
-          fresh := false;
+      for w: way_t do
+        if old.b.stale[w] | (alloc_now & old.c.way = w) then
+          if kind = ALLOC then
+            fresh := false;
+          elsif way = w then
+            fresh := false;
+          endif;
         endif;
-      endif;
-      if alloc_now then
-        if kind = ALLOC then
-          fresh := false;
-        elsif way = old.c.way then
-          fresh := false;
-        endif;
-      endif;
+      end;
     endif;
 
     if !fresh then
@@ -462,25 +538,32 @@ begin
     endif;
   endif;
 
-  -- a held lookup reads the tags and the miss table again
+  -- a held lookup reads the tags and the miss table again, except at a tag write
   if old.b.valid & !b_leaves then
-    sample(old, st.b);
-    forward(fill, done, done_way, st.b);
-    mark(alloc_now, old.c, st.b);
+    if write_now then
+      unsample(st.b);
+    else
+      sample(old, st.b);
+      mark(old, alloc_now, st.b);
+    endif;
   endif;
 
-  -- stage A: tag read and miss-table match at edge 1
-  a_leaves := old.a.valid & (!old.b.valid | b_leaves);
+  -- stage A: tag read and miss-table match at edge 1, never at a tag write
+  a_leaves := old.a.valid & (!old.b.valid | b_leaves) & !write_now;
+  if old.a.valid & old.a.accepted & (!old.b.valid | b_leaves) then
+    assert a_leaves "request accepted at the last edge does not read the tags";
+  endif;
   if a_leaves then
     st.b.valid := true;
     st.b.line := old.a.line;
     st.b.slot := old.a.slot;
     st.b.write := old.a.write;
     sample(old, st.b);
-    forward(fill, done, done_way, st.b);
-    mark(alloc_now, old.c, st.b);
+    mark(old, alloc_now, st.b);
     undefine st.a;
     st.a.valid := false;
+  elsif old.a.valid then
+    st.a.accepted := false;
   endif;
 
   -- new north request
@@ -490,26 +573,30 @@ begin
 end;
 
 -- The guards drop only firings whose successor equals that of another firing
--- (an ignored request, or no line able to leave).
-ruleset fill: 0..MISS_ENTRIES; read_out: boolean; write_out: boolean do
+-- (an ignored request, or no line able to leave), and keep the request port
+-- and the fill announcement to their rules.
+ruleset announce: 0..MISS_ENTRIES; read_out: boolean; write_out: boolean do
   rule "edge"
-    (fill = 0 | st.miss[fill - 1].busy)
-    & (!read_out | can_leave(st, false))
+    (!read_out | can_leave(st, false))
     & (!write_out | can_leave(st, true))
+    & (announce = 0 | (st.miss[announce - 1].busy & !announced(st, announce - 1)
+                       & !allocating(st, read_out, write_out)))
   ==>
   var
     request: stage_a_t;
   begin
     undefine request;
     request.valid := false;
-    edge(request, fill, read_out, write_out);
+    edge(request, announce, read_out, write_out);
   end;
 
   ruleset line: line_t; slot: slot_t; write: boolean do
     rule "edge with request"
-      (fill = 0 | st.miss[fill - 1].busy)
-      & (!read_out | can_leave(st, false))
+      (!read_out | can_leave(st, false))
       & (!write_out | can_leave(st, true))
+      & (announce = 0 | (st.miss[announce - 1].busy & !announced(st, announce - 1)
+                         & !allocating(st, read_out, write_out)))
+      & ready(st)
       & may_accept(st, read_out | write_out)
     ==>
     var
@@ -519,7 +606,8 @@ ruleset fill: 0..MISS_ENTRIES; read_out: boolean; write_out: boolean do
       request.line := line;
       request.slot := slot;
       request.write := write;
-      edge(request, fill, read_out, write_out);
+      request.accepted := true;
+      edge(request, announce, read_out, write_out);
     end;
   end;
 end;
@@ -564,5 +652,8 @@ invariant "a waiting request follows the fill of its own line"
        & st.miss[st.queue[i].entry].way = st.queue[i].way))
   end;
 
+-- The verifier proves this property in a single-threaded pass after the
+-- search, which does not end within the time limit at two slots. It is
+-- checked on a copy with one slot and DRAIN_CHECK true.
 liveness "pipeline drains"
-  !st.a.valid & !st.b.valid & !st.c.valid & st.count = 0;
+  !DRAIN_CHECK | (!st.a.valid & !st.b.valid & !st.c.valid & st.count = 0);
