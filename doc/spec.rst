@@ -959,7 +959,9 @@ Run                       Content
                           followed by the victim's write-back and read, all ways pinned, a fill
                           completing against a lookup, one miss followed by two hits, a read miss
                           held in every position of the south request queue while older fills
-                          complete, and the models' counterexamples
+                          complete, and the models' counterexamples: a second read of a line 1
+                          to 8 cycles behind its miss, and a write or read of an evicted line 1
+                          to 8 cycles behind the read that evicts it
 ``test=rdata_stall``      ``n_rdata_ready`` dropped in every beat position, with pads resident and not
 ``test=rotate``           key rotation under traffic, a region remap with a read and then a write of
                           one line, and an enable change under traffic

@@ -183,6 +183,7 @@ module ime_tb;
     bit        probe;
     bit        resident;
     bit        clear_start;
+    bit        hit_expected;
   } record_t;
 
   string       test_name = "workload";
@@ -297,6 +298,16 @@ module ime_tb;
   int          late_return [bit [39:0]];
   longint      rd_south_q [$];
   bit          nr_judged           = 1'b0;
+
+  // Sets and accept distances of the counterexample tests in the ordering run
+  bit          set_touched [int];
+  int          set_cursor       = 0;
+  bit          expect_hit [bit [39:0]];
+  bit          pair_tracking    = 1'b0;
+  int unsigned pair_second_seq  = 0;
+  longint      pair_origin      = 0;
+  bit          distance_reached [int];
+  bit          distance_refused [int];
 
   // Closed window of the channel ports during BIST
   bit          ports_closed = 1'b0;
@@ -709,6 +720,8 @@ module ime_tb;
     rec.probe = probe_on;
     rec.resident = probe_on && probe_hits.exists(req.addr);
     rec.clear_start = wr_q.size() == 0 && (nw_beats.size() > 0 || nwd_real);
+    rec.hit_expected = expect_hit.exists(req.addr);
+    set_touched[int'(req.addr[14:6])] = 1'b1;
     if (probe_on && probe_origin < 0) begin
       probe_origin = cycle;
     end else if (probe_on && !rec.resident) begin
@@ -805,6 +818,14 @@ module ime_tb;
       if (rec.resident) begin
         probe_write_latency = int'(cycle - longint'(rec.accept_cycle));
         probe_write_judged = rec.clear_start;
+      end
+      if (rec.hit_expected) begin
+        int latency = int'(cycle - longint'(rec.accept_cycle));
+        count("resident line written within the hit bound");
+        if (!rec.clear_start || latency > WRITE_HIT_LIMIT) begin
+          error($sformatf("write of resident line 0x%010h took %0d cycles, limit %0d%s", rec.addr, latency,
+                          WRITE_HIT_LIMIT, rec.clear_start ? "" : ", its data came late"));
+        end
       end
       if (rec.measure) begin
         int latency = int'(cycle - longint'(rec.accept_cycle));
@@ -955,6 +976,11 @@ module ime_tb;
         if (s_rdata_ready !== 1'b1) begin
           error($sformatf("s_rdata_ready low with %0d read beats owed", south_owed));
         end
+      end
+
+      // A tracked second request that the port refuses at its distance
+      if (pair_tracking && nreq_real && n_req_valid && !n_req_ready && next_seq == pair_second_seq) begin
+        distance_refused[int'(cycle - pair_origin)] = 1'b1;
       end
 
       if (n_req_valid && n_req_ready) begin
@@ -2300,6 +2326,188 @@ module ime_tb;
       sreq_hold = 1'b0;
       wait_drained();
       count("read miss queued across older fills");
+    end
+
+    second_read_behind_miss();
+    victim_access_behind_eviction();
+  endtask
+
+  // ===========================================================================
+  // Counterexamples of the lookup model
+  // ===========================================================================
+
+  // A set that no request has used since reset, so its pseudo-LRU tree and
+  // tags are still in their reset state
+  function automatic int untouched_set();
+    while (set_cursor < 512 && set_touched.exists(set_cursor)) begin
+      set_cursor++;
+    end
+    if (set_cursor == 512) begin
+      end_run("no untouched set left for the lookup model's tests");
+      return 0;
+    end
+    set_touched[set_cursor] = 1'b1;
+    return set_cursor;
+  endfunction
+
+  function automatic void issue_line(bit [39:0] addr, bit write);
+    if (write) begin
+      issue_write(addr);
+    end else begin
+      issue_read(addr);
+    end
+  endfunction
+
+  // The second request is presented so that it is accepted distance cycles
+  // after the first, or later where n_req_ready refuses it. Both must be the
+  // only requests in flight.
+  task automatic send_pair(bit [39:0] first, bit first_write, bit [39:0] second, bit second_write,
+                           int distance, output int reached);
+    int unsigned first_seq = next_seq;
+
+    issue_line(first, first_write);
+    if (distance == 1) begin
+      issue_line(second, second_write);
+    end
+    while (next_seq <= first_seq) begin
+      @(negedge clk);
+    end
+    pair_origin = last_accept;
+    pair_second_seq = first_seq + 1;
+    pair_tracking = 1'b1;
+    if (distance > 1) begin
+      wait_cycles(distance - 2);
+      issue_line(second, second_write);
+    end
+    while (next_seq <= first_seq + 1) begin
+      @(negedge clk);
+    end
+    pair_tracking = 1'b0;
+    reached = int'(last_accept - pair_origin);
+    distance_reached[reached] = 1'b1;
+  endtask
+
+  // Every distance up to last was reached, or refused by the request port
+  function automatic void check_distances(string name, int last);
+    string reached_list = "";
+    string refused_list = "";
+    for (int d = 1; d <= last; d++) begin
+      if (distance_reached.exists(d)) begin
+        reached_list = {reached_list, $sformatf(" %0d", d)};
+      end else if (distance_refused.exists(d)) begin
+        refused_list = {refused_list, $sformatf(" %0d", d)};
+      end else begin
+        error($sformatf("%s: no request was presented at distance %0d", name, d));
+      end
+    end
+    note($sformatf("%s: accepted at%s, refused at%s", name, reached_list,
+                   refused_list == "" ? " none" : refused_list));
+    distance_reached.delete();
+    distance_refused.delete();
+  endfunction
+
+  // A read of a line that misses, and a second read of the line accepted 1
+  // to 8 cycles later, which must join the first miss and take no second
+  // way. The set holds zero to three older lines, so the line takes another
+  // way in each round. A second way would evict an older line or leave the
+  // line in two ways, so every line of the set is then written on its own
+  // and must hit within the bound, and read back.
+  task automatic second_read_behind_miss();
+    dram_lat_min = 8;
+    dram_lat_max = 8;
+    for (int distance = 1; distance <= 8; distance++) begin
+      for (int older = 0; older < 4; older++) begin
+        int        set = untouched_set();
+        bit [39:0] lines [$];
+        bit [39:0] line;
+        int        reached;
+        int        errors_before = error_count;
+
+        for (int t = 0; t <= older; t++) begin
+          lines.push_back(REGION_SLOT0 + SET_STRIDE * (26 + t) + 40'(64 * set));
+        end
+        line = lines[older];
+        for (int t = 0; t < older; t++) begin
+          issue_read(lines[t]);
+        end
+        wait_drained();
+
+        send_pair(line, 1'b0, line, 1'b0, distance, reached);
+        wait_drained();
+
+        foreach (lines[i]) begin
+          expect_hit[lines[i]] = 1'b1;
+          issue_write(lines[i]);
+          wait_drained();
+          expect_hit.delete(lines[i]);
+        end
+        foreach (lines[i]) begin
+          issue_read(lines[i]);
+        end
+        wait_drained();
+        count("second read behind a miss");
+        if (error_count > errors_before) begin
+          note($sformatf("second read of 0x%010h at distance %0d, %0d older lines: %0d errors", line, reached,
+                         older, error_count - errors_before));
+        end
+      end
+    end
+    check_distances("second read behind a miss", 8);
+  endtask
+
+  // Four lines fill a set in the order of its pseudo-LRU tree, so the first
+  // of them is the least recently used. A read of a fifth line misses and
+  // evicts it, and a write or read of the evicted line follows 1 to 8
+  // cycles later. The write's data is held until the fifth line has
+  // returned its data, which is after its pads were written into the
+  // victim's way, so a write that took the old way would be encrypted with
+  // the fifth line's pads. A read would likewise return with them. The four
+  // lines are sent back to back, so each holds a miss entry of its own and
+  // the fifth line reuses the entry of the first.
+  task automatic victim_access_behind_eviction();
+    dram_lat_min = 8;
+    dram_lat_max = 8;
+    for (int write = 1; write >= 0; write--) begin
+      string name = write ? "victim written behind its eviction" : "victim read behind its eviction";
+      for (int distance = 1; distance <= 8; distance++) begin
+        int        set = untouched_set();
+        bit [39:0] lines [5];
+        int        reached;
+        int        reads_before;
+        longint    deadline;
+        int        errors_before = error_count;
+
+        for (int t = 0; t < 5; t++) begin
+          lines[t] = REGION_SLOT0 + SET_STRIDE * (26 + t) + 40'(64 * set);
+        end
+        for (int t = 0; t < 4; t++) begin
+          issue_read(lines[t]);
+        end
+        wait_drained();
+
+        wdata_allow = write ? 0 : -1;
+        reads_before = reads_done;
+        send_pair(lines[4], 1'b0, lines[0], write[0], distance, reached);
+        deadline = cycle + 2000;
+        while (reads_done == reads_before && cycle <= deadline) begin
+          @(negedge clk);
+        end
+        if (reads_done == reads_before) begin
+          error($sformatf("%s: read of 0x%010h did not return", name, lines[4]));
+        end
+        wdata_allow = -1;
+        wait_drained();
+
+        // Evicted line read back
+        issue_read(lines[0]);
+        wait_drained();
+        count(name);
+        if (error_count > errors_before) begin
+          note($sformatf("%s, 0x%010h at distance %0d: %0d errors", name, lines[0], reached,
+                         error_count - errors_before));
+        end
+      end
+      check_distances(name, 8);
     end
   endtask
 
