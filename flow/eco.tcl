@@ -60,13 +60,13 @@ proc record_nets {block} {
 # Repair
 # ------------------------------------------------------------------------------
 
-# The router's extraction reads a few ps of slack and about 1 ps of slew
-# better than the sign-off extraction, so repair aims at that much margin.
+# The router's extraction reads about 4 ps of setup slack and 1 ps of slew
+# better than the sign-off extraction (run 17), so setup is repaired to 12 ps.
 set before [record_nets $block]
 
 global_route -start_incremental
 repair_design_test_inputs_free -slew_margin 2 -cap_margin 2
-repair_timing -setup -setup_margin 3
+repair_timing -setup -setup_margin 12
 repair_timing -hold -hold_margin 3
 detailed_placement
 check_placement -verbose

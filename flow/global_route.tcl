@@ -37,12 +37,13 @@ report_tns -digits 1
 # Repair at both corners
 # ------------------------------------------------------------------------------
 
-# Detailed routing and extraction read a few ps of setup and about 1 ps of
-# slew worse than the global routes (runs/signoff_timing.rst), so repair
-# keeps that much in hand. Hold is repaired in func and shift.
+# Detailed routing moved the worst setup slack by -5 to +11 ps from the
+# global routes (runs 17 and 20), and sign-off reads about 4 ps below the
+# router's extraction, so repair keeps 15 ps in hand. Hold is repaired in
+# func and shift.
 global_route -start_incremental
 repair_design_test_inputs_free -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 4
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
