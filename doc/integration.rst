@@ -239,30 +239,58 @@ second set of M6 straps was put over the band (``flow/pdn.tcl``).
 5.3 IR during memory BIST
 -------------------------
 
-During memory BIST four pad macros run at once (IME Inline Memory Encryption:
-Specification, section 9.3), while sign-off spreads the four active macros'
-power over all 32. ``make ir-bist`` repeats the static analysis in OpenROAD
-(``analyze_power_grid``) for each of the eight pad passes with that pass's
-macros at 3.5 mW above their Liberty power, the other pad macros at it, the
-tag and buffer macros at their figures from the limits, the standard cells at
-the sign-off power run's figures and the feeds of section 5.1. It fails when
-a rail exceeds 2.5%. The run on the layout of run 17 passed every pass, as
-given in the following table. The active pad macros themselves read at most
-10.9 mV (1.55%), and the worst drop stays in the band's hot spot.
+During memory BIST four pad macros run for a whole pass (IME Inline Memory
+Encryption: Specification, section 9.3). In functional operation the
+specification's figures take four pad macros as active in each cycle, which
+can be any four. Sign-off spreads the power of the four over all 32.
+``make ir-bist`` repeats the static analysis with four pad macros at 3.5 mW
+each above their power run figure, for each of the eight pad passes and for
+the four pad macros that give the worst drop on each rail. The other pad
+macros keep their power run figure, the tag and buffer macros take their
+figures from the limits, the standard cells take those of the sign-off power
+run, and the grid is fed at the points of section 5.1. The check fails when a
+rail exceeds 2.5% in any of these groups. ``make ir-bist-bad`` runs pass 5
+with 25 mW on each of its macros, where the check must fail.
 
-=================  ==================  ==================
-Pad pass           Worst VDD           Worst VSS
-=================  ==================  ==================
-0 to 4, 6, 7       2.16 to 2.19%       2.02 to 2.03%
-5 (17 to 23 odd)   2.21%               2.06%
-=================  ==================  ==================
+The worst four are found from one run for each pad macro alone. The analysis
+is linear, so at each pin the worst group is that of the four largest rises
+there, and the largest of these sums over all pins gives the worst group of
+the rail. That group is then analysed as a whole. Every pass and group must
+equal the run without active pad macros plus the rises of its own macros to
+within 0.02 mV, or the check fails.
 
-This analysis reads higher than sign-off's. With every pad macro at the
-averaged figure it gave 2.65% and 3.01% on the layout of run 14, against
-sign-off's 2.20% and 2.60%. The difference lay at the macros (up to 3 mV
-more) while cells read about 0.4 mV less. Its cause has not been found. It
-is not the layout format, the M8 and M9 resistance or the size of the feed
-points, each of which was tried.
+The analysis runs in OpenROAD (``analyze_power_grid``) on the routed DEF
+(``flow/ir_bist.tcl``). The sheet resistance of each layer is the platform's
+value per um times the layer's minimum width, M8 and M9 take the value of M7,
+and a via cut takes the platform's via value. The current of a macro enters
+the grid at one node that is joined to all of its supply pin shapes, as in
+the sign-off analysis. ``make ir-bist-table LAYOUT_RUN=NN`` runs the check
+and writes the following tables, and ``make ir-bist-map LAYOUT_RUN=NN`` draws
+the worst group in ``doc/ir_bist_map.png``.
+
+.. include:: tables/ir_bist.rst
+
+On run 17 the worst drop of every group lies in the band's hot spot (section
+5.2), to which the active pad macros add at most 0.7 mV, and the active
+macros themselves read at most 9.9 mV. On VDD this analysis read up to 0.3
+mV lower than sign-off. The feed points cause this, because they are given here
+as squares of the strap width and in sign-off as pin shapes. Fed at pin
+shapes, the same analysis matched sign-off within 0.001 mV on both rails of
+run 17.
+
+Up to run 17 the check ran in the router's own analysis and read higher than
+sign-off. With every pad macro at the averaged figure it gave 2.17% and
+2.03% on run 17, against sign-off's 2.03% and 1.88%. Two differences caused
+this. The router's analysis spreads the current of a macro evenly over the
+grid nodes of its supply pin shapes (7,521 nodes for a pad macro and 1,496
+for a buffer macro), so the current also runs along the 0.096 um M4 pin
+straps, while sign-off joins those nodes at one. With the resistances and
+feeds of sign-off, the router's analysis read up to 2.9 mV more at the
+buffer macros of run 17, and between 1.2 mV less and 1.7 mV more at cells.
+M8 and M9 also had the values of the kit's extraction rules (0.336 and 0.356
+ohm per square) in place of sign-off's 0.401, which made cells read about
+0.3 mV less. The macros' internal grid is not in their abstract, so it is
+not known which macro model is the closer one.
 
 6 Hand-off views
 ================

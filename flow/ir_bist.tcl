@@ -1,36 +1,38 @@
 # ==============================================================================
-# ir_bist.tcl: static drop of one rail per BIST pad group
+# ir_bist.tcl: static drop of one rail per pad macro group
 # ==============================================================================
 
 set platform_dir $::env(PLATFORM_DIR)
 set work_dir     $::env(IR_WORK_DIR)
 set net_name     $::env(IR_NET)
 
-# A DEF needs the kit's views first; a database carries them.
-if {[file extension $::env(IR_DB)] eq ".def"} {
-    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-    foreach vt {R L SL} {
-        read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    }
-    foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64} {
-        read_lef $platform_dir/lef/$macro.lef
-    }
-    read_def $::env(IR_DB)
-} else {
-    read_db $::env(IR_DB)
+# Kit views and the routed DEF
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
+foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64} {
+    read_lef $platform_dir/lef/$macro.lef
+}
+read_def $::env(IR_DEF)
 
 # ------------------------------------------------------------------------------
 # Layer resistance
 # ------------------------------------------------------------------------------
 
-# No Liberty is read, so the units of the platform's values are set here. The
-# platform gives M8 and M9 no resistance, so they take the values of the
-# kit's extraction rules.
-set_cmd_units -resistance kOhm -distance um
-source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# Sheet resistance in ohms per square is the platform's setRC.tcl value per
+# um times the layer's minimum width, and a cut's resistance is its via value.
+# The platform gives M8 and M9 none, so they take M7's value, as the sign-off
+# IR analysis does.
+set tech [ord::get_db_tech]
+foreach {layer ohms} {
+    M1  1.268    M2  0.832    M3  0.654    M4  0.487    M5  0.463
+    M6  0.380    M7  0.401    M8  0.401    M9  0.401
+    V1  17.2     V2  17.2     V3  17.2     V4  11.8     V5  11.8
+    V6  8.2      V7  8.2      V8  6.3
+} {
+    [$tech findLayer $layer] setResistance $ohms
+}
 
 # ------------------------------------------------------------------------------
 # Supplies

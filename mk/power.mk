@@ -7,7 +7,8 @@ POWER_DEF     ?= $(BUILD)/final.def
 POWER_SIGNOFF ?= build/signoff/power_ir
 POWER_JOBS    ?= 4
 
-.PHONY: power-views power-views-bad power-ir bump-sources bump-sources-bad ir-map ir-bist ir-bist-bad
+.PHONY: power-views power-views-bad power-ir bump-sources bump-sources-bad ir-map ir-bist ir-bist-table \
+        ir-bist-bad ir-bist-map
 
 # -----------------------------------------------------------------------------
 # SRAM views for power
@@ -79,27 +80,54 @@ doc/ir_map.png: $(POWER_SIGNOFF)/ir/VDD.voltage.csv $(POWER_SIGNOFF)/ir/VSS.volt
 	    --voltage-dir $(POWER_SIGNOFF)/ir --sources signoff/ime_power.toml --supply $(POWER_SUPPLY) --output $@
 
 # -----------------------------------------------------------------------------
-# Drop per BIST pad group
+# Drop per group of active pad macros
 # -----------------------------------------------------------------------------
 
-# Each pass of the pad BIST runs four pad macros at the specification's active
-# figure, with the standard cells at the sign-off power run's figures. The
-# layout must be the one that the power run read.
+# Each pad BIST pass runs four pad macros at the specification's active
+# figure, and functional traffic may run any four. The standard cells take
+# the figures of a sign-off power run on the same layout, which make
+# signoff-run writes at IR_BIST_SIGNOFF.
+#
+# The analysis runs in OpenROAD, because the router's own analysis spreads a
+# macro's current evenly over the nodes of its pin shapes and has no option
+# to join them at one node, as sign-off does. It read up to 2.9 mV more than
+# sign-off at the buffer macros of run 17.
 IR_BIST_BUILD     := $(POWER_BUILD)/ir_bist
-IR_BIST_DB        ?= $(BUILD)/final.odb
-IR_BIST_ACTIVE_MW := 3.5
-IR_BIST_ARGS       = --layout "$(LAYOUT)" --db $(IR_BIST_DB) --instances $(POWER_SIGNOFF)/power/instances.tsv \
-                     --sources signoff/ime_power.toml --limits signoff/ime.limits.toml \
-                     --supply $(POWER_SUPPLY) --active-mw $(IR_BIST_ACTIVE_MW)
-
-ir-bist ir-bist-bad: PNR_THREADS = 2
+IR_BIST_SIGNOFF   ?= build/signoff/ime
+IR_BIST_DEF       ?= $(BUILD)/final.def
+IR_BIST_SOLVER    ?= openroad -no_init -no_splash -threads 2 -exit
+IR_BIST_ACTIVE_MW ?= 3.5
+IR_BIST_TABLE     := doc/tables/ir_bist.rst
+IR_BIST_ARGS       = --solver "$(IR_BIST_SOLVER)" --def $(IR_BIST_DEF) \
+                     --instances $(IR_BIST_SIGNOFF)/power/instances.tsv --sources signoff/ime_power.toml \
+                     --limits signoff/ime.limits.toml --supply $(POWER_SUPPLY) --active-mw $(IR_BIST_ACTIVE_MW)
 
 ir-bist:
-	python3 scripts/ir_bist.py $(IR_BIST_ARGS) --out $(IR_BIST_BUILD)
+	python3 scripts/ir_bist.py $(IR_BIST_ARGS) --reference $(IR_BIST_SIGNOFF)/ir --out $(IR_BIST_BUILD)
 
-# The same runs against a limit of 0.1% must fail on every group.
+# The same run, which also writes the table of the integration notes. It
+# names the layout run: make ir-bist-table LAYOUT_RUN=NN.
+ir-bist-table:
+	python3 scripts/ir_bist.py $(IR_BIST_ARGS) --reference $(IR_BIST_SIGNOFF)/ir --run "$(LAYOUT_RUN)" \
+	    --table $(IR_BIST_TABLE) --out $(IR_BIST_BUILD)
+
+# Pass 5 with its four macros at 25 mW each must fail the limit.
+ir-bist-bad: IR_BIST_ACTIVE_MW = 25
 ir-bist-bad:
-	! python3 scripts/ir_bist.py $(IR_BIST_ARGS) --limit-pct 0.1 --out $(IR_BIST_BUILD)_bad \
+	! python3 scripts/ir_bist.py $(IR_BIST_ARGS) --passes 5 --no-search --out $(IR_BIST_BUILD)_bad \
 	    > $(IR_BIST_BUILD)_bad.log 2>&1
-	grep -q "ir_bist: FAIL, 16 rail and group pairs over 0.1%" $(IR_BIST_BUILD)_bad.log
-	@echo "ir-bist-bad: PASS, the drop over 0.1% was caught"
+	grep -q "ir_bist: FAIL, [12] rail and group pairs over 2.5%" $(IR_BIST_BUILD)_bad.log
+	@echo "ir-bist-bad: PASS, pass 5 at 25 mW a macro was caught over 2.5%"
+
+# Map of the worst group of the last make ir-bist, small enough to commit. It
+# names the layout run: make ir-bist-map LAYOUT_RUN=NN.
+ir-bist-map:
+	@test -n "$(LAYOUT_RUN)" -a -s $(IR_BIST_BUILD)/worst.txt \
+	    || { echo "ir-bist-map: FAIL, give LAYOUT_RUN=NN and run make ir-bist first"; exit 1; }
+	read group macros < $(IR_BIST_BUILD)/worst.txt; \
+	$(PYTHON_EXE) scripts/ir_map.py --def $(IR_BIST_DEF) \
+	    $(addprefix --lef $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(POWER_MACROS))) \
+	    --voltage-dir $(IR_BIST_BUILD) --group $$group --active $$macros \
+	    --sources signoff/ime_power.toml --supply $(POWER_SUPPLY) --fill-macros --pixels 1000 \
+	    --caption "Worst group, pad macros $$macros at $(IR_BIST_ACTIVE_MW) mW each, layout of run $(LAYOUT_RUN) (make ir-bist-map)." \
+	    --output doc/ir_bist_map.png

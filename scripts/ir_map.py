@@ -18,6 +18,7 @@ import klayout.lay as lay
 
 NETS = ("VDD", "VSS")
 PAD_MACRO = "fakeram_256x128"
+PAD_INSTANCE = "u_pad_store.g_macro[{index}].u_sram.u_macro"
 
 # Blue to red, one colour per bin
 PALETTE = [0x313695, 0x4575b4, 0x74add1, 0xabd9e9, 0xe0f3f8, 0xffffbf,
@@ -65,7 +66,7 @@ def read_floorplan(def_path, sizes):
                 die = [float(word) for word in words if word.lstrip("-").isdigit()][:4]
             elif words[0] == "-" and len(words) > 2 and words[2] in sizes and "(" in words:
                 at = words.index("(")
-                placed.append((words[1], words[2], float(words[at + 1]), float(words[at + 2])))
+                placed.append((words[1].replace("\\", ""), words[2], float(words[at + 1]), float(words[at + 2])))
             elif words[0] == "SPECIALNETS":
                 break
     if units is None or die is None or not any(master == PAD_MACRO for _name, master, _x, _y in placed):
@@ -92,7 +93,7 @@ def read_voltages(path, supply, ground):
                 x, y, volts = float(row[3]), float(row[4]), float(row[5])
             except (IndexError, ValueError):
                 fail(f"{path} line {number} does not parse: {','.join(row)}")
-            points.append((x, y, volts if ground else supply - volts, row[0]))
+            points.append((x, y, volts if ground else supply - volts, row[0].replace("\\", "")))
     if not points:
         fail(f"{path} holds no pin")
     return points
@@ -118,7 +119,11 @@ def read_sources(path):
     return sources
 
 
-def draw(args, die, band, macros, drops, worst, scale_top, supply, sources):
+def colour_bin(drop, scale_top):
+    return min(len(PALETTE) - 1, int(len(PALETTE) * drop / scale_top)) if scale_top > 0 else 0
+
+
+def draw(args, die, band, macros, drops, worst, scale_top, supply, sources, active):
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("IR_MAP")
@@ -127,6 +132,7 @@ def draw(args, die, band, macros, drops, worst, scale_top, supply, sources):
     band_layer = layout.layer(2, 0)
     text_layer = layout.layer(3, 0)
     source_layer = layout.layer(4, 0)
+    active_layer = layout.layer(5, 0)
 
     width = die[2] - die[0]
     height = die[3] - die[1]
@@ -137,15 +143,22 @@ def draw(args, die, band, macros, drops, worst, scale_top, supply, sources):
         for x, y, drop, _name in drops[net]:
             key = (int(x // args.tile), int(y // args.tile))
             tiles[key] = max(tiles.get(key, 0.0), drop)
+        # A macro's current meets the grid at one node, whose drop fills its box.
+        if args.fill_macros:
+            boxes = {name: (x1, y1, x2, y2) for name, _master, x1, y1, x2, y2 in macros}
+            for _x, _y, drop, name in drops[net]:
+                if name in boxes:
+                    x1, y1, x2, y2 = boxes[name]
+                    top.shapes(bins[colour_bin(drop, scale_top)]).insert(db.DBox(x_offset + x1, y1, x_offset + x2, y2))
         for (column, row), drop in tiles.items():
-            index = min(len(PALETTE) - 1, int(len(PALETTE) * drop / scale_top)) if scale_top > 0 else 0
             x1 = x_offset + column * args.tile
             y1 = row * args.tile
-            top.shapes(bins[index]).insert(db.DBox(x1, y1, x1 + args.tile, y1 + args.tile))
+            top.shapes(bins[colour_bin(drop, scale_top)]).insert(db.DBox(x1, y1, x1 + args.tile, y1 + args.tile))
 
         top.shapes(outline).insert(db.DBox(x_offset + die[0], die[1], x_offset + die[2], die[3]))
-        for _name, _master, x1, y1, x2, y2 in macros:
-            top.shapes(outline).insert(db.DBox(x_offset + x1, y1, x_offset + x2, y2))
+        for name, _master, x1, y1, x2, y2 in macros:
+            layer = active_layer if name in active else outline
+            top.shapes(layer).insert(db.DBox(x_offset + x1, y1, x_offset + x2, y2))
         top.shapes(band_layer).insert(db.DBox(x_offset + die[0], band[0], x_offset + die[2], band[1]))
         add_text(top, text_layer, "centre band", x_offset + 4, band[1] - 10, 7)
         for _layer, x, y in sources[net]:
@@ -165,8 +178,11 @@ def draw(args, die, band, macros, drops, worst, scale_top, supply, sources):
         top.shapes(layer).insert(db.DBox(x1, -30, x1 + key_width, -18))
         add_text(top, text_layer, f"{index * step * 1000:.1f}", x1, -42, 6)
     add_text(top, text_layer, f"{scale_top * 1000:.1f} mV", len(PALETTE) * key_width, -42, 6)
-    add_text(top, text_layer, f"Tiles of {args.tile:g} um, worst pin drop in each, feed points in black. "
-             f"From {args.voltage_dir} by scripts/ir_map.py (make ir-map).", 0, -62, 6)
+    caption = f"Tiles of {args.tile:g} um, worst pin drop in each, feed points in black"
+    if active:
+        caption += ", active macros outlined in black"
+    add_text(top, text_layer, f"{caption}.", 0, -62, 6)
+    add_text(top, text_layer, args.caption, 0, -74, 6)
 
     view = lay.LayoutView()
     view.show_layout(layout, False)
@@ -177,7 +193,7 @@ def draw(args, die, band, macros, drops, worst, scale_top, supply, sources):
     view.clear_layers()
     colours = [(layer, colour, 0) for layer, colour in zip(bins, PALETTE)]
     colours += [(outline, 0x808080, 1), (band_layer, 0x000000, 1), (text_layer, 0x000000, 1),
-                (source_layer, 0x000000, 0)]
+                (source_layer, 0x000000, 0), (active_layer, 0x000000, 1)]
     for layer, colour, hollow in colours:
         properties = lay.LayerPropertiesNode()
         info = layout.get_info(layer)
@@ -185,11 +201,11 @@ def draw(args, die, band, macros, drops, worst, scale_top, supply, sources):
         properties.frame_color = colour
         properties.fill_color = colour
         properties.dither_pattern = 1 if hollow else 0
-        properties.width = 3 if layer == band_layer else 1
+        properties.width = 3 if layer in (band_layer, active_layer) else 1
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
-    view.zoom_box(db.DBox(-10, -70, 2 * width + gap + 10, height + 25))
-    view.save_image(args.output, args.pixels, int(args.pixels * (height + 95) / (2 * width + gap + 20)))
+    view.zoom_box(db.DBox(-10, -82, 2 * width + gap + 10, height + 25))
+    view.save_image(args.output, args.pixels, int(args.pixels * (height + 107) / (2 * width + gap + 20)))
 
 
 # ------------------------------------------------------------------------------
@@ -201,6 +217,10 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True, help="macro LEF, one or more")
     parser.add_argument("--voltage-dir", required=True)
+    parser.add_argument("--group", help="read NET.group_GROUP.voltage.csv, as make ir-bist writes them")
+    parser.add_argument("--active", default="", help="pad macro indices to outline, comma separated")
+    parser.add_argument("--fill-macros", action="store_true", help="fill each macro with its node's drop")
+    parser.add_argument("--caption", default="From the sign-off IR run by scripts/ir_map.py (make ir-map).")
     parser.add_argument("--sources", required=True, help="TOML file with power.sources")
     parser.add_argument("--supply", type=float, required=True)
     parser.add_argument("--tile", type=float, default=2.0)
@@ -216,6 +236,10 @@ def main():
     lower = [y2 for _name, _master, _x1, y1, _x2, y2 in pads if y1 < middle]
     upper = [y1 for _name, _master, _x1, y1, _x2, _y2 in pads if y1 >= middle]
     macro_names = {macro[0] for macro in macros}
+    active = {PAD_INSTANCE.format(index=int(index)) for index in args.active.split(",") if index}
+    unknown = sorted(active - macro_names)
+    if unknown:
+        fail(f"{unknown[0]} is not a macro of {args.def_path}")
     if not lower or not upper:
         fail("the pad macros do not form two rows")
     band = (max(lower), min(upper))
@@ -223,7 +247,8 @@ def main():
     drops = {}
     worst = {}
     for net in NETS:
-        drops[net] = read_voltages(os.path.join(args.voltage_dir, f"{net}.voltage.csv"),
+        stem = f"{net}.group_{args.group}" if args.group else net
+        drops[net] = read_voltages(os.path.join(args.voltage_dir, f"{stem}.voltage.csv"),
                                    args.supply, net == "VSS")
         overall = max(drops[net], key=lambda point: point[2])
         in_band = [point for point in drops[net] if band[0] <= point[1] <= band[1]]
@@ -247,7 +272,7 @@ def main():
 
     scale_top = max(worst[net][0][2] for net in NETS)
     scale_top = math.ceil(scale_top * 1000) / 1000
-    draw(args, die, band, macros, drops, worst, scale_top, args.supply, read_sources(args.sources))
+    draw(args, die, band, macros, drops, worst, scale_top, args.supply, read_sources(args.sources), active)
     print(f"ir_map: wrote {args.output}")
 
 
