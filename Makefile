@@ -262,7 +262,7 @@ early: $(BUILD)/3_3_detail_place.odb
 # target fails at the end if any step failed or the verdict is not SIGNOFF
 # PASS.
 SIGNOFF_WHOLE_JOBS ?= 4
-OWN_CHECKS := check-floorplan check-final check-clock check-route scan-sim x-check eqcheck
+OWN_CHECKS := check-floorplan check-final check-clock check-route scan-sim x-check eqcheck ir-bist
 
 signoff-run: $(BUILD)/final.gds
 	@mkdir -p build/signoff
