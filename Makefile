@@ -17,7 +17,7 @@ export SDC_DIR   := $(CURDIR)/constraints
 
 RTL         := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FUNC_SDC    := constraints/ime_func.sdc constraints/ime_common.sdc
+FUNC_SDC    := constraints/ime_func.sdc constraints/ime_common.sdc constraints/ime_ports.sdc
 
 .PHONY: all synth floorplan place cts global-route route eco final timing-place picture check-floorplan \
         check-route gds eqcheck clean FORCE
@@ -262,7 +262,8 @@ early: $(BUILD)/3_3_detail_place.odb
 # target fails at the end if any step failed or the verdict is not SIGNOFF
 # PASS.
 SIGNOFF_WHOLE_JOBS ?= 4
-OWN_CHECKS := check-floorplan check-final check-clock check-route scan-sim x-check eqcheck ir-bist
+OWN_CHECKS := check-floorplan check-final check-clock check-route check-fast-arcs check-scan-inputs scan-sim x-check \
+              eqcheck ir-bist
 
 signoff-run: $(BUILD)/final.gds
 	@mkdir -p build/signoff
@@ -287,6 +288,8 @@ ci:
 	$(MAKE) check-route
 	$(MAKE) check-final
 	$(MAKE) check-clock
+	$(MAKE) check-fast-arcs
+	$(MAKE) check-scan-inputs
 	$(MAKE) gds
 	$(MAKE) scan-sim
 	$(MAKE) x-check

@@ -9,7 +9,8 @@ FINAL_DB      ?= $(BUILD)/final.odb
 FINAL_DEF     ?= $(BUILD)/final.def
 FLOORPLAN_DEF ?= $(BUILD)/2_1_floorplan.def
 
-.PHONY: check-clock check-clock-bad check-final check-final-bad
+.PHONY: check-clock check-clock-bad check-final check-final-bad check-fast-arcs check-fast-arcs-bad \
+        check-scan-inputs check-scan-inputs-bad
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -108,3 +109,59 @@ check-final-bad: $(FINAL_BAD_DEF)
 	grep -q "^MISS  every scan flop on a chain" $(CHECK_BUILD)/final_bad/check.log
 	grep -q "^MISS  SLVT share" $(CHECK_BUILD)/final_bad/check.log
 	@echo "check-final-bad: PASS, the orientation, halo, pin side, M7 wire, scan and SLVT share faults were caught"
+
+# -----------------------------------------------------------------------------
+# Fast cell views
+# -----------------------------------------------------------------------------
+
+FINAL_NETLIST ?= $(BUILD)/final.v
+
+check-fast-arcs:
+	@test -f $(FINAL_NETLIST) || { echo "check-fast-arcs: FAIL, no final netlist $(FINAL_NETLIST)"; exit 1; }
+	python3 scripts/check_fast_arcs.py --netlist $(FINAL_NETLIST) --slow $(CELL_LIBS) $(MACRO_LIBS) \
+	    --fast $(FAST_LIBS) $(MACRO_LIBS) --physical 'DECAP*' 'FILLER*' 'TAPCELL*'
+
+# The bad copy of the fast RVT library lacks the A to Y arcs of
+# XOR2xp5_ASAP7_75t_R, which the final netlist uses.
+FAST_BAD     := $(CHECK_BUILD)/fast_arcs_bad
+FAST_RVT_LIB := $(BUILD)/lib_fast/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib
+FAST_BAD_LIB := $(FAST_BAD)/$(notdir $(FAST_RVT_LIB))
+
+$(FAST_BAD_LIB): $(FAST_RVT_LIB)
+	@mkdir -p $(@D)
+	awk '/^ *cell *\(/ { in_cell = ($$0 ~ /XOR2xp5_ASAP7_75t_R\)/) } \
+	    in_cell && /^ *timing *\( *\) *\{/ && !depth { depth = 1; held = $$0 "\n"; next } \
+	    depth { held = held $$0 "\n"; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); \
+	            if (!depth && held !~ /related_pin : "A"/) printf "%s", held; next } \
+	    { print }' $< > $@
+
+check-fast-arcs-bad: $(FAST_BAD_LIB)
+	! $(MAKE) --no-print-directory check-fast-arcs \
+	    FAST_LIBS="$(filter-out $(FAST_RVT_LIB),$(FAST_LIBS)) $(FAST_BAD_LIB)" > $(FAST_BAD)/check.log 2>&1
+	grep -q "^MISS  XOR2xp5_ASAP7_75t_R (.*) has no fast combinational arc A to Y" $(FAST_BAD)/check.log
+	@echo "check-fast-arcs-bad: PASS, the missing XOR arc was caught"
+
+# -----------------------------------------------------------------------------
+# Scan inputs outside shift
+# -----------------------------------------------------------------------------
+
+# The premise of the setup cut from scan_in* in func and bist.
+check-scan-inputs: PNR_THREADS = 2
+check-scan-inputs:
+	@test -f $(FINAL_DB) || { echo "check-scan-inputs: FAIL, no final database $(FINAL_DB)"; exit 1; }
+	@for mode in func bist; do \
+	    scripts/run_check.sh check-scan-inputs-$$mode $(CHECK_BUILD)/scan_inputs/$$mode.log "^check_scan_inputs: PASS" 900 \
+	        env SCAN_CHECK_DB=$(abspath $(FINAL_DB)) SCAN_CHECK_SDC=$(CURDIR)/constraints/ime_$$mode.sdc \
+	        $(LAYOUT) $(CURDIR)/scripts/check_scan_inputs.tcl || exit 1; \
+	done
+	@echo "check-scan-inputs: PASS"
+
+# In shift scan_en is 1, so every scan input is captured and must be reported.
+check-scan-inputs-bad: PNR_THREADS = 2
+check-scan-inputs-bad:
+	@mkdir -p $(CHECK_BUILD)/scan_inputs
+	! env SCAN_CHECK_DB=$(abspath $(FINAL_DB)) SCAN_CHECK_SDC=$(CURDIR)/constraints/ime_shift.sdc \
+	    $(LAYOUT) $(CURDIR)/scripts/check_scan_inputs.tcl > $(CHECK_BUILD)/scan_inputs/shift.log 2>&1
+	test $$(grep -c "^MISS  scan_in\[[0-9]*\] reaches .*, whose SE is 1, not 0" $(CHECK_BUILD)/scan_inputs/shift.log) -eq 24
+	grep -q "^check_scan_inputs: FAIL" $(CHECK_BUILD)/scan_inputs/shift.log
+	@echo "check-scan-inputs-bad: PASS, the scan inputs captured in shift were reported"
