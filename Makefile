@@ -260,14 +260,17 @@ early: $(BUILD)/3_3_detail_place.odb
 # The whole sign-off from a clean checkout: the layout to GDS, the command
 # over every check, then the project's own checks. Every step runs, and the
 # target fails at the end if any step failed or the verdict is not SIGNOFF
-# PASS.
+# PASS. SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run, and
+# SIGNOFF_FLAGS=--release runs the release bars against it.
 SIGNOFF_WHOLE_JOBS ?= 4
+SIGNOFF_FLAGS      ?=
 OWN_CHECKS := check-floorplan check-final check-clock check-route check-fast-arcs check-scan-inputs scan-sim x-check \
               eqcheck ir-bist
 
 signoff-run: $(BUILD)/final.gds
 	@mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/ime -j $(SIGNOFF_WHOLE_JOBS) 2>&1 | tee build/signoff/ime.log
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/ime -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
+	    | tee build/signoff/ime.log
 	@tail -1 build/signoff/ime.log | grep -q '^SIGNOFF PASS'
 
 signoff:
