@@ -298,9 +298,12 @@ those of the specification, section 3.
      - ``test=latency`` (write and read hits 1 to 40 cycles behind a read
        miss, a write miss and two back-to-back misses), the lookup pipeline
        model (``make model``)
-     - Fixed at commit a8e8386, after the RTL freeze. With the bench of that
-       commit the probe read 6 cycles at every distance (7 before), and all
-       twelve runs passed in the simulator.
+     - Fixed at commit a8e8386, after the RTL freeze. The judged probe of
+       commit 04497dd failed on the RTL before the fix (7 cycles behind one
+       read miss, 9 behind two) and passed on the fix, with every probed write
+       hit at 6 cycles and every read hit at 3. The pipeline model with the
+       rule found no error (1,283,160 states), and copies without the
+       three-cycle stale check or without the ready drop failed.
 
 Finding R23 comes from a review of the frozen design against the write hit
 target. Findings R19 to R22 come from a review of the changes made after the plan:

@@ -43,19 +43,26 @@ controller follows it, with its pins at the same x positions, so the two meet
 without routing between them.
 
 The block assumes the timing budgets of the following table outside its
-pins. Each port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
+pins, in every mode (in shift both clocks run at 100 MHz). Each port is driven
+by a ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF.
 
-==================  ================  ===============  =========================
-Ports               Clock             Input delay      Output delay
-==================  ================  ===============  =========================
-``n_*``             ``clk``           310 ps           310 ps
-``s_*``             ``clk``           250 ps           250 ps
-``apb_*``           ``pclk``          4 ns             4 ns
-``scan_in[0]``      ``pclk`` (shift)  4 ns
-``scan_out[0]``     ``pclk`` (shift)                   4 ns
-``scan_in[23:1]``   ``clk`` (shift)   4 ns
-``scan_out[23:1]``  ``clk`` (shift)                    4 ns
-==================  ================  ===============  =========================
+==================  ========  ==================================  =========================
+Ports               Clock     Input delay                         Output delay
+==================  ========  ==================================  =========================
+``n_*``             ``clk``   310 ps                              310 ps
+``s_*``             ``clk``   250 ps                              250 ps
+``apb_*``           ``pclk``  4 ns                                4 ns
+``scan_in[0]``      ``pclk``  4 ns
+``scan_out[0]``     ``pclk``                                      4 ns in shift
+``scan_in[23:1]``   ``clk``   4 ns in shift, 277.6 ps otherwise
+``scan_out[23:1]``  ``clk``                                       4 ns in shift
+==================  ========  ==================================  =========================
+
+``scan_out`` is held at 0 by ``test_mode`` outside shift and needs no delay
+there. In func and bist the setup check from ``scan_in`` is cut, because
+every load of a scan input is an ``SI`` pin whose ``SE`` is held at 0
+(``make check-scan-inputs`` shows this on the layout). Hold from ``scan_in``
+stays timed in every mode.
 
 2 Clocks
 ========
@@ -392,11 +399,10 @@ The bist mode differs from func only in the case analysis of the BIST select.
 ``make views`` also writes the models from the bist constraints and fails
 unless they equal the func models, and on the layout of run 17 they were
 identical at both corners, so the func models serve the bist mode as well.
-Each ``scan_in`` bit still has setup and hold arcs to the clock of its chain
+Each ``scan_in`` bit still has a hold arc to the clock of its chain
 (``pclk`` for bit 0, ``clk`` for the others), because the cell libraries give
-the ``SI`` pin of every scan flop setup and hold checks without a condition on
-``SE``. These arcs belong to shift and should not be used in functional
-timing. Shift is timed at the top with its SDC file. The writer leaves out
+the ``SI`` pin of every scan flop a hold check without a condition on ``SE``,
+and the func constraints cut only its setup check. Shift is timed at the top with its SDC file. The writer leaves out
 the exceptions that name an end point, which here are the bounds and hold
 waivers between ``clk`` and ``pclk``. Every ``apb_*`` arc is related to ``pclk`` alone. The ``presetn``
 arc to ``clk`` crosses the clocks, but it is bounded by the exception of the
