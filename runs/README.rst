@@ -42,6 +42,11 @@ Run   Date (UTC)          Stage        RU    WNS (ps)           TNS (ps)      Ho
                           (groups)
 19    2026-12-26 03:18    make         2     all modes +17.0    0             +7.9       1 edge    0    11,574      ``signoff_whole3.rst`` (clean checkout)
                           signoff
+20    2026-12-26 06:12    ECO, final   2     func +4.8          0             +7.8 (FF)  n/a       0    not read    ``write_hit_closure.rst`` (flow; new RTL)
+21    2026-12-26 06:30    ECO, final   2     func +21.7         0             +8.1 (FF)  10 edges  0    11,685      ``write_hit_closure.rst`` (flow; margins 15/12)
+22    2026-12-26 07:03    sign-off     2     func, bist +23.0,  0             +8.1       n/a       n/a  n/a         ``write_hit_closure.rst`` (run 21)
+      (slack, elec.)                         shift +285.4
+23    2026-12-26 08:00    ECO, final   2     func +21.7         0             +8.1 (FF)  10 edges  0    11,685      ``write_hit_closure.rst`` (flow; port budgets in every mode)
 ====  ==================  ===========  ====  =================  ============  =========  ========  ===  ==========  ==================================
 
 Runs 8 to 12 used the reworked floorplan of ``clock_route.rst``, and the
