@@ -752,7 +752,9 @@ total                                          48,876
 
 The frozen netlist has 9,219.8 um2 of cells, which gives the outline in the
 following table. The floorplan script sets it as fixed numbers and reports
-the utilization that the netlist gives in it (62.0% at freeze).
+the utilization that the netlist gives in it (62.0% at freeze). The
+lookup change of commit a8e8386, made after freeze for the write hit bound,
+kept the outline, and its netlist of 9,191.0 um2 gives 61.9% in it.
 
 =====================  ========================  ============
 Outline                Width x height (um)       Area (um2)
