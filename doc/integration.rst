@@ -167,18 +167,18 @@ power are run-time copies of the kit's Liberty without their internal power
 groups (``make power-views``), so that the SRAM power is only the
 specification's figures from the limits plus the kit's leakage of 128.9 uW per
 macro. Timing at the slow and fast corners reads the kit's views unchanged.
-The sign-off power run on the final layout of run 17 gave the figures in the
-following table. The SRAM figures rest on abstract models and are
+The sign-off power run of run 24 on the final layout (run 23) gave the
+figures in the following table. The SRAM figures rest on abstract models and are
 estimates.
 
 ===============================================  ========
 Part                                             Power
 ===============================================  ========
-standard cells                                   32.1 mW
-of which clock network                           8.4 mW
+standard cells                                   33.8 mW
+of which clock tree buffers and clock gates      9.2 mW
 SRAMs at the specification's figures             39.6 mW
-SRAMs from Liberty (leakage, output switching)   5.9 mW
-total                                            77.6 mW
+SRAMs from Liberty (leakage, output switching)   5.8 mW
+total                                            79.2 mW
 ===============================================  ========
 
 5.1 Bump feeds
@@ -223,15 +223,15 @@ block: M9 feed points to cell and macro pins, per rail     2.5% (block sign-off)
 chip: package, bumps and chip grid down to the M9 feeds    chip budget less 2.5%
 =========================================================  ==========================
 
-The sign-off IR run of run 17 (the power run above, fed at the bumps of
+The sign-off IR run of run 24 (the power run above, fed at the bumps of
 section 5.1) gave the drops in the following table. The map of both rails is
 ``doc/ir_map.png`` (``make ir-map``).
 
 ======  ======================  ==============================================  ====================
 Rail    Worst drop              Place (um)                                      Worst macro pin
 ======  ======================  ==============================================  ====================
-VDD     2.03% (14.2 mV)         clock buffer in the band, (235.7, 119.6)        1.75% (12.3 mV)
-VSS     1.88% (13.2 mV)         clock buffer in the band, (235.7, 119.9)        1.85% (12.9 mV)
+VDD     2.01% (14.0 mV)         clock buffer in the band, (235.3, 130.9)        1.78% (12.5 mV)
+VSS     1.80% (12.6 mV)         write-data buffer macro 0, (228.6, 115.9)       1.80% (12.6 mV)
 ======  ======================  ==============================================  ====================
 
 The worst drop lies in the band's hot spot (x 200 to 245 um, y 100 to 130
