@@ -334,9 +334,9 @@ File                           Content
 The pin, clock, channel, timing model and macro tables of sections 1, 2, 4,
 6.2, 8.3 and 9, and the scan description, are generated from the layout files
 and committed in ``doc/tables/``, each naming the run it comes from. ``make
-handoff-tables LAYOUT_RUN=17 SIGNOFF_RUN=18`` wrote them from the final layout
-of run 17 and its sign-off run 18. The same target writes them again for the
-final layout (run NN).
+handoff-tables LAYOUT_RUN=23 SIGNOFF_RUN=24`` wrote them from the final layout
+of run 23 and its sign-off run 24, which ``make signoff`` rebuilt from a clean
+checkout byte for byte.
 
 6.1 Abstract
 ------------
@@ -358,7 +358,7 @@ lies wholly inside a channel. ``make views-check-bad`` gives the writer a pin
 moved into a channel, channels narrowed by one track on each side and channels
 widened by 1 um on each side, and gives the read-back check an obstruction
 over the first channel, the ninth M7 obstruction dropped and the narrowed
-channels. It passes only if all six runs fail. On the layout of run 17 the
+channels. It passes only if all six runs fail. On the layout of run 23 the
 check passed, with no layout M7 shape outside the obstruction and no
 obstruction over a channel, and each of the six bad inputs failed with its
 own finding. The channels and their tracks are given in section 4.
@@ -397,7 +397,7 @@ each clock. The models describe the functional mode. ``test_mode`` and
 ``scan_en`` are held at 0, so they have no arc, and neither has ``scan_out``.
 The bist mode differs from func only in the case analysis of the BIST select.
 ``make views`` also writes the models from the bist constraints and fails
-unless they equal the func models, and on the layout of run 17 they were
+unless they equal the func models, and on the layout of run 23 they were
 identical at both corners, so the func models serve the bist mode as well.
 Each ``scan_in`` bit still has a hold arc to the clock of its chain
 (``pclk`` for bit 0, ``clk`` for the others), because the cell libraries give
@@ -485,8 +485,8 @@ slot 0 through the chains and finds it again in the unload, which shows that
 its search works. On the first unload after the entry sequence it then looks
 for every word of the schedules of two test keys, one rotated into a slot and
 one left in the staging registers, and checks that the registers listed in
-``tests/cases/scan_cleared.txt`` read 0. On the placed layout of run 17 it
-found no key word among the 12,998 flops, and all 5,118 flops of those
+``tests/cases/scan_cleared.txt`` read 0. On the placed layout of run 23 it
+found no key word among the 13,028 flops, and all 5,118 flops of those
 registers read 0. The data registers of the write and read paths are cleared
 by the same signal in the RTL, but they are not in that list, so the
 simulation does not check them.
@@ -578,7 +578,7 @@ the last compares and result registers. The total is the value that
 
 Pad pass p (0 to 7) tests the four pad macros with {m[4:3], m[0]} = p, which
 are the four blocks of one way and one half of the sets. The pass of every
-macro is given in section 8.3. The testbench run ``test=bist`` of run 19
+macro is given in section 8.3. The testbench run ``test=bist`` of run 24
 measured 20,484 cycles, under the specification's limit of 40,000.
 
 8.3 Macros
