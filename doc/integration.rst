@@ -277,9 +277,9 @@ the worst group in ``doc/ir_bist_map.png``.
 
 .. include:: tables/ir_bist.rst
 
-On run 17 the worst drop of every group lies in the band's hot spot (section
+On run 23 the worst drop of every group lies in the band's hot spot (section
 5.2), to which the active pad macros add at most 0.7 mV, and the active
-macros themselves read at most 9.9 mV. On VDD this analysis read up to 0.3
+macros themselves read at most 9.7 mV. On VDD this analysis read up to 0.3
 mV lower than sign-off. The feed points cause this, because they are given here
 as squares of the strap width and in sign-off as pin shapes. Fed at pin
 shapes, the same analysis matched sign-off within 0.001 mV on both rails of

@@ -924,10 +924,11 @@ pass of 2,560 cycles (1.8 us), so the load is steady and local. The sign-off
 limits spread the pad power over all 32 macros, which would hide that drop, so
 the pad-row grid is sized by a static IR run for each BIST group with 3.5 mW on
 each of its four macros and the other pads at their Liberty power
-(``make ir-bist``). On run 17 every pass stayed within the limit, with the
-worst drop of 2.21% on VDD in pass 5. A run for the worst functional group
-of four macros has not been made, since the BIST passes load the same
-macros.
+(``make ir-bist``), together with the four pad macros that give the worst drop
+on each rail, which functional traffic can make active. On the layout of run
+23 every group stayed within the limit. The worst BIST pass read 2.04% on VDD
+(pass 4), and the worst group of any four pad macros 2.05% on VDD and 1.86%
+on VSS (IME Inline Memory Encryption: Integration, section 5.3).
 
 15 Verification
 ===============
@@ -1042,7 +1043,7 @@ clock tree limits (section 12.4)                   run 17, passed (``make check-
 floorplan and scan targets on the final layout     run 17, passed (``make check-final``)
 whole sign-off with ``signoff``, all three modes   run 15 on run 14, every check but three passed
 sign-off timing, electrical, power and static IR   run 17, passed, fed at the bump sites
-static IR per BIST group (section 14)              run 17, passed, worst 2.21% (``make ir-bist``)
+static IR per pad macro group (section 14)         run 23, passed, worst 2.05% (``make ir-bist``)
 =================================================  ==============================================
 
 The scan shift simulation flushes all 24 chains of the placed netlist (12,983
