@@ -987,9 +987,10 @@ Run                       Content
 15.2 Results
 ------------
 
-The sign-off bench check has run at ``ROUND_UNITS`` = 2 since 21:00. The check
-of 22:30 passed all twelve testbench runs, and the figures it printed are
-given in the following table.
+The sign-off bench check of run 24 (``make signoff`` from a clean checkout)
+passed all twelve testbench runs on the RTL, and the gate-level check passed
+them on both netlists (24 of 24). The figures it printed are given in the
+following table.
 
 ====================================  ==========  ============
 Figure                                Measured    Target
@@ -997,22 +998,25 @@ Figure                                Measured    Target
 write hit throughput                  16 B/cycle  16 B/cycle
 read hit throughput                   16 B/cycle  16 B/cycle
 write hit latency (worst)             6 cycles    6 or fewer
+write hit latency behind misses       6 cycles    6 or fewer
 read hit latency                      3 cycles    3 or fewer
-miss pad rate                         0.2         0.2 at 2 units
+miss pad rate                         0.201       0.2 at 2 units
 ``BIST_CYCLES``                       20,484      under 40,000
 ====================================  ==========  ============
 
-The check of 20:29, at five units, passed the same runs with a miss pad rate
-of 0.499 against 0.5.
+The check of 20:29 on 2026-12-25, at five units, passed the same runs with a
+miss pad rate of 0.499 against 0.5.
 
-The mutant check of 01:26 on the present testbench caught 29 of 30
-mutants over all modules and 19 of 20 in the control logic, both above the
-check's limits. Two survivors change nothing that a port or register shows.
-One holds the test enable of a write buffer clock gate at 0, which only
-removes clock edges while the macro's write enable is low, and no flop is
-clocked by that gate. The other holds the write-stream select of pad macro 4
-at 1, which adds reads of that macro whose data no register takes. Neither
-is seen by the scan or four-state simulations either.
+The mutant check of run 24 caught 29 of 30 mutants over all modules and 20
+of 20 in the control logic, both above the check's limits. The survivor
+holds the test enable of the write clock gate of write-data buffer macro 0
+at 0. That gate's enable is the macro's write enable, so the mutant only
+removes clock edges at which the write enable is low, which the macro
+ignores, and no flop is clocked by that gate. No port or register can
+differ, and the scan and four-state simulations do not see it either. An
+earlier draw also left a mutant that held the write-stream select of pad
+macro 4 at 1. It adds reads of that macro that no register takes, since the
+macro's output is taken only in the cycle after a real selection.
 
 A write hit accepted 1 to 40 cycles behind a read miss took 7 cycles up to
 commit 8fcfdf8, at the distances where its lookup fell on the miss's victim
@@ -1020,8 +1024,8 @@ tag write or its fill's tag write. Tag writes are now announced ahead and
 refuse the request port instead (5.2), and the probe is judged against the
 6-cycle bound.
 
-The coverage check of 21:15 passed, with 1,205 of 1,212 lines (99.4%) and
-542 of 549 branches (98.7%) covered.
+The coverage check of run 24 passed, with 99.2% of lines and 98.8% of
+branches covered.
 
 15.3 Other checks
 -----------------
@@ -1038,16 +1042,18 @@ four-state simulation, no unknown control output   run, passed (``make x-check``
 scan shift simulation through every chain          run, passed (``make scan-sim``, in CI)
 equivalence of the routed netlist to the RTL       run, passed (``make eqcheck``, in CI)
 placed timing, all three modes                     run, recorded in ``runs/``
-route gate, func and shift                         run 17, no marker, all slack met
-clock tree limits (section 12.4)                   run 17, passed (``make check-clock``)
-floorplan and scan targets on the final layout     run 17, passed (``make check-final``)
-whole sign-off with ``signoff``, all three modes   run 15 on run 14, every check but three passed
-sign-off timing, electrical, power and static IR   run 17, passed, fed at the bump sites
+route gate, func and shift                         run 24, no marker, all slack met
+clock tree limits (section 12.4)                   run 24, passed (``make check-clock``)
+floorplan and scan targets on the final layout     run 24, passed (``make check-final``)
+whole sign-off with ``signoff``, all three modes   run 24, SIGNOFF PASS (``make signoff``, clean checkout)
+sign-off timing, electrical, power and static IR   run 24, passed, fed at the bump sites
 static IR per pad macro group (section 14)         run 23, passed, worst 2.05% (``make ir-bist``)
+cells with a fast arc for every slow arc           run 24, passed (``make check-fast-arcs``)
+scan inputs reach only disabled SI pins            run 24, passed (``make check-scan-inputs``)
 =================================================  ==============================================
 
-The scan shift simulation flushes all 24 chains of the placed netlist (12,983
-flops in 1,250 shift cycles), finds no key or round-key word on ``scan_out``
+The scan shift simulation flushes all 24 chains of the placed netlist (13,028
+flops in 1,254 shift cycles), checks them against the committed scan description, finds no key or round-key word on ``scan_out``
 and every cleared register at 0. It failed on a copy with one
 broken chain and a cut-short entry (``make scan-sim-bad``). The four-state
 check found no unknown control output in 3,493 samples over four resets, and
