@@ -1059,5 +1059,11 @@ broken chain and a cut-short entry (``make scan-sim-bad``). The four-state
 check found no unknown control output in 3,493 samples over four resets, and
 failed on a copy with an unknown ready output (``make x-check-bad``).
 
+The final netlist contains RVT XOR2 and XNOR2 cells (959 in run 23), and
+``make check-fast-arcs`` found that the fast view of every cell type in it
+has each arc of its slow view, so hold at FF is timed on every arc. It
+failed on a copy of the fast RVT library without the A to Y arcs of
+``XOR2xp5_ASAP7_75t_R`` (``make check-fast-arcs-bad``).
+
 The project writes no check of its own for what ``signoff`` covers. Results
 are recorded in ``runs/``.

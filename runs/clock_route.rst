@@ -160,6 +160,10 @@ transition limit on clock paths, so no clock slew check was written. The
 tree's largest slew at a register was 45.1 ps by the builder's estimate. No
 GDS was written, and no sign-off run was made. The fast corner's
 ``SIMPLE_RVT`` library lacks the A to Y arcs of three XOR and XNOR cells,
-which the timer therefore passes by at that corner. Two runs of the tree
+which the timer therefore passes by at that corner. (A later comparison of
+every slow and fast library pair by ``make check-fast-arcs``, on the layout
+of run 23, found no cell without a fast arc. The installed fast
+``SIMPLE_RVT`` file, a link to its 250407 release, has the A to Y and B to Y
+arcs of every XOR2 and XNOR2 cell.) Two runs of the tree
 stage on the same placement gave register latencies of 344 to 364 ps and of
 307 to 330 ps, and later runs repeated the second.
