@@ -1059,7 +1059,7 @@ broken chain and a cut-short entry (``make scan-sim-bad``). The four-state
 check found no unknown control output in 3,493 samples over four resets, and
 failed on a copy with an unknown ready output (``make x-check-bad``).
 
-The final netlist contains RVT XOR2 and XNOR2 cells (959 in run 23), and
+The final netlist contains RVT XOR2 and XNOR2 cells (672 in run 23), and
 ``make check-fast-arcs`` found that the fast view of every cell type in it
 has each arc of its slow view, so hold at FF is timed on every arc. It
 failed on a copy of the fast RVT library without the A to Y arcs of
