@@ -49,6 +49,8 @@ Run   Date (UTC)          Stage        RU    WNS (ps)           TNS (ps)      Ho
 23    2026-12-26 08:00    ECO, final   2     func +21.7         0             +8.1 (FF)  10 edges  0    11,685      ``write_hit_closure.rst`` (flow; port budgets in every mode)
 24    2026-12-26 08:17    make         2     func, bist +23.0,  0             +8.1 (FF)  10 edges  0    11,685      ``signoff_run24.rst`` (clean checkout, SIGNOFF PASS)
                           signoff                shift +285.4
+25    2026-12-26 10:03    sign-off     2     as run 24          0             +8.1       n/a       n/a  n/a         ``release_run25.rst`` (release bars, SIGNOFF PASS)
+                          (release)
 ====  ==================  ===========  ====  =================  ============  =========  ========  ===  ==========  ==================================
 
 Runs 8 to 12 used the reworked floorplan of ``clock_route.rst``, and the
@@ -62,7 +64,8 @@ electrical, power and IR groups on run 17, the final layout. Run 19 is
 the whole sign-off and the own checks on it. Runs 20 to 23 built the layout of the lookup
 change that announces tag writes (``write_hit_closure.rst``), and run 24 is
 ``make signoff`` from a clean checkout of commit ea756b8, which rebuilt run 23
-byte for byte and gave SIGNOFF PASS with every own check passing.
+byte for byte and gave SIGNOFF PASS with every own check passing. Run 25
+ran the release bars on the build of run 24 and passed.
 
 ``signoff.csv`` holds the main figures of the final layout, which the
 sign-off record check compares each run with. It was written by the whole

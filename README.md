@@ -2,7 +2,9 @@
 
 **SIGNOFF PASS**: `make signoff` from a clean checkout of commit ea756b8
 (run 24) ended in SIGNOFF PASS in the func, shift and bist modes, and every
-own check passed. The run rebuilt the layout of run 23 byte for byte.
+own check passed. The run rebuilt the layout of run 23 byte for byte. The
+release bars passed on the same build (run 25), and release 1.0 is a
+candidate until `make signoff` is repeated at the release commit.
 
 `ime` sits between the system fabric (north) and one x16 LPDDR5X-9600 channel
 controller (south) and XORs every 64-byte line with a pad. The pad of each
@@ -103,9 +105,11 @@ release bars.
 
 ## Open items
 
-- Release 1.0 has not been declared. The release bars (`signoff run
-  signoff/ime.toml --release`) and a second `make signoff` from a clean
-  checkout of the release commit have not been run to the end.
+- Release 1.0 is a candidate, not final. `signoff run signoff/ime.toml
+  --release` passed (run 25, `runs/release_run25.rst`) on the clean build of
+  run 24 at commit 0ee9067, whose sign-off inputs equal those of ea756b8
+  apart from the record file. A second `make signoff` from a clean checkout
+  of the release commit has not been run.
 - One mutant survives: the test enable of the write clock gate of write-data
   buffer macro 0, held at 0. It only removes clock edges at which the
   macro's write enable is low, so no port or register can differ
