@@ -485,11 +485,11 @@ slot 0 through the chains and finds it again in the unload, which shows that
 its search works. On the first unload after the entry sequence it then looks
 for every word of the schedules of two test keys, one rotated into a slot and
 one left in the staging registers, and checks that the registers listed in
-``tests/cases/scan_cleared.txt`` read 0. On the placed layout of run 23 it
-found no key word among the 13,028 flops, and all 5,118 flops of those
-registers read 0. The data registers of the write and read paths are cleared
-by the same signal in the RTL, but they are not in that list, so the
-simulation does not check them.
+``tests/cases/scan_cleared.txt`` read 0, the data registers of the write
+and read paths among them. On the placed layout of run 23 it found no key
+word among the 13,028 flops, and all 6,142 flops of those registers read 0.
+An unknown bit counts as a miss. ``make scan-check-bad`` shows the check
+failing on an unload whose first window repeats the shifted-in image.
 
 7.2 Scan description
 --------------------

@@ -79,7 +79,8 @@ scan-sim-bad:
 	@echo "scan-sim-bad: PASS, the broken chain and the short entry were caught"
 
 # The key search is given an unload in which the first window repeats the
-# shifted-in image, which holds key 1, so it must report that key.
+# shifted-in image, which holds key 1, so it must report that key and the
+# key and data registers that the image leaves non-zero.
 SCAN_BAD := $(SCAN_BUILD)/bad
 
 scan-check-bad: scan-sim
@@ -92,7 +93,9 @@ scan-check-bad: scan-sim
 	! python3 scripts/scan_check.py --dir $(SCAN_BAD) --keys $(SCAN_KEYS) --cleared $(SCAN_CLEARED) > $(SCAN_BAD)/check.log
 	grep -q "key 1 word .* on the first unload" $(SCAN_BAD)/check.log
 	grep -q "u_regs.key_flat: .* not 0 after the clear" $(SCAN_BAD)/check.log
-	@echo "scan-check-bad: PASS, the key on the first unload was caught"
+	grep -q "u_write_path.staged_data: .* not 0 after the clear" $(SCAN_BAD)/check.log
+	grep -q "u_read_path.u_north.n_rdata: .* not 0 after the clear" $(SCAN_BAD)/check.log
+	@echo "scan-check-bad: PASS, the key and the uncleared registers on the first unload were caught"
 
 # The altered copy of the scan description swaps two neighbouring flops of
 # one chain, so the built chain no longer matches it. scan-sim must stop

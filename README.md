@@ -122,9 +122,6 @@ release bars.
   - The eviction tests rely on the pseudo-LRU order to pick the victim.
   - A second read held behind a full read-return buffer while the first
     read's fill completes is not run (`doc/models.rst`, section 4.1).
-- The scan simulation checks the key, nonce, round-key, state and pad
-  registers after the forced clear, but not the data registers of the write
-  and read paths, which the same signal clears in the RTL.
 - The own IR check reads VDD up to 0.3 mV below sign-off, because it feeds
   the grid at squares of the strap width where sign-off feeds pin shapes.
 - Run 24 ran in a clone outside the project's folder, so its lock check had
