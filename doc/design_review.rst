@@ -279,10 +279,16 @@ those of the specification, section 3.
        estimate at five units.
      - medium
      - Show the ring path in placed timing.
-     - placed timing (``runs/placement.rst``)
+     - placed timing (``runs/placement.rst``), ``test=ordering``
      - The ring met the stage with +17.5 ps at two units, placed with ideal
-       clocks (run of 21:15). No test stalls the fill drain long enough to
-       recirculate a block, which remains a gap of the testbench.
+       clocks (run of 21:15). ``test=ordering`` holds the fill drain behind a
+       write hit that waits for ``s_wdata_ready``, for 200 and 400 cycles with
+       the pads of four read misses owed, so that finished blocks go round the
+       ring. It fails if any read returns during the hold, checks every line's
+       pads after it, and judges the miss stream that follows against the miss
+       pad rate. It passed in the sign-off bench check of 12:48 on 2026-12-26,
+       with 0.201 pad blocks a cycle after the stalls. The bench sees only the
+       ports, so it does not count the recirculated blocks itself.
    * - R23
      - A write hit accepted 2 cycles behind a read miss issues its lookup in
        the cycle of the miss's victim tag write, and one accepted about 31

@@ -955,17 +955,25 @@ Run                       Content
                           and ``read_hit_latency_cycles``. Then judges write and read hits accepted
                           1 to 40 cycles behind a read miss, and 1 to 60 behind two back-to-back
                           read misses of other sets, and prints the worst write hit among them as
-                          ``write_hit_latency_behind_miss_cycles``. Behind a write miss only the
-                          read hits are judged, because a write hit waits for the miss's beats
-                          (interface, section 2.4).
+                          ``write_hit_latency_behind_miss_cycles``. Behind a write miss the read
+                          hits are judged for latency. A write hit there waits for the miss's
+                          beats (interface, section 2.4) and has no latency bound, so its data
+                          and the order of the eight beats on ``s_wdata`` are judged instead.
 ``test=ordering``         back-to-back requests to one line and one set in both orders, eviction
                           followed by the victim's write-back and read, all ways pinned, a fill
                           completing against a lookup, one miss followed by two hits, a read miss
                           held in every position of the south request queue while older fills
                           complete, and the models' counterexamples: a second read of a line 1
                           to 8 cycles behind its miss, and a write or read of an evicted line 1
-                          to 8 cycles behind the read that evicts it
-``test=rdata_stall``      ``n_rdata_ready`` dropped in every beat position, with pads resident and not
+                          to 8 cycles behind the read that evicts it. Then the fill drain is held
+                          behind a write hit that waits for ``s_wdata_ready``, so finished pad
+                          blocks go round the ring, and no read may return until it is released.
+                          A miss stream follows, judged against the miss pad rate and printed as
+                          ``miss_pad_blocks_per_cycle_after_stall``.
+``test=rdata_stall``      ``n_rdata_ready`` dropped in every beat position, with pads resident and
+                          not, and held low while 32 reads fill the read-return buffer, with a
+                          second read of a missing line waiting behind them and released after
+                          holds that span the first read's fill (``doc/models.rst``, section 4.1)
 ``test=rotate``           key rotation under traffic, a region remap with a read and then a write of
                           one line, and an enable change under traffic
 ``test=core_reset``       ``rst_n`` alone in mid-traffic at its minimum length, in every ``clk``

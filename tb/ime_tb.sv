@@ -26,6 +26,7 @@ module ime_tb;
   localparam int  WRITE_HIT_LIMIT   = 6;
   localparam int  READ_HIT_LIMIT    = 3;
   localparam real HIT_BYTES         = 16.0;
+  localparam real MISS_PAD_RATE     = 0.2;
 
   localparam bit [11:0] CTRL        = 12'h000;
   localparam bit [11:0] STATUS      = 12'h004;
@@ -201,6 +202,8 @@ module ime_tb;
   int  sreq_ready_pct  = 100;
   bit  sreq_hold       = 1'b0;
   int  swd_ready_pct   = 100;
+  bit  swd_hold        = 1'b0;
+  bit  nrd_hold        = 1'b0;
   int  srd_valid_pct   = 100;
   int  dram_lat_min    = 8;
   int  dram_lat_max    = 8;
@@ -238,6 +241,8 @@ module ime_tb;
   int unsigned floor_seq   [$];
   int          floor_ver   [$];
   int          south_owed  = 0;
+  int          south_requests = 0;
+  longint      north_valid_cycles = 0;
 
   // Controller model
   bit [511:0]  dram        [bit [33:0]];
@@ -298,6 +303,8 @@ module ime_tb;
   int          late_return [bit [39:0]];
   longint      rd_south_q [$];
   bit          nr_judged           = 1'b0;
+  bit [127:0]  probe_sw_beats [$];
+  longint      probe_sw_cycles [$];
 
   // Sets and accept distances of the counterexample tests in the ordering run
   bit          set_touched [int];
@@ -620,11 +627,14 @@ module ime_tb;
       ready = 1'b0;
       stall_left--;
     end
+    if (nrd_hold) begin
+      ready = 1'b0;
+    end
     n_rdata_ready <= ready;
 
     // South readiness
     s_req_ready <= chance(sreq_ready_pct) && checking_on && !sreq_hold;
-    s_wdata_ready <= chance(swd_ready_pct) && checking_on;
+    s_wdata_ready <= chance(swd_ready_pct) && checking_on && !swd_hold;
 
     // South read data from the controller model
     if (!srd_real) begin
@@ -658,13 +668,41 @@ module ime_tb;
     return value[511 - 128 * beat -: 128];
   endfunction
 
-  // Requests are served in order, a write once its four beats have arrived
+  function automatic void dram_read(request_t head);
+    bit [33:0]  line = head.addr[39:6];
+    bit [511:0] value;
+    longint     due;
+
+    if (!dram.exists(line)) begin
+      dram[line] = initial_line(line);
+    end
+    value = dram[line];
+    due = cycle + longint'(random_range(dram_lat_min, dram_lat_max));
+    if (late_return.exists(head.addr)) begin
+      due = cycle + longint'(late_return[head.addr]);
+    end
+    if (due < last_due) begin
+      due = last_due;
+    end
+    last_due = due;
+    for (int b = 0; b < 4; b++) begin
+      ret_data.push_back(line_beat(value, b));
+      ret_due.push_back(due);
+    end
+  endfunction
+
+  // Requests are served in order, a write once its four beats have arrived.
+  // With dram_reads_pass set, reads of other lines also pass a write that
+  // waits for its beats, still in read order.
+  bit dram_reads_pass = 1'b0;
+
   function automatic void dram_step();
+    bit waiting [bit [33:0]];
+    int i = 0;
+
     while (dram_req_q.size() > 0) begin
       request_t   head = dram_req_q[0];
-      bit [33:0]  line = head.addr[39:6];
       bit [511:0] value;
-      longint     due;
 
       if (head.write) begin
         if (dram_wbeats.size() < 4) begin
@@ -673,26 +711,24 @@ module ime_tb;
         for (int b = 0; b < 4; b++) begin
           value[511 - 128 * b -: 128] = dram_wbeats.pop_front();
         end
-        dram[line] = value;
+        dram[head.addr[39:6]] = value;
       end else begin
-        if (!dram.exists(line)) begin
-          dram[line] = initial_line(line);
-        end
-        value = dram[line];
-        due = cycle + longint'(random_range(dram_lat_min, dram_lat_max));
-        if (late_return.exists(head.addr)) begin
-          due = cycle + longint'(late_return[head.addr]);
-        end
-        if (due < last_due) begin
-          due = last_due;
-        end
-        last_due = due;
-        for (int b = 0; b < 4; b++) begin
-          ret_data.push_back(line_beat(value, b));
-          ret_due.push_back(due);
-        end
+        dram_read(head);
       end
       void'(dram_req_q.pop_front());
+    end
+
+    while (dram_reads_pass && i < dram_req_q.size()) begin
+      request_t head = dram_req_q[i];
+      if (head.write) begin
+        waiting[head.addr[39:6]] = 1'b1;
+        i++;
+      end else if (waiting.exists(head.addr[39:6])) begin
+        break;
+      end else begin
+        dram_read(head);
+        dram_req_q.delete(i);
+      end
     end
   endfunction
 
@@ -774,6 +810,7 @@ module ime_tb;
       south_owed += 4;
       rd_south_q.push_back(cycle);
     end
+    south_requests++;
     dram_req_q.push_back(actual);
   endfunction
 
@@ -803,6 +840,10 @@ module ime_tb;
 
     count("south write beats");
     dram_wbeats.push_back(s_wdata);
+    if (probe_on) begin
+      probe_sw_beats.push_back(s_wdata);
+      probe_sw_cycles.push_back(cycle);
+    end
     if (wr_q.size() == 0) begin
       error("south write beat with no write request accepted north");
       return;
@@ -969,6 +1010,10 @@ module ime_tb;
       check_known();
       check_after_reset();
       check_closed_ports();
+
+      if (n_rdata_valid) begin
+        north_valid_cycles++;
+      end
 
       // South read data is never refused while owed
       if (south_owed > 0) begin
@@ -1894,6 +1939,50 @@ module ime_tb;
   // comes 16 cycles after the last miss ahead of them has its pads.
   localparam int PROBE_READ_RETURN = 70;
 
+  // Plaintext of the line that issue_write queued last
+  function automatic void last_write_beats(output bit [127:0] beats [4]);
+    for (int b = 0; b < 4; b++) begin
+      beats[b] = fab_wdata_q[fab_wdata_q.size() - 4 + b];
+    end
+  endfunction
+
+  // The south write beats of a probe must be the four ciphertext beats of
+  // the older line, then the four of the younger one. Returns the cycles
+  // from the older line's last beat to the younger line's first, or -1.
+  function automatic int judge_write_order(bit [39:0] older, bit [127:0] older_plain [4], bit [39:0] younger,
+                                           bit [127:0] younger_plain [4], string place);
+    bit [127:0] expected [8];
+
+    for (int b = 0; b < 4; b++) begin
+      expected[b] = older_plain[b] ^ cfg_now.pad(older, b);
+      expected[4 + b] = younger_plain[b] ^ cfg_now.pad(younger, b);
+    end
+    count("write hit behind a write miss, data and order");
+    if (probe_sw_beats.size() != 8) begin
+      error($sformatf("write hit %s: %0d south write beats, expected 8", place, probe_sw_beats.size()));
+      return -1;
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (probe_sw_beats[i] != expected[i]) begin
+        int found = -1;
+        for (int j = 0; j < 8; j++) begin
+          if (probe_sw_beats[i] == expected[j]) begin
+            found = j;
+          end
+        end
+        if (found < 0) begin
+          error($sformatf("write hit %s: south write beat %0d matches no beat of either line", place, i));
+        end else if (found < 4) begin
+          error($sformatf("write hit %s: south write beat %0d is beat %0d of the miss, out of order", place, i, found));
+        end else begin
+          error($sformatf("write hit %s: south write beat %0d is its own beat %0d, out of order", place, i, found - 4));
+        end
+        return -1;
+      end
+    end
+    return int'(probe_sw_cycles[4] - probe_sw_cycles[3]);
+  endfunction
+
   // A write hit and a read hit follow a read miss, a write miss, or two read
   // misses to different sets, by 1 to 40 cycles (60 behind two misses), so
   // their lookups meet the victim tag writes and the fills' tag writes. The
@@ -1908,6 +1997,10 @@ module ime_tb;
     int     reads_open       = 0;
     longint miss_gap_worst   = 0;
     longint miss_gap_best    = 0;
+    int     behind_write     = 0;
+    int     ordered          = 0;
+    int     follow_best      = -1;
+    int     follow_worst     = -1;
 
     foreach (hits[i]) begin
       probe_hits[hits[i]] = 1'b1;
@@ -1917,14 +2010,19 @@ module ime_tb;
     for (int situation = 0; situation < 3; situation++) begin
       int last_gap = situation == 2 ? 60 : 40;
       for (int k = 1; k <= last_gap; k++) begin
-        bit [39:0] write_line = hits[k % hits.size()];
-        bit [39:0] read_line  = hits[(k + 4) % hits.size()];
-        string     label;
-        string     place;
+        bit [39:0]  write_line = hits[k % hits.size()];
+        bit [39:0]  read_line  = hits[(k + 4) % hits.size()];
+        bit [39:0]  miss_line;
+        bit [127:0] miss_plain [4];
+        bit [127:0] hit_plain [4];
+        string      label;
+        string      place;
 
         probe_origin = -1;
         probe_write_latency = -1;
         probe_read_latency = -1;
+        probe_sw_beats.delete();
+        probe_sw_cycles.delete();
         probe_on = 1'b1;
         case (situation)
           0: begin
@@ -1933,7 +2031,9 @@ module ime_tb;
           end
           1: begin
             label = "a write miss";
-            issue_write(REGION_SLOT2 + SET_STRIDE * (24 + k % 8) + 40'(64 * (5 + k)));
+            miss_line = REGION_SLOT2 + SET_STRIDE * (24 + k % 8) + 40'(64 * (5 + k));
+            issue_write(miss_line);
+            last_write_beats(miss_plain);
           end
           default: begin
             label = "two read misses";
@@ -1943,6 +2043,7 @@ module ime_tb;
         endcase
         wait_cycles(k);
         issue_write(write_line);
+        last_write_beats(hit_plain);
         issue_read(read_line);
         wait_drained();
         probe_on = 1'b0;
@@ -1962,6 +2063,20 @@ module ime_tb;
 
         // Write hit
         place = $sformatf("0x%010h, %0d cycles behind %s", write_line, probe_write_gap, label);
+        if (situation == 1) begin
+          int follow;
+          behind_write++;
+          follow = judge_write_order(miss_line, miss_plain, write_line, hit_plain, place);
+          if (follow >= 0) begin
+            ordered++;
+            if (follow_best < 0 || follow < follow_best) begin
+              follow_best = follow;
+            end
+            if (follow > follow_worst) begin
+              follow_worst = follow;
+            end
+          end
+        end
         if (probe_write_judged) begin
           if (probe_write_latency > WRITE_HIT_LIMIT) begin
             error($sformatf("write hit %s, took %0d cycles, limit %0d", place, probe_write_latency,
@@ -2018,10 +2133,18 @@ module ime_tb;
                       miss_gap_best));
     end
 
-    // A write hit waits for an older write's beats by the order rule, so it
-    // has no bound while the write miss ahead of it is still open.
+    // A write hit waits for an older write's beats by the order rule, and the
+    // interface gives it no latency bound while the write miss ahead of it is
+    // still open. Its data and the order of the beats are judged instead.
     note($sformatf("write hits behind an open write, not bounded: %0d, worst %0d cycles", writes_open,
                    open_worst));
+    note($sformatf("write hits behind a write miss in order with correct data: %0d of %0d, first beat %0d to %0d cycles after the miss's last",
+                   ordered, behind_write, follow_best, follow_worst));
+    count("write hits behind a write miss judged");
+    if (behind_write == 0 || ordered != behind_write) begin
+      error($sformatf("%0d of %0d write hits behind a write miss left in order with correct data", ordered,
+                      behind_write));
+    end
     count("write hit bound behind misses");
     if (write_worst < 0) begin
       error("no write hit behind a miss was bounded");
@@ -2043,7 +2166,7 @@ module ime_tb;
   endfunction
 
   task automatic test_ordering();
-    cycle_limit = 60000;
+    cycle_limit = 70000;
     dram_lat_min = 5;
     dram_lat_max = 40;
 
@@ -2330,6 +2453,7 @@ module ime_tb;
 
     second_read_behind_miss();
     victim_access_behind_eviction();
+    fill_drain_stall();
   endtask
 
   // ===========================================================================
@@ -2512,12 +2636,134 @@ module ime_tb;
   endtask
 
   // ===========================================================================
+  // Fill drain stall
+  // ===========================================================================
+
+  function automatic int untouched_set_in_half(int half);
+    for (int set = 256 * half; set < 256 * half + 256; set++) begin
+      if (!set_touched.exists(set)) begin
+        set_touched[set] = 1'b1;
+        return set;
+      end
+    end
+    end_run($sformatf("no untouched set left in half %0d", half));
+    return 0;
+  endfunction
+
+  // A write hit at the front of the write stream reserves the pad macro of
+  // its next block before it issues (specification, section 10.3), so while
+  // the controller holds s_wdata_ready low that macro is closed to fills.
+  // Line H is made resident in an unused set, and two writes of H follow
+  // with s_wdata_ready low. The first fills the south output stage and the
+  // second waits with block 0 of H's way reserved. Four read misses follow,
+  // the first in another unused set of the same half, so it takes the way
+  // that H took and its block 0 cannot be written. The blocks behind it fill
+  // the fill FIFO, and those finished after them go round the ring until
+  // the controller takes write beats again. The controller returns the
+  // reads' data past the two writes. No read may return north during the
+  // hold, which shows that the drain was held with every read's data
+  // delivered. Every line must then return and be written with its own pads,
+  // and a miss stream must reach the miss pad rate again.
+  localparam int RING_MISSES = 4;
+
+  task automatic fill_drain_stall();
+    int  holds [2] = '{200, 400};
+    real rate;
+
+    dram_lat_min = 8;
+    dram_lat_max = 8;
+    for (int half = 0; half < 2; half++) begin
+      bit [39:0] hold_line = REGION_SLOT2 + SET_STRIDE * 22 + 40'(64 * untouched_set_in_half(half));
+      bit [39:0] misses [RING_MISSES];
+      int        south_before;
+      longint    north_before;
+      longint    deadline;
+
+      misses[0] = REGION_SLOT2 + SET_STRIDE * 22 + 40'(64 * untouched_set_in_half(half));
+      for (int i = 1; i < RING_MISSES; i++) begin
+        misses[i] = REGION_SLOT2 + SET_STRIDE * 23 + 40'(64 * (40 * i + 7 * half));
+      end
+      issue_read(hold_line);
+      wait_drained();
+
+      south_before = south_requests;
+      swd_hold = 1'b1;
+      dram_reads_pass = 1'b1;
+      issue_write(hold_line);
+      issue_write(hold_line);
+      wait_cycles(20);
+      foreach (misses[i]) begin
+        issue_read(misses[i]);
+      end
+
+      // Every request south and every read's data delivered, then the hold
+      deadline = cycle + 2000;
+      while (south_requests - south_before < 2 + RING_MISSES || south_owed > 0) begin
+        if (cycle > deadline) begin
+          end_run($sformatf("drain stall: %0d of %0d requests south and %0d read beats owed", south_requests - south_before,
+                            2 + RING_MISSES, south_owed));
+          break;
+        end
+        @(negedge clk);
+      end
+      north_before = north_valid_cycles;
+      wait_cycles(holds[half]);
+      count("fill drain held by a reserved pad macro");
+      if (north_valid_cycles != north_before) begin
+        error($sformatf("read data left north during the drain stall of half %0d, so the fills were not held and no block had to go round the ring",
+                        half));
+      end
+      note($sformatf("drain held %0d cycles with the pads of %0d read misses owed, behind a write of 0x%010h",
+                     holds[half], RING_MISSES, hold_line));
+      swd_hold = 1'b0;
+      wait_drained(3000);
+      dram_reads_pass = 1'b0;
+
+      // Pads written after the stall, read and written as hits
+      foreach (misses[i]) begin
+        issue_read(misses[i]);
+      end
+      wait_drained();
+      foreach (misses[i]) begin
+        expect_hit[misses[i]] = 1'b1;
+        issue_write(misses[i]);
+        wait_drained();
+        expect_hit.delete(misses[i]);
+      end
+      count("lines of a drain stall read back");
+    end
+
+    // Miss stream after the stalls
+    dram_lat_min = 20;
+    dram_lat_max = 30;
+    miss_stamps.delete();
+    miss_tp_on = 1'b1;
+    for (int i = 0; i < 48; i++) begin
+      wait_queue(6);
+      issue_read(REGION_SLOT2 + SET_STRIDE * 24 + 40'(64 * i));
+      issue_write(REGION_SLOT2 + SET_STRIDE * 25 + 40'(64 * i));
+    end
+    wait_drained();
+    miss_tp_on = 1'b0;
+    miss_stamps.sort();
+    rate = stream_rate(miss_stamps, 4);
+    $display("FIGURE miss_pad_blocks_per_cycle_after_stall %0.3f", rate);
+
+    // Judged as printed, to two decimals
+    count("miss pad rate after a drain stall");
+    if (rate < MISS_PAD_RATE - 0.005) begin
+      error($sformatf("miss stream after the drain stalls at %0.3f pad blocks per cycle, below %0.2f", rate,
+                      MISS_PAD_RATE));
+    end
+  endtask
+
+  // ===========================================================================
   // Test: rdata_stall
   // ===========================================================================
 
   task automatic test_rdata_stall();
     int lengths [4] = '{1, 2, 4, 7};
-    cycle_limit = 30000;
+    cycle_limit = 45000;
     dram_lat_min = 4;
     dram_lat_max = 20;
 
@@ -2543,11 +2789,131 @@ module ime_tb;
       end
     end
 
+    second_read_behind_full_buffer();
+
     // Random drops under mixed traffic
     nrd_ready_pct = 60;
     random_traffic(150, 70, 1);
     wait_drained();
     nrd_ready_pct = 100;
+  endtask
+
+  // ===========================================================================
+  // Second read behind a full read-return buffer
+  // ===========================================================================
+
+  // The fabric holds n_rdata_ready low while it sends 29 plaintext reads,
+  // read R1 of line L, two more plaintext reads, a read miss X of another
+  // line and read R2 of L. The 32 reads ahead of X can reserve every line of
+  // the read-return buffer, so X and R2 wait in the engine (interface,
+  // section 2.3). The fabric takes read data again a set number of cycles
+  // after R1 left south. The short holds let R2 be looked up while R1's miss
+  // is still busy, and the long ones keep R2 waiting until R1's fill has
+  // completed and X has taken a miss entry, which may be R1's. R2 must
+  // return the plaintext of L, and L must then be written as a hit. X shares
+  // L's set in every other round. The short holds run a second time with
+  // n_rdata_ready dropped for one cycle in every line after the release,
+  // which moves R2's lookup against R1's fill by other steps.
+  localparam int BUFFER_LINES = 32;
+
+  task automatic second_read_behind_full_buffer();
+    int holds [$];
+    bit drops [$];
+    int full_rounds = 0;
+    int reserved_fewest = BUFFER_LINES;
+    int reserved_most = 0;
+    int latency_min = dram_lat_min;
+    int latency_max = dram_lat_max;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int hold = 0; hold <= (pass == 0 ? 40 : 16); hold++) begin
+        holds.push_back(hold);
+        drops.push_back(pass[0]);
+      end
+    end
+    holds.push_back(56);
+    holds.push_back(80);
+    holds.push_back(120);
+    drops.push_back(1'b0);
+    drops.push_back(1'b0);
+    drops.push_back(1'b0);
+
+    dram_lat_min = 8;
+    dram_lat_max = 8;
+    foreach (holds[r]) begin
+      bit [39:0] line = REGION_SLOT0 + SET_STRIDE * 9 + 40'(64 * (256 + r));
+      bit [39:0] other = REGION_SLOT0 + SET_STRIDE * 10 + 40'(64 * (r % 2 == 0 ? 256 + r : 320 + r));
+      int        south_before;
+      int        reserved;
+      longint    deadline;
+      int        errors_before = error_count;
+
+      wait_drained();
+      south_before = south_requests;
+      nrd_hold = 1'b1;
+      for (int i = 0; i < BUFFER_LINES - 3; i++) begin
+        issue_read(REGION_NONE + 40'(64 * (100 + i)));
+      end
+      issue_read(line);
+      issue_read(REGION_NONE + 40'(64 * 140));
+      issue_read(REGION_NONE + 40'(64 * 141));
+      issue_read(other);
+      issue_read(line);
+
+      // R1 is read 30
+      deadline = cycle + 2000;
+      while (south_requests - south_before < BUFFER_LINES - 2) begin
+        if (cycle > deadline) begin
+          end_run($sformatf("full read-return buffer: read 0x%010h never left south", line));
+          break;
+        end
+        @(negedge clk);
+      end
+      wait_cycles(holds[r]);
+
+      // No read line has left north, so at most 32 reads may have left south
+      reserved = south_requests - south_before;
+      count("reads south while the read-return buffer is full");
+      if (reserved > BUFFER_LINES) begin
+        error($sformatf("%0d reads left south with no line returned north, more than the %0d buffer lines", reserved,
+                        BUFFER_LINES));
+      end
+      if (reserved < reserved_fewest) begin
+        reserved_fewest = reserved;
+      end
+      if (reserved > reserved_most) begin
+        reserved_most = reserved;
+      end
+      if (reserved == BUFFER_LINES) begin
+        full_rounds++;
+      end
+      stall_position = drops[r] ? 1 : -1;
+      stall_length = 1;
+      nrd_hold = 1'b0;
+      wait_drained(3000);
+      stall_position = -1;
+
+      expect_hit[line] = 1'b1;
+      issue_write(line);
+      wait_drained();
+      expect_hit.delete(line);
+      issue_read(line);
+      wait_drained();
+      count("second read behind a full read-return buffer");
+      if (error_count > errors_before) begin
+        note($sformatf("second read of 0x%010h released %0d cycles after its miss left south, drops %0d: %0d errors",
+                       line, holds[r], drops[r], error_count - errors_before));
+      end
+    end
+
+    note($sformatf("second read behind a full buffer: %0d rounds, %0d to %0d reads south at the release, %0d with all %0d lines reserved",
+                   holds.size(), reserved_fewest, reserved_most, full_rounds, BUFFER_LINES));
+    count("read-return buffer filled");
+    if (full_rounds == 0) begin
+      error("the read-return buffer was never full when the fabric took read data again");
+    end
+    dram_lat_min = latency_min;
+    dram_lat_max = latency_max;
   endtask
 
   // ===========================================================================
