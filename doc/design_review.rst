@@ -286,7 +286,7 @@ those of the specification, section 3.
        the pads of four read misses owed, so that finished blocks go round the
        ring. It fails if any read returns during the hold, checks every line's
        pads after it, and judges the miss stream that follows against the miss
-       pad rate. It passed in the sign-off bench check of 12:48 on 2026-12-26,
+       pad rate. It passed in the sign-off bench check of run 27,
        with 0.201 pad blocks a cycle after the stalls. The bench sees only the
        ports, so it does not count the recirculated blocks itself.
    * - R23

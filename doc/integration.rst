@@ -167,7 +167,7 @@ power are run-time copies of the kit's Liberty without their internal power
 groups (``make power-views``), so that the SRAM power is only the
 specification's figures from the limits plus the kit's leakage of 128.9 uW per
 macro. Timing at the slow and fast corners reads the kit's views unchanged.
-The sign-off power run of run 24 on the final layout (run 23) gave the
+The sign-off power run of run 26, the release build, on the final layout gave the
 figures in the following table. The SRAM figures rest on abstract models and are
 estimates.
 
@@ -223,7 +223,7 @@ block: M9 feed points to cell and macro pins, per rail     2.5% (block sign-off)
 chip: package, bumps and chip grid down to the M9 feeds    chip budget less 2.5%
 =========================================================  ==========================
 
-The sign-off IR run of run 24 (the power run above, fed at the bumps of
+The sign-off IR run of run 26 (the power run above, fed at the bumps of
 section 5.1) gave the drops in the following table. The map of both rails is
 ``doc/ir_map.png`` (``make ir-map``).
 
@@ -277,7 +277,7 @@ the worst group in ``doc/ir_bist_map.png``.
 
 .. include:: tables/ir_bist.rst
 
-On run 23 the worst drop of every group lies in the band's hot spot (section
+On run 26 the worst drop of every group lies in the band's hot spot (section
 5.2), to which the active pad macros add at most 0.7 mV, and the active
 macros themselves read at most 9.7 mV. On VDD this analysis read up to 0.3
 mV lower than sign-off. The feed points cause this, because they are given here
@@ -334,9 +334,9 @@ File                           Content
 The pin, clock, channel, timing model and macro tables of sections 1, 2, 4,
 6.2, 8.3 and 9, and the scan description, are generated from the layout files
 and committed in ``doc/tables/``, each naming the run it comes from. ``make
-handoff-tables LAYOUT_RUN=23 SIGNOFF_RUN=24`` wrote them from the final layout
-of run 23 and its sign-off run 24, which ``make signoff`` rebuilt from a clean
-checkout byte for byte.
+handoff-tables LAYOUT_RUN=26 SIGNOFF_RUN=26`` wrote them from the final layout
+and the sign-off of run 26, the ``make signoff`` of release 1.0 from a clean
+checkout, whose layout equals that of runs 23 and 24 byte for byte.
 
 6.1 Abstract
 ------------
@@ -358,7 +358,7 @@ lies wholly inside a channel. ``make views-check-bad`` gives the writer a pin
 moved into a channel, channels narrowed by one track on each side and channels
 widened by 1 um on each side, and gives the read-back check an obstruction
 over the first channel, the ninth M7 obstruction dropped and the narrowed
-channels. It passes only if all six runs fail. On the layout of run 23 the
+channels. It passes only if all six runs fail. On the layout of run 26 the
 check passed, with no layout M7 shape outside the obstruction and no
 obstruction over a channel, and each of the six bad inputs failed with its
 own finding. The channels and their tracks are given in section 4.
@@ -397,7 +397,7 @@ each clock. The models describe the functional mode. ``test_mode`` and
 ``scan_en`` are held at 0, so they have no arc, and neither has ``scan_out``.
 The bist mode differs from func only in the case analysis of the BIST select.
 ``make views`` also writes the models from the bist constraints and fails
-unless they equal the func models, and on the layout of run 23 they were
+unless they equal the func models, and on the layout of run 26 they were
 identical at both corners, so the func models serve the bist mode as well.
 Each ``scan_in`` bit still has a hold arc to the clock of its chain
 (``pclk`` for bit 0, ``clk`` for the others), because the cell libraries give
@@ -486,8 +486,9 @@ its search works. On the first unload after the entry sequence it then looks
 for every word of the schedules of two test keys, one rotated into a slot and
 one left in the staging registers, and checks that the registers listed in
 ``tests/cases/scan_cleared.txt`` read 0, the data registers of the write
-and read paths among them. On the placed layout of run 23 it found no key
-word among the 13,028 flops, and all 6,142 flops of those registers read 0.
+and read paths among them. In run 27, on the placed layout of run 26, it
+found no key word among the 13,028 flops, and all 6,142 flops of those
+registers read 0.
 An unknown bit counts as a miss. ``make scan-check-bad`` shows the check
 failing on an unload whose first window repeats the shifted-in image.
 
@@ -578,7 +579,7 @@ the last compares and result registers. The total is the value that
 
 Pad pass p (0 to 7) tests the four pad macros with {m[4:3], m[0]} = p, which
 are the four blocks of one way and one half of the sets. The pass of every
-macro is given in section 8.3. The testbench run ``test=bist`` of run 24
+macro is given in section 8.3. The testbench run ``test=bist`` of run 26
 measured 20,484 cycles, under the specification's limit of 40,000.
 
 8.3 Macros

@@ -995,10 +995,14 @@ Run                       Content
 15.2 Results
 ------------
 
-The sign-off bench check of run 24 (``make signoff`` from a clean checkout)
-passed all twelve testbench runs on the RTL, and the gate-level check passed
-them on both netlists (24 of 24). The figures it printed are given in the
-following table.
+The sign-off bench check of run 26 (``make signoff`` of release 1.0 from a
+clean checkout) passed all twelve testbench runs on the RTL, and the
+gate-level check passed them on both netlists (24 of 24). After the release
+the ordering, latency and rdata_stall runs gained the drain stall, the write
+hits behind a write miss and the full read-return buffer of 15.1. Run 27
+(bench, coverage, gate-level and mutant checks at that bench, on the netlists
+of run 26) passed them, again 24 of 24 at gate level. The figures printed are
+given in the following table, from run 26 unless marked.
 
 ====================================  ==========  ============
 Figure                                Measured    Target
@@ -1009,14 +1013,15 @@ write hit latency (worst)             6 cycles    6 or fewer
 write hit latency behind misses       6 cycles    6 or fewer
 read hit latency                      3 cycles    3 or fewer
 miss pad rate                         0.201       0.2 at 2 units
+miss pad rate after drain stalls      0.201 (27)  0.2 at 2 units
 ``BIST_CYCLES``                       20,484      under 40,000
 ====================================  ==========  ============
 
 The check of 20:29 on 2026-12-25, at five units, passed the same runs with a
 miss pad rate of 0.499 against 0.5.
 
-The mutant check of run 24 caught 29 of 30 mutants over all modules and 20
-of 20 in the control logic, both above the check's limits. The survivor
+The mutant checks of runs 26 and 27 each caught 29 of 30 mutants over all
+modules and 20 of 20 in the control logic, both above the check's limits. The survivor
 holds the test enable of the write clock gate of write-data buffer macro 0
 at 0. That gate's enable is the macro's write enable, so the mutant only
 removes clock edges at which the write enable is low, which the macro
@@ -1032,8 +1037,8 @@ tag write or its fill's tag write. Tag writes are now announced ahead and
 refuse the request port instead (5.2), and the probe is judged against the
 6-cycle bound.
 
-The coverage check of run 24 passed, with 99.2% of lines and 98.8% of
-branches covered.
+The coverage check of run 26 passed, with 99.2% of lines and 98.8% of
+branches covered, and that of run 27 with 99.2% and 99.0%.
 
 15.3 Other checks
 -----------------
@@ -1050,14 +1055,14 @@ four-state simulation, no unknown control output   run, passed (``make x-check``
 scan shift simulation through every chain          run, passed (``make scan-sim``, in CI)
 equivalence of the routed netlist to the RTL       run, passed (``make eqcheck``, in CI)
 placed timing, all three modes                     run, recorded in ``runs/``
-route gate, func and shift                         run 24, no marker, all slack met
-clock tree limits (section 12.4)                   run 24, passed (``make check-clock``)
-floorplan and scan targets on the final layout     run 24, passed (``make check-final``)
-whole sign-off with ``signoff``, all three modes   run 24, SIGNOFF PASS (``make signoff``, clean checkout)
-sign-off timing, electrical, power and static IR   run 24, passed, fed at the bump sites
-static IR per pad macro group (section 14)         run 23, passed, worst 2.05% (``make ir-bist``)
-cells with a fast arc for every slow arc           run 24, passed (``make check-fast-arcs``)
-scan inputs reach only disabled SI pins            run 24, passed (``make check-scan-inputs``)
+route gate, func and shift                         run 26, no marker, all slack met
+clock tree limits (section 12.4)                   run 26, passed (``make check-clock``)
+floorplan and scan targets on the final layout     run 26, passed (``make check-final``)
+whole sign-off with ``signoff``, all three modes   run 26, SIGNOFF PASS with the release bars (``make signoff``)
+sign-off timing, electrical, power and static IR   run 26, passed, fed at the bump sites
+static IR per pad macro group (section 14)         run 26, passed, worst 2.05% (``make ir-bist``)
+cells with a fast arc for every slow arc           run 26, passed (``make check-fast-arcs``)
+scan inputs reach only disabled SI pins            run 26, passed (``make check-scan-inputs``)
 =================================================  ==============================================
 
 The scan shift simulation flushes all 24 chains of the placed netlist (13,028
@@ -1067,7 +1072,7 @@ broken chain and a cut-short entry (``make scan-sim-bad``). The four-state
 check found no unknown control output in 3,493 samples over four resets, and
 failed on a copy with an unknown ready output (``make x-check-bad``).
 
-The final netlist contains RVT XOR2 and XNOR2 cells (672 in run 23), and
+The final netlist contains RVT XOR2 and XNOR2 cells (672 in run 26), and
 ``make check-fast-arcs`` found that the fast view of every cell type in it
 has each arc of its slow view, so hold at FF is timed on every arc. It
 failed on a copy of the fast RVT library without the A to Y arcs of

@@ -51,6 +51,10 @@ Run   Date (UTC)          Stage        RU    WNS (ps)           TNS (ps)      Ho
                           signoff                shift +285.4
 25    2026-12-26 10:03    sign-off     2     as run 24          0             +8.1       n/a       n/a  n/a         ``release_run25.rst`` (release bars, SIGNOFF PASS)
                           (release)
+26    2026-12-26 11:51    make         2     func, bist +23.0,  0             +8.1 (FF)  10 edges  0    11,685      ``release_run26.rst`` (release 1.0, SIGNOFF PASS)
+                          signoff                shift +285.4
+27    2026-12-26 13:23    sign-off     2     n/a                n/a           n/a        n/a       n/a  n/a         ``release_run26.rst``, section 5 (bench cases)
+                          (bench)
 ====  ==================  ===========  ====  =================  ============  =========  ========  ===  ==========  ==================================
 
 Runs 8 to 12 used the reworked floorplan of ``clock_route.rst``, and the
@@ -65,7 +69,11 @@ the whole sign-off and the own checks on it. Runs 20 to 23 built the layout of t
 change that announces tag writes (``write_hit_closure.rst``), and run 24 is
 ``make signoff`` from a clean checkout of commit ea756b8, which rebuilt run 23
 byte for byte and gave SIGNOFF PASS with every own check passing. Run 25
-ran the release bars on the build of run 24 and passed.
+ran the release bars on the build of run 24 and passed. Run 26 is ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 382cc35,
+release 1.0, which rebuilt the same layout and passed the whole sign-off with
+the release bars and every own check. Run 27 ran the bench, coverage,
+gate-level and mutant checks on the bench cases added after the release.
 
 ``signoff.csv`` holds the main figures of the final layout, which the
 sign-off record check compares each run with. It was written by the whole

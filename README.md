@@ -1,10 +1,12 @@
 # IME: inline memory encryption engine for one LPDDR5X channel
 
-**SIGNOFF PASS**: `make signoff` from a clean checkout of commit ea756b8
-(run 24) ended in SIGNOFF PASS in the func, shift and bist modes, and every
-own check passed. The run rebuilt the layout of run 23 byte for byte. The
-release bars passed on the same build (run 25), and release 1.0 is a
-candidate until `make signoff` is repeated at the release commit.
+**Release 1.0, SIGNOFF PASS**: release 1.0 is commit 382cc35. `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of it (run 26) ended
+in SIGNOFF PASS with the release bars in the func, shift and bist modes, and
+every own check passed. The run rebuilt the layout of runs 23 and 24 byte
+for byte, and `make views` built every hand-off view from it with its checks
+passing. Later commits change only the testbench, the scan simulation's list
+of cleared registers and documents (run 27 and section "After the release").
 
 `ime` sits between the system fabric (north) and one x16 LPDDR5X-9600 channel
 controller (south) and XORs every 64-byte line with a pad. The pad of each
@@ -15,14 +17,16 @@ earlier needs no new AES pass. The block is implemented flat on ASAP7 at
 1.44 GHz, with about 80,000 cells and 44 SRAM macros, and is handed to chip
 integration as a partition.
 
-![Routed layout of run 23: pad macro rows north and south, the centre band between them, signal wires on M1 to M7 without the supply grid](doc/layout.png)
+![Routed layout of run 23, which run 26 rebuilt: pad macro rows north and south, the centre band between them, signal wires on M1 to M7 without the supply grid](doc/layout.png)
 
 ## Targets and measured results
 
 The next table gives each target of the specification against the figure
-measured in run 24, the clean-checkout `make signoff` of commit ea756b8,
-unless the row names another source. Runs are listed in `runs/README.rst`,
-and short excerpts of the sign-off report are in `runs/signoff_run24.rst`.
+measured in run 26, the clean-checkout `make signoff` of release 1.0 at
+commit 382cc35, unless the row names another source. Runs are listed in
+`runs/README.rst`, and short excerpts of the sign-off report are in
+`runs/release_run26.rst`, with the worst paths in `runs/signoff_run24.rst`,
+whose layout and figures are the same.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -42,7 +46,7 @@ and short excerpts of the sign-off report are in `runs/signoff_run24.rst`.
 | SLVT share of cells | at most 28% | 26.2% (routed) | `make check-final` |
 | Starting utilization, aspect, die area | 62%, 1.5:1, at most 95,120 um2 | 62.0% at freeze, 1.500; die 95,119.8 um2 | frozen outline, sign-off goals |
 | Scan | 24 chains, at most 600 flops | 24 chains, longest 563, every chain flushed, no key bit on `scan_out` | `make check-final`, `make scan-sim` |
-| M7 reservation | one third of the tracks | 16 channels, 1,968 of 5,894 tracks, no block shape in them | `make check-final`, `make views` (run 23) |
+| M7 reservation | one third of the tracks | 16 channels, 1,968 of 5,894 tracks, no block shape in them | `make check-final`, `make views` |
 | Clock tree (block limits, spec 12.4) | skew 40 ps, insertion 400 ps, SRAM offset 40 ± 20 ps | 21.5 ps, 362.2 ps, 20.9 to 44.7 ps | `make check-clock` |
 | Router violations, unrouted nets | 0 | 0, 0 | `make check-route`, sign-off routing |
 | Static IR drop per rail, fed at bumps | 2.5% | VDD 2.01%, VSS 1.80%; every pad BIST pass and the worst four pad macros at most 2.05% | sign-off ir, `make ir-bist` |
@@ -82,8 +86,8 @@ the time each took on this machine at its pinned thread count.
 | Target | What it does | Threads | Time |
 |---|---|---|---|
 | `make ci` | the test command, which CI runs through `.ci/run` | 8 | about 33 min |
-| `make signoff` | layout from a clean checkout to the GDS, the whole sign-off, then every own check; fails unless SIGNOFF PASS and every check passes | 8 (layout), `-j 6` (sign-off) | 2 h 3 min (run 24) |
-| `make views` | hand-off views of the final layout: GDS, abstract LEF with its M7 read-back, Liberty and SPEF at SS and FF, netlist, SDC per mode, scan description | 4 | 2 min after `make signoff` (run 24) |
+| `make signoff` | layout from a clean checkout to the GDS, the whole sign-off, then every own check; fails unless SIGNOFF PASS and every check passes | 8 (layout), `-j 6` (sign-off) | 1 h 51 min (run 26) |
+| `make views` | hand-off views of the final layout: GDS, abstract LEF with its M7 read-back, Liberty and SPEF at SS and FF, netlist, SDC per mode, scan description | 4 | 2 min 19 s after `make signoff` (run 26) |
 | `make model` | reference model tests and the Murphi models, outside CI | 2 | 8 min |
 | `make picture` | placed and routed pictures of `doc/` | 1 | 1 min |
 
@@ -103,29 +107,55 @@ macro group (`make ir-bist`). `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv` from the run, and `SIGNOFF_FLAGS=--release` runs the
 release bars.
 
+## After the release
+
+The bench gained three cases after commit 382cc35, and the scan simulation
+checks more registers. The design, the constraints and the layout scripts
+are unchanged, so the release layout stands.
+
+- `test=ordering` holds the fill drain for 200 and 400 cycles so that
+  finished pad blocks go round the ring (finding R22), then checks every
+  line and the miss rate (0.201 pad blocks a cycle).
+- `test=rdata_stall` holds a second read of a missing line behind a full
+  read-return buffer while the first read's fill completes (`doc/models.rst`,
+  section 4.1).
+- `test=latency` judges the data and beat order of write hits behind an open
+  write miss.
+- `make scan-sim` also requires the data registers of the write and read
+  paths to read 0 after the forced clear.
+
+Run 27 ran the bench, coverage, gate-level and mutant checks of `signoff` and
+`make scan-sim` on these commits with the layout of run 26, and all passed:
+24 of 24 gate-level runs, lines 99.2% and branches 99.0% covered, 29 of 30
+mutants and 20 of 20 in control, and 6,142 flops of the cleared registers
+at 0 after the clear.
+
 ## Open items
 
-- Release 1.0 is a candidate, not final. `signoff run signoff/ime.toml
-  --release` passed (run 25, `runs/release_run25.rst`) on the clean build of
-  run 24 at commit 0ee9067, whose sign-off inputs equal those of ea756b8
-  apart from the record file. A second `make signoff` from a clean checkout
-  of the release commit has not been run.
 - One mutant survives: the test enable of the write clock gate of write-data
   buffer macro 0, held at 0. It only removes clock edges at which the
   macro's write enable is low, so no port or register can differ
   (`doc/spec.rst`, section 15.2).
-- The testbench has these gaps:
-  - No test stalls the fill drain long enough to recirculate a block in the
-    ring (finding R22).
-  - A write hit behind an open write miss waits for the miss's beats by the
-    ordering rule, so the bench judges only the read hits there.
+- The testbench has these gaps and weaknesses:
   - The eviction tests rely on the pseudo-LRU order to pick the victim.
-  - A second read held behind a full read-return buffer while the first
-    read's fill completes is not run (`doc/models.rst`, section 4.1).
+  - The interface gives no latency bound for a write hit behind an open
+    write miss, so only its data and beat order are judged.
+  - The bench sees only the ports, so it does not count the blocks that go
+    round the ring in the drain stall. It fails if any read returns during
+    the stall. A probe of the round units' recirculation select, in an
+    uncommitted copy of the bench, saw it active in `test=ordering` only.
+  - The drain stall depends on a write hit that waits only for
+    `s_wdata_ready` keeping its pad macro reserved. In that state every fill
+    for the macro waits, so read misses wait on the south write channel. No
+    interface rule is broken, but the stall case must find another cause if
+    this changes.
+  - The full-buffer case fails unless the read-return buffer is full at one
+    of its releases, which depends on how many reads the lookup lets out and
+    is not promised by the interface. In the RTL the lookup stops issuing at
+    30 counted reads, so the second read waits ahead of its lookup rather
+    than in stage 2 as in the model.
 - The own IR check reads VDD up to 0.3 mV below sign-off, because it feeds
   the grid at squares of the strap width where sign-off feeds pin shapes.
-- Run 24 ran in a clone outside the project's folder, so its lock check had
-  nothing to compare. `signoff lock` in the checkout passes.
 - Every figure that rests on the SRAM macros uses their abstract,
   typical-only views and is an estimate.
 
