@@ -951,7 +951,12 @@ Run                       Content
 ``test=latency``          directed write and read hits, a read and a write-back of one set one cycle
                           apart with the read hitting and missing, collisions of the streams on
                           one pad macro, and write hits in every way of sets in both halves of the
-                          set range after their fills. Prints ``write_hit_latency_cycles`` (worst)
+                          set range after their fills. In 64 sets whose four lines were filled and
+                          one of them read again, a fifth line must evict the line that the
+                          pseudo-LRU tree points at. Lone writes then find the three other lines
+                          resident (within the write hit bound) and the victim missing (its first
+                          beat more than 10 cycles after the request, the ring time of one pad
+                          block). Prints ``write_hit_latency_cycles`` (worst)
                           and ``read_hit_latency_cycles``. Then judges write and read hits accepted
                           1 to 40 cycles behind a read miss, and 1 to 60 behind two back-to-back
                           read misses of other sets, and prints the worst write hit among them as
@@ -965,7 +970,11 @@ Run                       Content
                           held in every position of the south request queue while older fills
                           complete, and the models' counterexamples: a second read of a line 1
                           to 8 cycles behind its miss, and a write or read of an evicted line 1
-                          to 8 cycles behind the read that evicts it. Then the fill drain is held
+                          to 8 cycles behind the read that evicts it. Lone writes, judged as in
+                          ``test=latency``, show that the fifth line of a fresh set evicts the
+                          first (in a set of its own with the same history), and that after each
+                          such case the evicted line, on its return, has evicted the second line
+                          and the other three lines are resident. Then the fill drain is held
                           behind a write hit that waits for ``s_wdata_ready``, so finished pad
                           blocks go round the ring, and no read may return until it is released.
                           A miss stream follows, judged against the miss pad rate and printed as

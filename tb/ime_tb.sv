@@ -316,6 +316,10 @@ module ime_tb;
   bit          distance_reached [int];
   bit          distance_refused [int];
 
+  // Residency probes of the eviction tests
+  int          last_write_latency = -1;
+  bit          last_write_clear   = 1'b0;
+
   // Closed window of the channel ports during BIST
   bit          ports_closed = 1'b0;
   int          reads_done = 0;
@@ -856,6 +860,8 @@ module ime_tb;
     plain = nw_beats.pop_front();
     if (sw_beat == 0) begin
       make_candidates(rec, sw_cand);
+      last_write_latency = int'(cycle - longint'(rec.accept_cycle));
+      last_write_clear = rec.clear_start;
       if (rec.resident) begin
         probe_write_latency = int'(cycle - longint'(rec.accept_cycle));
         probe_write_judged = rec.clear_start;
@@ -1742,6 +1748,37 @@ module ime_tb;
   endtask
 
   // ===========================================================================
+  // Residency
+  // ===========================================================================
+
+  // A lone write with its data shows whether its line is resident. A resident
+  // line meets the write hit bound, while an absent one waits for its pads,
+  // and a pad block alone spends ten cycles in the ring (specification,
+  // section 4). A write miss allocates a way, so it must be the last probe
+  // of its set, and the probes of a set stop at the first wrong result.
+  localparam int RING_CYCLES = 10;
+
+  task automatic check_residency(string name, int set, bit [39:0] line, bit resident, output bit as_expected);
+    int errors_before = error_count;
+    last_write_latency = -1;
+    wait_cycles(5);
+    issue_write(line);
+    wait_drained();
+    count(resident ? "older line kept resident" : "intended victim evicted");
+    if (last_write_latency < 0 || !last_write_clear) begin
+      error($sformatf("%s, set %0d: residency of line 0x%010h not judged, its write data came late",
+                      name, set, line));
+    end else if (resident && last_write_latency > WRITE_HIT_LIMIT) begin
+      error($sformatf("%s, set %0d: line 0x%010h should be resident, but its write took %0d cycles",
+                      name, set, line, last_write_latency));
+    end else if (!resident && last_write_latency <= RING_CYCLES) begin
+      error($sformatf("%s, set %0d: line 0x%010h should have been the victim, but its write hit in %0d cycles",
+                      name, set, line, last_write_latency));
+    end
+    as_expected = error_count == errors_before;
+  endtask
+
+  // ===========================================================================
   // Test: latency
   // ===========================================================================
 
@@ -1840,6 +1877,25 @@ module ime_tb;
     end
     measure_on = 1'b0;
     count("recently used way kept");
+
+    // Four fills take the ways in the tree's order, two in each half, and
+    // leave it pointing at the first line. A hit on the first or third line
+    // turns it to the second, and a hit on the second or fourth leaves it on
+    // the first, so that line is the victim of the fifth.
+    for (int s = 0; s < 64; s++) begin
+      int victim = s % 2 == 0 ? 1 : 0;
+      bit kept = 1'b1;
+      for (int tag = 0; tag < 4 && kept; tag++) begin
+        if (tag != victim) begin
+          check_residency("recently used way kept", 160 + s, REGION_SLOT0 + SET_STRIDE * (12 + tag) + 40'(64 * (160 + s)),
+                          1'b1, kept);
+        end
+      end
+      if (kept) begin
+        check_residency("recently used way kept", 160 + s, REGION_SLOT0 + SET_STRIDE * (12 + victim) + 40'(64 * (160 + s)),
+                        1'b0, kept);
+      end
+    end
 
     // Four lines fill every way of two sets in each half of the set range,
     // so the fills write the tags of all eight tag macros. Every line is then
@@ -2591,6 +2647,31 @@ module ime_tb;
   task automatic victim_access_behind_eviction();
     dram_lat_min = 8;
     dram_lat_max = 8;
+
+    // The fifth line of a fresh set evicts the first, judged in a set of its
+    // own with the same history, because in the tests below the evicted line
+    // comes back at once
+    begin
+      int        set = untouched_set();
+      bit [39:0] lines [5];
+      bit        kept = 1'b1;
+      for (int t = 0; t < 5; t++) begin
+        lines[t] = REGION_SLOT0 + SET_STRIDE * (26 + t) + 40'(64 * set);
+      end
+      for (int t = 0; t < 4; t++) begin
+        issue_read(lines[t]);
+      end
+      wait_drained();
+      issue_read(lines[4]);
+      wait_drained();
+      for (int t = 1; t < 5 && kept; t++) begin
+        check_residency("fifth line of a fresh set", set, lines[t], 1'b1, kept);
+      end
+      if (kept) begin
+        check_residency("fifth line of a fresh set", set, lines[0], 1'b0, kept);
+      end
+    end
+
     for (int write = 1; write >= 0; write--) begin
       string name = write ? "victim written behind its eviction" : "victim read behind its eviction";
       for (int distance = 1; distance <= 8; distance++) begin
@@ -2599,6 +2680,7 @@ module ime_tb;
         int        reached;
         int        reads_before;
         longint    deadline;
+        bit        kept;
         int        errors_before = error_count;
 
         for (int t = 0; t < 5; t++) begin
@@ -2625,6 +2707,18 @@ module ime_tb;
         // Evicted line read back
         issue_read(lines[0]);
         wait_drained();
+
+        // The evicted line took the way of the second line, where the tree
+        // pointed after the fifth line's allocation
+        kept = 1'b1;
+        for (int t = 0; t < 5 && kept; t++) begin
+          if (t != 1) begin
+            check_residency(name, set, lines[t], 1'b1, kept);
+          end
+        end
+        if (kept) begin
+          check_residency(name, set, lines[1], 1'b0, kept);
+        end
         count(name);
         if (error_count > errors_before) begin
           note($sformatf("%s, 0x%010h at distance %0d: %0d errors", name, lines[0], reached,
