@@ -1010,7 +1010,8 @@ gate-level check passed them on both netlists (24 of 24). After the release
 the ordering, latency and rdata_stall runs gained the drain stall, the write
 hits behind a write miss and the full read-return buffer of 15.1. Run 27
 (bench, coverage, gate-level and mutant checks at that bench, on the netlists
-of run 26) passed them, again 24 of 24 at gate level. The figures printed are
+of run 26) passed them, again 24 of 24 at gate level, and run 28 passed the
+victim checks of the eviction tests that followed. The figures printed are
 given in the following table, from run 26 unless marked.
 
 ====================================  ==========  ============

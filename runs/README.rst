@@ -55,6 +55,8 @@ Run   Date (UTC)          Stage        RU    WNS (ps)           TNS (ps)      Ho
                           signoff                shift +285.4
 27    2026-12-26 13:23    sign-off     2     n/a                n/a           n/a        n/a       n/a  n/a         ``release_run26.rst``, section 5 (bench cases)
                           (bench)
+28    2026-12-26 14:27    sign-off     2     n/a                n/a           n/a        n/a       n/a  n/a         ``release_run26.rst``, section 5 (victim checks)
+                          (bench)
 ====  ==================  ===========  ====  =================  ============  =========  ========  ===  ==========  ==================================
 
 Runs 8 to 12 used the reworked floorplan of ``clock_route.rst``, and the
@@ -73,7 +75,8 @@ ran the release bars on the build of run 24 and passed. Run 26 is ``make
 signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 382cc35,
 release 1.0, which rebuilt the same layout and passed the whole sign-off with
 the release bars and every own check. Run 27 ran the bench, coverage,
-gate-level and mutant checks on the bench cases added after the release.
+gate-level and mutant checks on the bench cases added after the release,
+and run 28 the same checks on the victim checks of the eviction tests.
 
 ``signoff.csv`` holds the main figures of the final layout, which the
 sign-off record check compares each run with. It was written by the whole

@@ -113,8 +113,8 @@ views-check-bad`` failed each of its bad inputs as intended, and ``make
 handoff-tables LAYOUT_RUN=26 SIGNOFF_RUN=26`` wrote the tables of
 ``doc/tables/``, which changed only in the run they name.
 
-5 Run 27: bench cases after the release
-=======================================
+5 Runs 27 and 28: bench cases after the release
+===============================================
 
 After the release the bench gained the drain stall that sends pad blocks
 round the ring, the second read held behind a full read-return buffer and
@@ -140,6 +140,24 @@ scan-check-bad`` on the same build.
    scan-check-bad: PASS, the key and the uncleared registers on the first unload were caught
 
 Coverage rose from 98.8% to 99.0% of branches, with lines at 99.2%. The
-other figures equal those of run 26. The whole sign-off was not repeated
+other figures equal those of run 26.
+
+Run 28 repeated the same four checks at commit b584012, after the eviction
+tests of ``test=latency`` and ``test=ordering`` gained lone-write probes of
+their victims. A patched RTL copy that takes the next way once a set is full
+had passed the old ordering run, and failed the new one with the set and
+line named.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 196 s
+   PASS  coverage     3 of 3 items passed, 272 s
+   PASS  gatesim      24 of 24 items passed, 574 s
+   PASS  mutants      2 of 2 items passed, 770 s
+   SIGNOFF PARTIAL ime (not signed off): 4 passed
+
+Its coverage and mutant figures equal those of run 27. The whole sign-off
+was not repeated after 382cc35, because only the testbench, the scan
+simulation's register list and documents changed. The whole sign-off was not repeated
 at d7cadba, because only the testbench, the scan simulation's register list
 and documents changed after 382cc35.

@@ -85,7 +85,7 @@ the time each took on this machine at its pinned thread count.
 
 | Target | What it does | Threads | Time |
 |---|---|---|---|
-| `make ci` | the test command, which CI runs through `.ci/run` | 8 | about 33 min |
+| `make ci` | the test command, which CI runs through `.ci/run` | 8 | 26 min (trial of commit 52f65ea) |
 | `make signoff` | layout from a clean checkout to the GDS, the whole sign-off, then every own check; fails unless SIGNOFF PASS and every check passes | 8 (layout), `-j 6` (sign-off) | 1 h 51 min (run 26) |
 | `make views` | hand-off views of the final layout: GDS, abstract LEF with its M7 read-back, Liberty and SPEF at SS and FF, netlist, SDC per mode, scan description | 4 | 2 min 19 s after `make signoff` (run 26) |
 | `make model` | reference model tests and the Murphi models, outside CI | 2 | 8 min |
@@ -109,7 +109,7 @@ release bars.
 
 ## After the release
 
-The bench gained three cases after commit 382cc35, and the scan simulation
+The bench gained four checks after commit 382cc35, and the scan simulation
 checks more registers. The design, the constraints and the layout scripts
 are unchanged, so the release layout stands.
 
@@ -121,14 +121,17 @@ are unchanged, so the release layout stands.
   section 4.1).
 - `test=latency` judges the data and beat order of write hits behind an open
   write miss.
+- The eviction tests of `test=latency` and `test=ordering` judge their
+  victim. Lone writes must hit within the write hit bound on the lines
+  expected resident, and miss on the expected victim.
 - `make scan-sim` also requires the data registers of the write and read
   paths to read 0 after the forced clear.
 
-Run 27 ran the bench, coverage, gate-level and mutant checks of `signoff` and
-`make scan-sim` on these commits with the layout of run 26, and all passed:
-24 of 24 gate-level runs, lines 99.2% and branches 99.0% covered, 29 of 30
-mutants and 20 of 20 in control, and 6,142 flops of the cleared registers
-at 0 after the clear.
+Runs 27 and 28 ran the bench, coverage, gate-level and mutant checks of
+`signoff` on these commits with the layout of run 26, and run 27 also ran
+`make scan-sim`. All passed: 24 of 24 gate-level runs, lines 99.2% and
+branches 99.0% covered, 29 of 30 mutants and 20 of 20 in control, and 6,142
+flops of the cleared registers at 0 after the clear.
 
 ## Open items
 
@@ -137,7 +140,14 @@ at 0 after the clear.
   macro's write enable is low, so no port or register can differ
   (`doc/spec.rst`, section 15.2).
 - The testbench has these gaps and weaknesses:
-  - The eviction tests rely on the pseudo-LRU order to pick the victim.
+  - A victim is judged by its first write beat taking more than 10 cycles,
+    and a probe whose data came late is an error. That error has not been
+    seen to fail. The pinned-way test judges no victim, because its victims
+    follow the order in which pins are released.
+  - After a case of the victim written behind its eviction, the ports cannot
+    tell apart "the fifth line evicted the first, which came back and
+    evicted the second" from "the fifth line evicted the second". A fresh
+    set with the same history shows the first case.
   - The interface gives no latency bound for a write hit behind an open
     write miss, so only its data and beat order are judged.
   - The bench sees only the ports, so it does not count the blocks that go
