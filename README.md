@@ -6,7 +6,8 @@ in SIGNOFF PASS with the release bars in the func, shift and bist modes, and
 every own check passed. The run rebuilt the layout of runs 23 and 24 byte
 for byte, and `make views` built every hand-off view from it with its checks
 passing. Later commits change only the testbench, the scan simulation's list
-of cleared registers and documents (run 27 and section "After the release").
+of cleared registers and documents (runs 27 and 28, section "After the
+release").
 
 `ime` sits between the system fabric (north) and one x16 LPDDR5X-9600 channel
 controller (south) and XORs every 64-byte line with a pad. The pad of each
