@@ -57,6 +57,8 @@ Run   Date (UTC)          Stage        RU    WNS (ps)           TNS (ps)      Ho
                           (bench)
 28    2026-12-26 14:27    sign-off     2     n/a                n/a           n/a        n/a       n/a  n/a         ``release_run26.rst``, section 5 (victim checks)
                           (bench)
+29    2026-12-26 17:25    sign-off     2     n/a                n/a           n/a        n/a       n/a  n/a         ``release_run26.rst``, section 5 (record renewed)
+                          (bench)
 ====  ==================  ===========  ====  =================  ============  =========  ========  ===  ==========  ==================================
 
 Runs 8 to 12 used the reworked floorplan of ``clock_route.rst``, and the

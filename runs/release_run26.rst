@@ -158,6 +158,17 @@ line named.
 
 Its coverage and mutant figures equal those of run 27. The whole sign-off
 was not repeated after 382cc35, because only the testbench, the scan
-simulation's register list and documents changed. The whole sign-off was not repeated
-at d7cadba, because only the testbench, the scan simulation's register list
-and documents changed after 382cc35.
+simulation's register list and documents changed.
+
+Runs 27 and 28 did not renew runs/signoff.csv. The drain-stall case of the
+ordering run added the figure bench_miss_pad_blocks_per_cycle_after_stall,
+so a whole run of the release configuration at e6b3d06 ended in SIGNOFF FAIL
+on the record check alone (1 figure not in runs/signoff.csv). Run 29 renewed
+the record from the bench of that configuration:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 258 s
+   N/A   record       9 figures were written to runs/signoff.csv, not compared
+
+The SIGNOFF PASS of release 1.0 belongs to run 26 at 382cc35.

@@ -2,6 +2,7 @@ name,figure,value
 ime,bench_bist_cycles,20484
 ime,bench_cycles,17214
 ime,bench_miss_pad_blocks_per_cycle,0.201
+ime,bench_miss_pad_blocks_per_cycle_after_stall,0.201
 ime,bench_read_hit_bytes_per_cycle,16
 ime,bench_read_hit_latency_cycles,3
 ime,bench_write_hit_bytes_per_cycle,16
