@@ -12,8 +12,10 @@ MODEL_CFLAGS  ?= -O2 -mcx16
 MURPHI_DIR    := model/murphi
 
 .PHONY: model model-python model-protocol model-pipeline model-counterexamples
+.PHONY: model-south model-south-counterexample
 
 model: model-python model-protocol model-pipeline model-counterexamples
+model: model-south model-south-counterexample
 
 model-python:
 	python3 -m pytest -q tests/test_model.py
@@ -61,6 +63,54 @@ $(MODEL_BUILD)/pipeline_drain.m: $(MURPHI_DIR)/ime_lookup_pipeline.m
 	grep -q 'SLOTS: *1;' $@
 	grep -q 'DRAIN_CHECK: *true;' $@
 
+# The south model runs at its smallest size with the write stream reserving
+# its macro only with a credit. The release rule reserves it without one, a
+# read limit of 2 lets one read more past the lookup than the tracker holds,
+# and the wide copies add a line, a miss entry, two requests and a tracker
+# line.
+$(MODEL_BUILD)/south_no_read_limit.m: $(MURPHI_DIR)/ime_south_protocol.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^\(  READ_LIMIT: *\)1;/\12;/' $< > $@
+	grep -q 'READ_LIMIT: *2;' $@
+
+$(MODEL_BUILD)/south_release.m: $(MURPHI_DIR)/ime_south_protocol.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/^\(  RESERVE_NEEDS_CREDIT: *\)true;/\1false;/' $< > $@
+	grep -q 'RESERVE_NEEDS_CREDIT: *false;' $@
+
+$(MODEL_BUILD)/south_release_no_read_limit.m: $(MODEL_BUILD)/south_release.m
+	sed 's/^\(  READ_LIMIT: *\)1;/\12;/' $< > $@
+	grep -q 'READ_LIMIT: *2;' $@
+
+# One verifier thread gives the same trace in every run
+$(MODEL_BUILD)/south_release_no_read_limit.c: override MODEL_THREADS = 1
+
+$(MODEL_BUILD)/south_release_no_wait.m: $(MODEL_BUILD)/south_release_no_read_limit.m
+	sed 's/^\(  CONTROLLER_WAITS: *\)true;/\1false;/' $< > $@
+	grep -q 'CONTROLLER_WAITS: *false;' $@
+
+SOUTH_WIDE := -e 's/^\(  LINES: *\)2;/\13;/' \
+              -e 's/^\(  MISS_ENTRIES: *\)1;/\12;/' \
+              -e 's/^\(  DEPTH: *\)3;/\15;/' \
+              -e 's/^\(  TRACKER: *\)1;/\12;/'
+
+$(MODEL_BUILD)/south_wide.m: $(MURPHI_DIR)/ime_south_protocol.m
+	mkdir -p $(MODEL_BUILD)
+	sed $(SOUTH_WIDE) -e 's/^\(  READ_LIMIT: *\)1;/\15;/' $< > $@
+	grep -q 'LINES: *3;' $@
+	grep -q 'MISS_ENTRIES: *2;' $@
+	grep -q 'DEPTH: *5;' $@
+	grep -q 'TRACKER: *2;' $@
+	grep -q 'READ_LIMIT: *5;' $@
+
+$(MODEL_BUILD)/south_release_wide.m: $(MODEL_BUILD)/south_release.m
+	sed $(SOUTH_WIDE) -e 's/^\(  READ_LIMIT: *\)1;/\12;/' $< > $@
+	grep -q 'LINES: *3;' $@
+	grep -q 'MISS_ENTRIES: *2;' $@
+	grep -q 'DEPTH: *5;' $@
+	grep -q 'TRACKER: *2;' $@
+	grep -q 'READ_LIMIT: *2;' $@
+
 # -----------------------------------------------------------------------------
 # Runs
 # -----------------------------------------------------------------------------
@@ -89,3 +139,21 @@ model-counterexamples: $(addprefix $(MODEL_BUILD)/,$(COUNTEREXAMPLES))
 	grep -q 'no two fills of one line and slot" failed' $(MODEL_BUILD)/no_stale_window.log
 	! timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/no_ready_drop --color=off > $(MODEL_BUILD)/no_ready_drop.log 2>&1
 	grep -q 'Assertion failed: .*request accepted at the last edge does not read the tags' $(MODEL_BUILD)/no_ready_drop.log
+
+SOUTH_RUNS := ime_south_protocol south_no_read_limit south_release south_release_no_wait
+SOUTH_RUNS += south_wide south_release_wide
+
+model-south: $(addprefix $(MODEL_BUILD)/,$(SOUTH_RUNS))
+	for run in $(SOUTH_RUNS); do \
+	  log=$(MODEL_BUILD)/$$run.log; \
+	  timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$$run --color=off > $$log 2>&1 || { tail -40 $$log; exit 1; }; \
+	  grep -q 'No error found' $$log || exit 1; \
+	  echo "$$run:"; \
+	  grep -A2 'State Space Explored' $$log | tail -1; \
+	done
+
+# The release rule must hang once a read waits for the tracker ahead of a write
+model-south-counterexample: $(MODEL_BUILD)/south_release_no_read_limit
+	! timeout $(MODEL_TIMEOUT) $< --color=off > $<.log 2>&1
+	grep -A2 'error trace for the error' $<.log | grep -q '^[[:space:]]*deadlock$$'
+	grep -A2 'State Space Explored' $<.log
