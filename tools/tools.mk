@@ -33,6 +33,10 @@ LAYOUT = laypnr -threads $(PNR_THREADS) -exit
 # real build folder with its inputs in out/ below it.
 EQUIV_JOB   = tools/eqcheck.yaml
 EQUIVALENCE = eqcheck --config
+
+# The checker's log in its folder, and its verdict on a netlist that differs
+EQUIV_LOG       = eqcheck.log
+EQUIV_DIFFERENT = Verdict: NOT EQUIVALENT
 # ------------------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------------------
