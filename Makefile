@@ -219,14 +219,24 @@ doc/layout.png: $(BUILD)/final.odb flow/picture.tcl
 # scan_out is taken off both sides and scan_en is held at 0 by the job.
 EQUIV_DROPPED_PORTS := scan_out
 
-eqcheck: $(BUILD)/final.odb $(EQUIV_JOB) scripts/equivalence_netlist.py
+# The ECO compares its own netlist with the patched RTL through these.
+EQUIV_RTL     = $(RTL)
+EQUIV_NETLIST = $(BUILD)/final.v
+EQUIV_STAGES  = $(BUILD)/stages
+EQUIV_FOLDER  = $(BUILD)
+
+eqcheck: $(BUILD)/final.odb
+	$(MAKE) --no-print-directory equivalence
+
+.PHONY: equivalence
+equivalence: $(EQUIV_JOB) scripts/equivalence_netlist.py
 	set -e; \
-	work=$$(cd $(BUILD) && pwd -P)/equivalence; \
+	work=$$(cd $(EQUIV_FOLDER) && pwd -P)/equivalence; \
 	rm -rf $$work; \
 	mkdir -p $$work/out; \
-	$(REFERENCE) -o $$work/out/ref.v $(RTL) > $$work/reference.log 2>&1 || { tail -20 $$work/reference.log; exit 1; }; \
-	python3 scripts/equivalence_netlist.py $(addprefix --drop-port ,$(EQUIV_DROPPED_PORTS)) $(BUILD)/final.v $$work/out/net.v; \
-	cp -r $(BUILD)/stages $$work/out/st; \
+	$(REFERENCE) -o $$work/out/ref.v $(EQUIV_RTL) > $$work/reference.log 2>&1 || { tail -20 $$work/reference.log; exit 1; }; \
+	python3 scripts/equivalence_netlist.py $(addprefix --drop-port ,$(EQUIV_DROPPED_PORTS)) $(EQUIV_NETLIST) $$work/out/net.v; \
+	cp -r $(EQUIV_STAGES) $$work/out/st; \
 	cp $(EQUIV_JOB) $$work/job.yaml; \
 	printf "liberty_files: [%s]\n" "$$(printf "'%s', " $(abspath $(CELL_LIBS) $(MACRO_LIBS)) | sed 's/, $$//')" >> $$work/job.yaml; \
 	cd $$work && $(EQUIVALENCE) job.yaml
@@ -247,11 +257,15 @@ clean:
 SIGNOFF_CONFIG := signoff/ime.toml
 SIGNOFF_JOBS   ?= 8
 
-.PHONY: bench early ci signoff signoff-run
+.PHONY: bench early ci signoff signoff-run signoff-1.0 signoff-eco-run eco-bench
 
 # Lock, design, the testbench on the RTL, its coverage, and mutants.
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(SIGNOFF_JOBS)
+
+# Lock, design and the patched testbench on the patched RTL of the ECO.
+eco-bench: eco-sources
+	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench -j $(SIGNOFF_JOBS)
 
 # Constraints and taps on the placed layout, in every mode and corner.
 early: $(BUILD)/3_3_detail_place.odb
@@ -261,11 +275,16 @@ early: $(BUILD)/3_3_detail_place.odb
 # over every check, then the project's own checks. Every step runs, and the
 # target fails at the end if any step failed or the verdict is not SIGNOFF
 # PASS. SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run, and
-# SIGNOFF_FLAGS=--release runs the release bars against it.
+# SIGNOFF_FLAGS=--release runs the release bars against it. make signoff
+# signs off release 1.1, the ECO on the layout of release 1.0, and make
+# signoff-1.0 signs off release 1.0 alone.
 SIGNOFF_WHOLE_JOBS ?= 4
 SIGNOFF_FLAGS      ?=
-OWN_CHECKS := check-floorplan check-final check-clock check-route check-fast-arcs check-scan-inputs scan-sim x-check \
-              eqcheck ir-bist
+SIGNOFF_ECO_CONFIG := signoff/ime_eco.toml
+OWN_CHECKS     := check-floorplan check-final check-clock check-route check-fast-arcs check-scan-inputs scan-sim x-check \
+                  eqcheck ir-bist
+ECO_OWN_CHECKS := check-floorplan eco-check-final eco-check-clock eco-check-route eco-check-fast-arcs \
+                  eco-check-scan-inputs eco-scan-sim eco-x-check eco-eqcheck eco-ir-bist pad-gen-bench
 
 signoff-run: $(BUILD)/final.gds
 	@mkdir -p build/signoff
@@ -273,17 +292,34 @@ signoff-run: $(BUILD)/final.gds
 	    | tee build/signoff/ime.log
 	@tail -1 build/signoff/ime.log | grep -q '^SIGNOFF PASS'
 
+signoff-eco-run: $(ECO_FLOW)/final.gds $(ECO_FLOW)/1_synth.v eco-sources
+	@mkdir -p build/signoff
+	signoff run $(SIGNOFF_ECO_CONFIG) --out build/signoff/ime_eco -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
+	    | tee build/signoff/ime_eco.log
+	@tail -1 build/signoff/ime_eco.log | grep -q '^SIGNOFF PASS'
+
 signoff:
 	@failed=""; \
-	for step in gds signoff-run $(OWN_CHECKS); do \
+	for step in gds eco-gds signoff-eco-run $(ECO_OWN_CHECKS); do \
 	    $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: SIGNOFF PASS and every own check passed"
 
+signoff-1.0:
+	@failed=""; \
+	for step in gds signoff-run $(OWN_CHECKS); do \
+	    $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff-1.0: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-1.0: SIGNOFF PASS and every own check passed"
+
 # The test command of the README: every step must pass, in this order.
 ci:
 	$(MAKE) bench
+	$(MAKE) eco-bench
+	$(MAKE) pad-gen-bench
+	$(MAKE) pad-gen-bench-bad
 	$(MAKE) place
 	$(MAKE) timing-place
 	$(MAKE) check-floorplan
@@ -298,6 +334,9 @@ ci:
 	$(MAKE) x-check
 	$(MAKE) early
 	$(MAKE) eqcheck
+	$(MAKE) eco-layout
+	$(MAKE) eco-check-route
+	$(MAKE) eco-eqcheck
 
 # ------------------------------------------------------------------------------
 # Models

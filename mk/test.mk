@@ -17,7 +17,7 @@ MACRO_MODELS := tb/macros/fakeram_256x128.v tb/macros/fakeram7_256x32.v tb/macro
 # -----------------------------------------------------------------------------
 
 SCAN_BUILD    := $(TEST_BUILD)/scan
-PLACED_DB     := $(BUILD)/3_3_detail_place.odb
+PLACED_DB     ?= $(BUILD)/3_3_detail_place.odb
 SCAN_RECORD   := $(BUILD)/scan_chains.txt
 SCAN_KEYS     := tests/cases/scan_keys.txt
 SCAN_CLEARED  := tests/cases/scan_cleared.txt
@@ -50,7 +50,7 @@ scan-sim:
 	@if [ ! -s $(SCAN_BUILD)/scan_netlist.v -o $(PLACED_DB) -nt $(SCAN_BUILD)/scan_netlist.v \
 	      -o scripts/scan_netlist.tcl -nt $(SCAN_BUILD)/scan_netlist.v ]; then \
 	    rm -f $(SCAN_BUILD)/scan_netlist.v; \
-	    cd $(BUILD) && NETLIST=$(CURDIR)/$(SCAN_BUILD)/scan_netlist.v \
+	    cd $(BUILD) && NETLIST=$(CURDIR)/$(SCAN_BUILD)/scan_netlist.v SCAN_NETLIST_DB=$(abspath $(PLACED_DB)) \
 	        $(LAYOUT) $(CURDIR)/scripts/scan_netlist.tcl > $(CURDIR)/$(SCAN_NETLIST_LOG) 2>&1 \
 	        || { tail -20 $(CURDIR)/$(SCAN_NETLIST_LOG); echo "scan-sim: FAIL, netlist not written"; exit 1; }; \
 	fi

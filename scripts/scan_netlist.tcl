@@ -1,8 +1,8 @@
 # ==============================================================================
-# scan_netlist.tcl: scan netlist of the placed design
+# scan_netlist.tcl: scan netlist of a placed or routed database
 # ==============================================================================
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
-read_db $build_dir/3_3_detail_place.odb
+read_db $::env(SCAN_NETLIST_DB)
 write_verilog $::env(NETLIST)
