@@ -34,9 +34,9 @@ LAYOUT = laypnr -threads $(PNR_THREADS) -exit
 EQUIV_JOB   = tools/eqcheck.yaml
 EQUIVALENCE = eqcheck --config
 
-# The checker's log in its folder, and its verdict on a netlist that differs
-EQUIV_LOG       = eqcheck.log
-EQUIV_DIFFERENT = Verdict: NOT EQUIVALENT
+# The checker's log in its folder, and its verdict on a proof
+EQUIV_LOG    = eqcheck.log
+EQUIV_PROVED = Verdict: EQUIVALENT (exit 0)
 # ------------------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------------------
