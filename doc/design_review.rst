@@ -288,7 +288,9 @@ those of the specification, section 3.
        pads after it, and judges the miss stream that follows against the miss
        pad rate. It passed in the sign-off bench check of run 27,
        with 0.201 pad blocks a cycle after the stalls. The bench sees only the
-       ports, so it does not count the recirculated blocks itself.
+       ports, so it does not count the recirculated blocks itself. Release
+       1.1 inverts that case and covers recirculation with the pad
+       generator's unit bench (E2).
    * - R23
      - A write hit accepted 2 cycles behind a read miss issues its lookup in
        the cycle of the miss's victim tag write, and one accepted about 31
@@ -319,7 +321,108 @@ found consistent the refill share at two units (0.2 blocks a cycle against
 0.167 needed), the 768-cycle rotation walk against every buffer, and the
 fill register's extra cycle of miss latency.
 
-2 Budgets found consistent
+2 Release 1.1
+=============
+
+Release 1.1 changes one line of the RTL: a write reserves its pad macro only
+in a cycle in which it issues a beat, because ``w_reserve`` also requires a
+south write credit. The interface then lets the controller wait for a
+write's request before it takes that write's beats. Findings E1 to E4 come
+from a review of the change's plan against the release RTL and interface.
+Findings E5 and E6 come from a review of the patch against the requirements
+and the specification alone, which also found the fault of E2 again. The
+findings are given in the following table, in the form of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 24 16 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - With a controller that takes a write's beats only after its request:
+       line H resident in way w, read miss M to a fresh set of the same half
+       with victim way w and its block 0 late, then 31 reads, read R, write
+       hits V and X to H. R waits at the head of the south request queue for
+       a read-return line with V's request behind it, V's beats use every
+       credit and are refused, X reserves macro {w, 0, h} without a credit,
+       M's block 0 is refused there, and since one refused fill stops every
+       later fill, nothing moves again.
+     - high
+     - The interface lets the controller wait for a write's request (2.2),
+       and ``w_reserve`` requires ``credit_ready``.
+     - ``test=ordering`` (request-first controller), message model
+       (``make model``)
+     - The case as stated does not hang release 1.0. The lookup stops at 30
+       outstanding reads, so R never waits for a read-return line in the
+       south request queue, and V's request leaves (traced in the waves).
+       The bench case adds a controller that takes no request while a read
+       that it has taken is owed north. Release 1.0 then hangs and the
+       drain deadline ends the run with BENCH FAIL; the ECO's RTL passes
+       (``make eco-bench-release``, run 30).
+   * - E2
+     - The drain-stall case of ``test=ordering`` (R22) holds fills behind a
+       write hit that waits for ``s_wdata_ready``. After the change a fill
+       waits at most one cycle, so at two round units the fill FIFO never
+       fills and the ring's recirculation cannot be reached from the ports.
+     - high
+     - Invert the case: reads must return during the hold. Cover
+       recirculation with a unit bench of the pad generator that holds its
+       fill port.
+     - ``test=ordering``, ``make pad-gen-bench``, ``make pad-gen-bench-bad``
+     - Release 1.0 returned 0 of 4 reads in each half during the hold, the
+       ECO 4 of 4. The unit bench checks every block of 1,756 jobs against
+       its own AES with holds of up to 301 cycles, and showed 23 blocks
+       going round the ring. It failed on a copy that drops such a block.
+   * - E3
+     - "Read data never depends on ``s_wdata_ready``" is false after the
+       change: a write pins its way until its last beat has left south, so a
+       miss to a set with four pinned ways waits, and the lookup stops at 30
+       outstanding write lines.
+     - high
+     - The interface states the rule for a read whose request has been sent
+       south, and lists the request-side waits (2.2): a fully pinned set, the
+       30 write lines and a key rotation of the read's slot.
+     - ``test=rdata_stall`` (``s_wdata_ready`` low for 400 cycles behind
+       eight write hits of one line, 20 read misses)
+     - Release 1.0 returned 0 of 20 reads during the hold; the ECO returned
+       17 of 20 at 0.200 pad blocks a cycle, against 15 at 0.195 required.
+   * - E4
+     - The patched reservation equals the write issue, so a resynthesis or a
+       sweep of the old gates removes cells, which the frozen placement
+       check counts.
+     - low
+     - Add one gate, remove nothing: the gate ANDs ``credit_ready`` into the
+       one functional load of the ``beat_ready`` register, which only the
+       issue and the reservation read.
+     - sign-off frozen and goals
+     - One cell added, none removed, resized or moved, three nets routed
+       again; ports, pins, outline, placement, clock tree and M7 unchanged.
+   * - E5
+     - The reservation now waits for the credit, on a path into the grants
+       and addresses of all 32 pad macros, against the plan of reserving
+       ahead of the issue decision.
+     - medium
+     - ``credit_ready`` is a register, and the gate sits on the register
+       side of the reservation's logic.
+     - ECO stage timing, sign-off slack
+     - The worst path through the gate (``credit_ready`` to the clock gate
+       of pad macro 1) has +76.6 ps at SS in func, against +121.1 ps through
+       that load before; the block's worst slack did not move.
+   * - E6
+     - The specification and the testbench describe the release 1.0
+       behaviour, and no bench controller waits for a write's request.
+     - low
+     - Interface 2.2 and 6, specification 4, 10.3 and 15.1 rewritten; the
+       bench's controller model gained the request-first mode.
+     - this document set, ``test=ordering``
+     - Done in release 1.1.
+
+3 Budgets found consistent
 ==========================
 
 The review recomputed the following and found them sound: the write hit in 6

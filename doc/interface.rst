@@ -12,6 +12,15 @@ bytes at a time, with a pad computed from the line's physical address and a key
 slot. The ports and registers of the level ``ime`` are defined below, and its
 internal structure is described in the specification.
 
+The releases of this document are listed in the following table.
+
+=======  ================  ================================================================================
+Release  Date              Change
+=======  ================  ================================================================================
+1.0      2026-12-26        first release, at commit 382cc35
+1.1      release run date  the controller may wait for a write's request before taking its beats (2.2, 6)
+=======  ================  ================================================================================
+
 1 Ports
 =======
 
@@ -99,10 +108,41 @@ which holds 32 lines (128 beats). Beyond that, ``n_wdata_ready`` stays low
 until space is freed.
 
 On the south side the engine may likewise present a write's data before, with
-or after its request. The controller must take write beats in write-request
-order, and must take requests and write beats independently of each other, as
-the engine does on the north side. The engine never holds back a request
-because its data has not been taken, or the reverse.
+or after its request, and it never holds back a request because its data has
+not been taken, or the reverse. The controller must take write beats in
+write-request order, and it must take the beats of every write request that it
+has accepted. It may wait for a write's request before it takes that write's
+beats, as AXI allows a slave to do.
+
+A read whose request has been sent south returns north without waiting for
+``s_wdata_ready``, as long as the controller returns its data and the fabric
+takes it. The reason is that a write reserves its pad macro only in a cycle in
+which it issues a beat (specification, section 10.3). Before its request is
+sent, a read can still wait for the south write channel in the following cases.
+Each of them holds the read at the lookup, with every later request behind it.
+
+* A miss to a set whose four ways are all pinned waits until a way is
+  released (section 6). An encrypted write pins its way from its lookup until
+  its last beat has been taken on ``s_wdata``.
+* The lookup takes a new request only while at most 29 write lines are
+  counted, so it stops at 30. A write line is counted from the edge at which
+  it leaves the lookup until the edge after the one at which its last beat is
+  taken on ``s_wdata``. Read lines are limited in the same way, and a read
+  line is counted until its last beat has left north. Up to three requests
+  can be in the lookup's stages uncounted, so at most 32 lines of each kind
+  are outstanding. With 32 lines in the read-return buffer, no read that has
+  left the lookup waits for a buffer line.
+* A key rotation holds the requests of its slot, and every request behind
+  them, until it ends, and it first waits until no line of the slot is in
+  flight (4.5). A write of the slot is in flight until its last beat has been
+  taken on ``s_wdata``.
+
+None of these waits can hang the engine with a controller that waits for a
+write's request before taking its beats. A write that holds a pin or a count
+has left the lookup, so its request is in the south request queue with only
+older requests ahead of it. Each of those leaves once the controller accepts
+it, and a read also needs a free line of the read-return buffer (2.3). That
+line is freed by an older read, which does not wait for ``s_wdata_ready``.
 
 2.3 Read data
 -------------
@@ -462,28 +502,41 @@ two requests to one set                    The outcome is that of looking up the
                                            as a join or as a hit outside the victim way, and is otherwise looked
                                            up again 3 cycles later.
 all four ways of a set pinned              A miss waits at the lookup, with every later request behind it, until
-                                           a completed read, write or fill releases a way.
+                                           a completed read, write or fill releases a way. A write's way is
+                                           released when its last beat is taken on ``s_wdata`` (2.2).
+outstanding write or read lines            At either limit of 2.2 the lookup takes no new request until a line of
+                                           that kind retires.
 fill completing against a lookup           A lookup whose matched miss entry completes before the lookup updates
                                            the tables becomes a hit in that entry's way. No second way is
                                            allocated.
 eviction, then the victim's write-back     The victim's line counts as absent from its allocation on, so the
                                            write-back misses and gets newly generated pads.
-pad macro wanted by several streams        Fixed priority (write stream, fills, read prefetcher). The write hit
-                                           latency bound holds under any traffic.
+pad macro wanted by several streams        Fixed priority (write stream, fills, read prefetcher). A write takes its
+                                           macro only in a cycle in which it issues a beat, so a fill waits at
+                                           most one cycle for the write stream, and neither a fill nor a
+                                           prefetch waits for ``s_wdata_ready``. The write hit latency bound
+                                           holds under any traffic.
 read pad prefetch                          Strictly in read order, skipping plaintext lines and stopping at the
                                            first read whose pads are not resident. A miss followed by hits never
                                            blocks the read channel.
 ``n_rdata_ready`` low in mid-line          Beats wait in the read-return buffer and ``s_rdata_ready`` stays high.
-write data against its request             The order between the two channels is free on both sides.
+write data against its request             The order between the two channels is free on both sides. The
+                                           controller may wait for a write's request before it takes the
+                                           write's beats (2.2).
 key rotation against traffic               As in 4.5. The tag walk delays the lookup of every slot.
 region or enable change against traffic    As in 4.6. A request keeps the slot and bypass decision of its lookup.
 BIST request against traffic               As in 5.2.
 APB transfer against core reset            As in 7.1.
 =========================================  ======================================================================
 
-A set that all pending requests pin can hold the channel only while the
-fabric withholds the data of an accepted write or the controller withholds read
-data. The engine itself never deadlocks.
+A miss to a set that all pending requests pin holds the request channel until
+one of its lines completes. A read completes when its last beat has left north,
+a write when its last beat has been taken on ``s_wdata``, and a fill needs no
+port to complete. The wait can therefore last only while the fabric withholds
+the data of an accepted write or holds ``n_rdata_ready`` low, or while the
+controller withholds read data or the beats of a write whose request it has
+accepted. The engine itself never deadlocks, including with a controller that
+waits for a write's request before taking its beats (2.2).
 
 7 Resets
 ========

@@ -25,6 +25,15 @@ AES round units. Keys, nonces and a region table that maps address ranges to key
 slots are set over APB. The block is implemented flat on ASAP7 as the single
 level ``ime``.
 
+The releases of this specification are listed in the following table.
+
+=======  ================  ===========================================================================
+Release  Date              Change
+=======  ================  ===========================================================================
+1.0      2026-12-26        first release, at commit 382cc35
+1.1      release run date  a write reserves its pad macro only in a cycle in which it issues (10.3)
+=======  ================  ===========================================================================
+
 1.1 Context
 -----------
 
@@ -202,10 +211,17 @@ units.
 
 The FIFO hands each block to a register in the miss controller, where it
 waits one cycle with its macro index before it asks for its pad macro. This
-keeps the ring's output logic out of the pad store's grants. A block is
-written into its pad macro in any cycle in which that macro is free, so the
-FIFO drains at up to one block per cycle against an average inflow of at most
-0.5.
+keeps the ring's output logic out of the pad store's grants. The block is
+written in the first cycle in which the write stream issues no beat to the
+same macro, which is at most one cycle later (section 10.3). The FIFO
+therefore drains at least one block every two cycles, and up to one a cycle,
+against an average inflow of at most ``ROUND_UNITS``/10 blocks a cycle.
+
+At two units each of the two ring slots releases at most one block in ten
+cycles, so no traffic at the ports can fill the FIFO, and no finished block
+goes round the ring again. The recirculation path is therefore exercised by a
+unit-level testbench of the pad generator (``tb/ime_pad_gen_tb.sv``, run by
+``make pad-gen-bench``) rather than by the top-level testbench.
 
 5 Pad cache
 ===========
@@ -574,13 +590,33 @@ at most once per block or beat. The read path comes to about 6,100 cells and
 --------------------------
 
 The pad macros have three ports with fixed priority: the write stream, then
-fills, then the prefetcher. A line's four blocks lie in four different macros
-and the write stream uses one macro per cycle, so fills and the prefetcher find
-a free macro among their candidates. The write stream reserves the macro of its
-next block (``w_reserve``) as soon as that block is at the front of its queue,
-before it has decided to issue, so the grant to a fill or the prefetcher never
-waits for the write stream's decision. The write stream is never delayed, and
-the write hit latency holds under any traffic.
+fills, then the prefetcher. The write stream reserves the macro of its next
+block (``w_reserve``) only in a cycle in which that block issues, which needs
+the line's pads resident, the beat in the write-data buffer and a free south
+write credit (at most four beats are issued ahead of ``s_wdata``). A write
+that waits for its beat or for a credit holds no macro, so neither a fill nor
+the prefetcher waits for ``s_wdata_ready``. The issue decision is taken from
+flops only (the front line's state, the buffered-beat flag and the credit
+flag). The write stream is never delayed, and the write hit latency holds
+under any traffic.
+
+The write stream issues the four blocks of a line in order and starts the next
+line at block 0, so two issues in consecutive cycles always use different
+macros. A refused fill stays in its register and asks for the same macro in
+the next cycle, so it waits at most one cycle behind the write stream. The
+prefetcher waits behind both. At two round units the fill FIFO then never
+fills (section 4).
+
+In release 1.0 a write that waited only for a credit kept its macro reserved,
+and a fill for that macro waited with it. Because a refused fill stops every
+later fill, reads already sent south then waited for ``s_wdata_ready``. The
+interface of release 1.0 allowed this, because it required the controller to
+take write beats independently of write requests. The block alone does not
+hang with a controller that takes a write's beats only after its request: the
+lookup stops at 30 outstanding reads, so no read waits for the read-return
+buffer in the south request queue, and the write's request always leaves. A
+controller that also holds back requests until its reads have returned closes
+the loop, and release 1.0 then hangs (``test=ordering``, section 15.1).
 
 11 Timing budget
 ================
@@ -974,15 +1010,23 @@ Run                       Content
                           ``test=latency``, show that the fifth line of a fresh set evicts the
                           first (in a set of its own with the same history), and that after each
                           such case the evicted line, on its return, has evicted the second line
-                          and the other three lines are resident. Then the fill drain is held
-                          behind a write hit that waits for ``s_wdata_ready``, so finished pad
-                          blocks go round the ring, and no read may return until it is released.
+                          and the other three lines are resident. Then ``s_wdata_ready`` is
+                          held low for 200 and 400 cycles behind a write hit, with four read
+                          misses sent, and all four must return north during the hold (10.3).
                           A miss stream follows, judged against the miss pad rate and printed as
-                          ``miss_pad_blocks_per_cycle_after_stall``.
+                          ``miss_pad_blocks_per_cycle_after_write_hold``. Last, a controller
+                          that takes a write's beats only after its request, and takes no
+                          request while a read that it has taken is still owed north, meets a
+                          read miss whose victim way holds a line with two write hits behind
+                          the miss. Release 1.0 hangs there.
 ``test=rdata_stall``      ``n_rdata_ready`` dropped in every beat position, with pads resident and
                           not, and held low while 32 reads fill the read-return buffer, with a
                           second read of a missing line waiting behind them and released after
-                          holds that span the first read's fill (``doc/models.rst``, section 4.1)
+                          holds that span the first read's fill (``doc/models.rst``, section
+                          4.1). Then ``s_wdata_ready`` is held low for 400 cycles behind eight
+                          write hits of one line, with 20 read misses sent 20 cycles in. At
+                          least 15 must return during the hold, at 0.195 pad blocks a cycle or
+                          more, printed as ``miss_pad_blocks_per_cycle_during_write_hold``.
 ``test=rotate``           key rotation under traffic, a region remap with a read and then a write of
                           one line, and an enable change under traffic
 ``test=core_reset``       ``rst_n`` alone in mid-traffic at its minimum length, in every ``clk``
