@@ -21,3 +21,26 @@ ime,setup_slack_ns,0.022958
 ime,synth_cells,79724
 ime,timed_endpoints,94670
 ime,wire_length_um,1.29155e+06
+ime_eco,bench_bist_cycles,20484
+ime_eco,bench_cycles,17214
+ime_eco,bench_miss_pad_blocks_per_cycle,0.201
+ime_eco,bench_miss_pad_blocks_per_cycle_after_write_hold,0.202
+ime_eco,bench_miss_pad_blocks_per_cycle_during_write_hold,0.2
+ime_eco,bench_read_hit_bytes_per_cycle,16
+ime_eco,bench_read_hit_latency_cycles,3
+ime_eco,bench_write_hit_bytes_per_cycle,16
+ime_eco,bench_write_hit_latency_behind_miss_cycles,6
+ime_eco,bench_write_hit_latency_cycles,6
+ime_eco,cell_area_um2,11685
+ime_eco,core_area_um2,93765
+ime_eco,die_area_um2,95119.8
+ime_eco,excepted_endpoints,588
+ime_eco,exceptions,11
+ime_eco,hold_slack_ns,0.008118
+ime_eco,max_delays_ns,0.694
+ime_eco,period_ns,0.694
+ime_eco,power_mw,79.244
+ime_eco,setup_slack_ns,0.022958
+ime_eco,synth_cells,79813
+ime_eco,timed_endpoints,94670
+ime_eco,wire_length_um,1.29155e+06
