@@ -3,7 +3,7 @@
 # =============================================================================
 
 MODEL_BUILD   ?= build/model
-MODEL_THREADS ?= 2
+MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 RUMUR         ?= rumur
 MODEL_CC      ?= gcc
