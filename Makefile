@@ -292,11 +292,7 @@ signoff-run: $(BUILD)/final.gds
 	    | tee build/signoff/ime.log
 	@tail -1 build/signoff/ime.log | grep -q '^SIGNOFF PASS'
 
-signoff-eco-run: $(ECO_FLOW)/final.gds $(ECO_FLOW)/1_synth.v eco-sources
-	@mkdir -p build/signoff
-	signoff run $(SIGNOFF_ECO_CONFIG) --out build/signoff/ime_eco -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
-	    | tee build/signoff/ime_eco.log
-	@tail -1 build/signoff/ime_eco.log | grep -q '^SIGNOFF PASS'
+# The ECO's run, signoff-eco-run, stands in mk/eco.mk beside the ECO's files.
 
 signoff:
 	@failed=""; \

@@ -189,3 +189,13 @@ eco-bench-release: $(ECO_SRC)/patched
 	    $(ECO_RELEASE_BENCH)/rdata_stall.log
 	@grep -h "CHECK ERROR" $(ECO_RELEASE_BENCH)/ordering.log $(ECO_RELEASE_BENCH)/rdata_stall.log
 	@echo "eco-bench-release: PASS, the release RTL fails the ECO's cases"
+
+# -----------------------------------------------------------------------------
+# Whole sign-off of release 1.1
+# -----------------------------------------------------------------------------
+
+signoff-eco-run: $(ECO_FLOW)/final.gds $(ECO_FLOW)/1_synth.v $(ECO_SRC)/patched
+	@mkdir -p build/signoff
+	signoff run $(SIGNOFF_ECO_CONFIG) --out build/signoff/ime_eco -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
+	    | tee build/signoff/ime_eco.log
+	@tail -1 build/signoff/ime_eco.log | grep -q '^SIGNOFF PASS'
