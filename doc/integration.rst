@@ -13,6 +13,17 @@ fabric connects to its north edge, and APB, test, clocks and resets enter from
 the west. The outline was fixed at RTL freeze: a core of 375.030 x 250.020 um
 inside a die of 377.190 x 252.180 um (95,119.8 um2).
 
+Release 1.1 adds one gate to the routed layout of release 1.0 and lets the
+channel controller wait for a write's request before it takes that write's
+beats (IME Inline Memory Encryption: Interface, section 2.2). Its abstract,
+pins, outline, placement, clock tree and M7 reservation equal those of
+release 1.0, and its sign-off figures of power, IR drop and slack at SS and
+FF are the same (run 32). Its timing models differ from release 1.0's by at
+most 0.02 ps in any arc at SS and 0.01 ps at FF, and its area by the gate's
+0.088 um2. The generated tables below name run 30, the ECO's layout, which
+run 32 rebuilt byte for byte. The other figures come from release 1.0 (run
+26), and release 1.1 shares them.
+
 1 Pins
 ======
 

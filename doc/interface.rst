@@ -14,12 +14,12 @@ internal structure is described in the specification.
 
 The releases of this document are listed in the following table.
 
-=======  ================  ================================================================================
+=======  ================  ==================================================================================================
 Release  Date              Change
-=======  ================  ================================================================================
+=======  ================  ==================================================================================================
 1.0      2026-12-26        first release, at commit 382cc35
-1.1      release run date  the controller may wait for a write's request before taking its beats (2.2, 6)
-=======  ================  ================================================================================
+1.1      2026-12-26        the controller may wait for a write's request before taking its beats (2.2, 6), at commit a1c8db4
+=======  ================  ==================================================================================================
 
 1 Ports
 =======

@@ -27,12 +27,12 @@ level ``ime``.
 
 The releases of this specification are listed in the following table.
 
-=======  ================  ===========================================================================
+=======  ================  ============================================================================================
 Release  Date              Change
-=======  ================  ===========================================================================
+=======  ================  ============================================================================================
 1.0      2026-12-26        first release, at commit 382cc35
-1.1      release run date  a write reserves its pad macro only in a cycle in which it issues (10.3)
-=======  ================  ===========================================================================
+1.1      2026-12-26        a write reserves its pad macro only in a cycle in which it issues (10.3), at commit a1c8db4
+=======  ================  ============================================================================================
 
 1.1 Context
 -----------
@@ -1071,6 +1071,19 @@ miss pad rate after drain stalls      0.201 (27)  0.2 at 2 units
 ``BIST_CYCLES``                       20,484      under 40,000
 ====================================  ==========  ============
 
+The bench of release 1.1 (the patched copy of 15.1) passed all twelve runs
+on the patched RTL in run 31, and on both netlists at gate level (24 of 24),
+with the figures above unchanged. It printed 0.200 pad blocks a cycle
+during the 400-cycle write hold of ``test=rdata_stall`` and 0.202 after the
+write holds of ``test=ordering``. On the RTL of release 1.0 those two runs
+fail (``make eco-bench-release``). Coverage and mutants of release 1.1 are
+those of run 26: 99.2% of lines and 98.8% of branches, 29 of 30 mutants and
+20 of 20 in control, with the same survivor. The branch of a round unit that
+keeps a finished block in the ring is no longer reached from the ports; the
+unit bench of the pad generator (``make pad-gen-bench``) reaches it, with 23
+blocks seen to go round the ring in 7,024 checked blocks, and fails on a copy
+that drops such a block (``make pad-gen-bench-bad``).
+
 The check of 20:29 on 2026-12-25, at five units, passed the same runs with a
 miss pad rate of 0.499 against 0.5.
 
@@ -1117,6 +1130,9 @@ sign-off timing, electrical, power and static IR   run 26, passed, fed at the bu
 static IR per pad macro group (section 14)         run 26, passed, worst 2.05% (``make ir-bist``)
 cells with a fast arc for every slow arc           run 26, passed (``make check-fast-arcs``)
 scan inputs reach only disabled SI pins            run 26, passed (``make check-scan-inputs``)
+release 1.1: frozen layout, own checks             run 32, passed (``make signoff``)
+release 1.1: equivalence to the patched RTL        run 32, passed (``make eco-eqcheck``, in CI)
+pad generator unit bench and its bad copy          run 32, passed (``make pad-gen-bench``, in CI)
 =================================================  ==============================================
 
 The scan shift simulation flushes all 24 chains of the placed netlist (13,028

@@ -59,6 +59,12 @@ Run   Date (UTC)          Stage        RU    WNS (ps)           TNS (ps)      Ho
                           (bench)
 29    2026-12-26 17:25    sign-off     2     n/a                n/a           n/a        n/a       n/a  n/a         ``release_run26.rst``, section 5 (record renewed)
                           (bench)
+30    2026-12-26 17:27    ECO, GDS,    2     func, bist +23.0,  0             +8.1 (FF)  n/a       0    11,685      ``eco1_release11.rst`` (ECO stage on run 26,
+                          sign-off               shift +285.4                                                       every check but the bench's)
+31    2026-12-26 17:45    sign-off     2     n/a                n/a           n/a        n/a       n/a  n/a         ``eco1_release11.rst``, sections 3 and 4 (ECO
+                          (bench)                                                                                   bench, coverage, mutants, gatesim)
+32    2026-12-26 20:05    make         2     func, bist +23.0,  0             +8.1 (FF)  n/a       0    11,685      ``eco1_release11.rst``, section 6 (release 1.1,
+                          signoff                shift +285.4                                                       SIGNOFF PASS with the release bars)
 ====  ==================  ===========  ====  =================  ============  =========  ========  ===  ==========  ==================================
 
 Runs 8 to 12 used the reworked floorplan of ``clock_route.rst``, and the
@@ -78,9 +84,16 @@ signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 382cc35,
 release 1.0, which rebuilt the same layout and passed the whole sign-off with
 the release bars and every own check. Run 27 ran the bench, coverage,
 gate-level and mutant checks on the bench cases added after the release,
-and run 28 the same checks on the victim checks of the eviction tests.
+and run 28 the same checks on the victim checks of the eviction tests. Run
+29 renewed the release configuration's record from its bench. Runs 30 to 32
+are functional ECO 1: run 30 the ECO stage on the layout of run 26 with
+every sign-off check but the bench's, run 31 the bench, coverage, mutant and
+gate-level checks of the patched sources, and run 32 ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit a1c8db4, release
+1.1, which passed with every own check.
 
-``signoff.csv`` holds the main figures of the final layout, which the
-sign-off record check compares each run with. It was written by the whole
-sign-off run of run 24 (``make signoff SIGNOFF_FLAGS=--record``) and is not
-edited by hand.
+``signoff.csv`` holds the main figures of each configuration's final
+layout, which the sign-off record check compares each run with. The rows of
+``ime`` were written by the whole sign-off run of run 24 (``make signoff
+SIGNOFF_FLAGS=--record``) and the bench of run 29, those of ``ime_eco`` by
+runs 30 and 31 with ``--record``. The file is not edited by hand.

@@ -1,13 +1,15 @@
 # IME: inline memory encryption engine for one LPDDR5X channel
 
-**Release 1.0, SIGNOFF PASS**: release 1.0 is commit 382cc35. `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout of it (run 26) ended
-in SIGNOFF PASS with the release bars in the func, shift and bist modes, and
-every own check passed. The run rebuilt the layout of runs 23 and 24 byte
-for byte, and `make views` built every hand-off view from it with its checks
-passing. Later commits change only the testbench, the scan simulation's list
-of cleared registers and documents (runs 27 and 28, section "After the
-release").
+**Release 1.1, SIGNOFF PASS**: release 1.1 is commit a1c8db4, the first
+functional ECO of the block, made on the routed layout of release 1.0. `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of it (run 32)
+rebuilt the layout of release 1.0 byte for byte, ran the ECO stage on it,
+and ended in SIGNOFF PASS for the ECO's configuration
+(`signoff/ime_eco.toml`) in the func, shift and bist modes, with the frozen
+check passing and every own check passing. Release 1.0 (commit 382cc35, run
+26) still builds from the same checkout, and `make signoff-1.0` signs it off
+with `signoff/ime.toml`. Later commits change only documents, run records
+and the generated tables.
 
 `ime` sits between the system fabric (north) and one x16 LPDDR5X-9600 channel
 controller (south) and XORs every 64-byte line with a pad. The pad of each
@@ -18,16 +20,52 @@ earlier needs no new AES pass. The block is implemented flat on ASAP7 at
 1.44 GHz, with about 80,000 cells and 44 SRAM macros, and is handed to chip
 integration as a partition.
 
-![Routed layout of run 23, which run 26 rebuilt: pad macro rows north and south, the centre band between them, signal wires on M1 to M7 without the supply grid](doc/layout.png)
+![Routed layout of release 1.0 (run 23, rebuilt by runs 26 and 32), on which release 1.1 adds one gate: pad macro rows north and south, the centre band between them, signal wires on M1 to M7 without the supply grid](doc/layout.png)
+
+## Release 1.1
+
+Release 1.0 let a write hit that waited only for a south write credit keep
+its pad macro reserved. Every fill for that macro then waited, and because
+one refused fill stops every later fill, reads already sent south waited for
+`s_wdata_ready`. The interface of release 1.0 made that safe by requiring the
+controller to take write beats independently of write requests. Release 1.1
+reserves a pad macro only in a cycle in which the write issues a beat, and
+the interface now lets the controller wait for a write's request before it
+takes that write's beats, as AXI allows a slave to do. A read whose request
+has been sent south returns north without waiting for `s_wdata_ready`
+(`doc/interface.rst`, section 2.2, which also lists the waits that remain
+before a read is sent).
+
+The change is a functional ECO on the frozen design. `rtl/`, `tb/`,
+`constraints/` and the layout scripts of release 1.0 are unchanged, and make
+still rebuilds its layout byte for byte. `eco/rtl.patch` (one line) and
+`eco/tb.patch` (the bench cases and a unit bench of the pad generator) are
+applied to a copy under `build/eco/`. `flow/eco_function.tcl` starts from the
+routed database of release 1.0 and adds one gate, with every other cell
+locked, then routes its three nets again and writes the GDS. The frozen check
+found one cell added, none removed or moved, three nets routed again, and the
+ports, pins, outline, placement, clock tree and M7 unchanged. Every timing
+figure at SS and FF, power and IR equal those of release 1.0. The record is
+`runs/eco1_release11.rst`, with a picture of the ECO's region.
+
+The case first given for the change, a hang through a full read-return
+buffer, does not occur on release 1.0, because the lookup keeps every read
+within the buffer. The message model and the waves agree. The bench shows the
+dependency instead: on release 1.0 no read returns while `s_wdata_ready` is
+held low behind a waiting write, and a controller that also holds back
+requests until its reads have returned hangs it (`make eco-bench-release`).
+Release 1.1 passes both. The ring's recirculation, which the top-level bench
+can no longer reach, is covered by `make pad-gen-bench`.
 
 ## Targets and measured results
 
 The next table gives each target of the specification against the figure
-measured in run 26, the clean-checkout `make signoff` of release 1.0 at
-commit 382cc35, unless the row names another source. Runs are listed in
+measured in run 32, the clean-checkout `make signoff` of release 1.1 at
+commit a1c8db4, unless the row names another source. Every figure of
+timing, power and IR equals that of release 1.0 (run 26). Runs are listed in
 `runs/README.rst`, and short excerpts of the sign-off report are in
-`runs/release_run26.rst`, with the worst paths in `runs/signoff_run24.rst`,
-whose layout and figures are the same.
+`runs/eco1_release11.rst`, with the worst paths in `runs/signoff_run24.rst`,
+whose timing figures are the same.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -38,19 +76,20 @@ whose layout and figures are the same.
 | Write hit, request to ciphertext | 6 cycles | 6, also 1 to 60 cycles behind read misses | sign-off bench |
 | Read data with a resident pad | 3 cycles | 3 | sign-off bench |
 | Hit throughput, each direction | 16 B/cycle | 16 write, 16 read | sign-off bench |
-| Miss throughput at `ROUND_UNITS` = 2 | 0.2 blocks/cycle | 0.201 | sign-off bench |
+| Miss throughput at `ROUND_UNITS` = 2 | 0.2 blocks/cycle | 0.201; 0.200 while `s_wdata_ready` is held low for 400 cycles | sign-off bench |
 | Memory BIST over 44 macros | < 40,000 cycles | 20,484, with injected faults found | sign-off bench, gate-level too |
 | Gate-level simulation, 12 runs on two netlists | pass | 24 of 24 | sign-off gatesim |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off mutants |
 | Coverage of lines and branches | 90% | 99.2% lines, 98.8% branches | sign-off coverage |
-| Cells (planned size) | about 80,000 | 79,724 synthesized, 96,969 placed with repair and hold buffers | sign-off size, placement |
-| SLVT share of cells | at most 28% | 26.2% (routed) | `make check-final` |
+| Cells (planned size) | about 80,000 | 79,724 synthesized in release 1.0 (79,813 for the patched RTL), 96,970 placed with repair and hold buffers | sign-off size, placement |
+| ECO: cells added, removed; nets routed again | 1, 0; 3 | 1, 0; 3, with ports, pins, outline, placement, clock tree and M7 unchanged | sign-off frozen, goals |
+| SLVT share of cells | at most 28% | 26.2% (routed) | `make eco-check-final` |
 | Starting utilization, aspect, die area | 62%, 1.5:1, at most 95,120 um2 | 62.0% at freeze, 1.500; die 95,119.8 um2 | frozen outline, sign-off goals |
-| Scan | 24 chains, at most 600 flops | 24 chains, longest 563, every chain flushed, no key bit on `scan_out` | `make check-final`, `make scan-sim` |
-| M7 reservation | one third of the tracks | 16 channels, 1,968 of 5,894 tracks, no block shape in them | `make check-final`, `make views` |
-| Clock tree (block limits, spec 12.4) | skew 40 ps, insertion 400 ps, SRAM offset 40 ± 20 ps | 21.5 ps, 362.2 ps, 20.9 to 44.7 ps | `make check-clock` |
-| Router violations, unrouted nets | 0 | 0, 0 | `make check-route`, sign-off routing |
-| Static IR drop per rail, fed at bumps | 2.5% | VDD 2.01%, VSS 1.80%; every pad BIST pass and the worst four pad macros at most 2.05% | sign-off ir, `make ir-bist` |
+| Scan | 24 chains, at most 600 flops | 24 chains, longest 563, every chain flushed, no key bit on `scan_out` | `make eco-check-final`, `make eco-scan-sim` |
+| M7 reservation | one third of the tracks | 16 channels, 1,968 of 5,894 tracks, no block shape in them | `make eco-check-final`, `make eco-views` |
+| Clock tree (block limits, spec 12.4) | skew 40 ps, insertion 400 ps, SRAM offset 40 ± 20 ps | 21.5 ps, 362.2 ps, 20.9 to 44.7 ps | `make eco-check-clock` |
+| Router violations, unrouted nets | 0 | 0, 0 | `make eco-check-route`, sign-off routing |
+| Static IR drop per rail, fed at bumps | 2.5% | VDD 2.01%, VSS 1.80%; every pad BIST pass and the worst four pad macros at most 2.05% | sign-off ir, `make eco-ir-bist` |
 | Power at the workload | (none) | 79.2 mW, of which 45.4 mW SRAM | sign-off power |
 | LVS, equivalence, crossings, clocks, sdc, exceptions | pass | pass (LVS with the SRAMs as black boxes) | sign-off |
 | DRC | no class beyond a stock block's | pass (198 windows of 988) | sign-off drc |
@@ -86,37 +125,44 @@ the time each took on this machine at its pinned thread count.
 
 | Target | What it does | Threads | Time |
 |---|---|---|---|
-| `make ci` | the test command, which CI runs through `.ci/run` | 8 | 26 min (trial of commit 52f65ea) |
-| `make signoff` | layout from a clean checkout to the GDS, the whole sign-off, then every own check; fails unless SIGNOFF PASS and every check passes | 8 (layout), `-j 6` (sign-off) | 1 h 51 min (run 26) |
-| `make views` | hand-off views of the final layout: GDS, abstract LEF with its M7 read-back, Liberty and SPEF at SS and FF, netlist, SDC per mode, scan description | 4 | 2 min 19 s after `make signoff` (run 26) |
-| `make model` | reference model tests and the Murphi models, outside CI | 2 | 8 min |
-| `make picture` | placed and routed pictures of `doc/` | 1 | 1 min |
+| `make ci` | the test command, which CI runs through `.ci/run` | 8 | 37 min (trial of commit 57c2dc2, with other runs on the machine) |
+| `make signoff` | release 1.0's layout from a clean checkout, the ECO stage and both GDS files, the whole sign-off of `signoff/ime_eco.toml`, then every own check on the ECO's layout; fails unless SIGNOFF PASS and every check passes | 8 (layout), `-j 6` (sign-off) | 2 h 10 min (run 32) |
+| `make signoff-1.0` | the same for release 1.0 alone, with `signoff/ime.toml` | 8, `-j 6` | 1 h 51 min (run 26) |
+| `make eco-views` | hand-off views of both layouts (GDS, abstract LEF with its M7 read-back, Liberty and SPEF at SS and FF, netlist, SDC per mode, scan description), and the check that release 1.1's abstract equals release 1.0's | 4 | 5 min 19 s |
+| `make eco-bench-release` | the bench cases of release 1.1 on the RTL of release 1.0, which must fail | 4 | 1 min |
+| `make model` | reference model tests and the Murphi models, outside CI | 4 | 8 min |
+| `make picture`, `make eco-picture` | placed and routed pictures, and the ECO's region, in `doc/` | 1 | 1 min each |
 
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off checks of lock, design, bench, coverage and
-mutants, synthesis and the layout at full size through detailed routing, the
-ECO stage and the GDS, placed timing in every mode, the floorplan and scan
-check on the placed and on the final layout, the route gate, the clock tree
-check, the fast-arc and scan-input checks, the scan shift simulation against
-the committed scan description, the four-state reset check, the early
-constraint check on the placed DEF, and equivalence of the routed netlist
-with the RTL. `make signoff` adds the whole sign-off and the IR check per pad
-macro group (`make ir-bist`). `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv` from the run, and `SIGNOFF_FLAGS=--release` runs the
-release bars.
+It runs the sign-off checks of lock, design, bench, coverage and mutants of
+release 1.0, and of lock, design and bench of release 1.1 on the patched
+copy. It runs the pad generator's unit bench and its bad copy. It builds
+release 1.0 by synthesis and the layout at full size through detailed
+routing, its repair stage on the routed layout and the GDS, and checks placed timing in every
+mode, the floorplan and scan targets on the placed and the final layout, the
+route gate, the clock tree, the fast arcs, the scan inputs, the scan shift
+against the committed scan description, the four-state reset, the early
+constraints on the placed DEF and equivalence of the routed netlist with the
+RTL. Last, it runs the ECO stage of release 1.1 through detailed routing,
+its route gate and the equivalence of its netlist with the patched RTL.
+`make signoff` adds the whole sign-off and the IR check per pad macro group
+(`make eco-ir-bist`).
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the run, and
+`SIGNOFF_FLAGS=--release` runs the release bars.
 
-## After the release
+## Bench changes after release 1.0
 
-The bench gained four checks after commit 382cc35, and the scan simulation
-checks more registers. The design, the constraints and the layout scripts
-are unchanged, so the release layout stands.
+The bench of release 1.0 (`tb/`) gained four checks after commit 382cc35,
+and the scan simulation checks more registers. They belong to the
+configuration of release 1.0, and runs 27 to 29 ran them on its layout.
 
 - `test=ordering` holds the fill drain for 200 and 400 cycles so that
   finished pad blocks go round the ring (finding R22), then checks every
-  line and the miss rate (0.201 pad blocks a cycle).
+  line and the miss rate (0.201 pad blocks a cycle). Release 1.1 inverts
+  this case (section "Release 1.1").
 - `test=rdata_stall` holds a second read of a missing line behind a full
   read-return buffer while the first read's fill completes (`doc/models.rst`,
   section 4.1).
@@ -128,19 +174,38 @@ are unchanged, so the release layout stands.
 - `make scan-sim` also requires the data registers of the write and read
   paths to read 0 after the forced clear.
 
-Runs 27 and 28 ran the bench, coverage, gate-level and mutant checks of
-`signoff` on these commits with the layout of run 26, and run 27 also ran
-`make scan-sim`. All passed: 24 of 24 gate-level runs, lines 99.2% and
-branches 99.0% covered, 29 of 30 mutants and 20 of 20 in control, and 6,142
-flops of the cleared registers at 0 after the clear.
+Runs 27 and 28 passed the bench, coverage, gate-level and mutant checks of
+`signoff/ime.toml` on these commits with the layout of run 26: 24 of 24
+gate-level runs, lines 99.2% and branches 99.0% covered, 29 of 30 mutants
+and 20 of 20 in control. Run 29 renewed that configuration's record with the
+drain-stall figure, which runs 27 and 28 had not recorded. Until then a whole
+run of it failed the record check. The SIGNOFF PASS of release 1.0 is that of
+run 26 at 382cc35.
 
 ## Open items
 
-- One mutant survives: the test enable of the write clock gate of write-data
-  buffer macro 0, held at 0. It only removes clock edges at which the
-  macro's write enable is low, so no port or register can differ
-  (`doc/spec.rst`, section 15.2).
-- The testbench has these gaps and weaknesses:
+- One mutant survives in both releases: the test enable of the write clock
+  gate of write-data buffer macro 0, held at 0. It only removes clock edges
+  at which the macro's write enable is low, so no port or register can
+  differ (`doc/spec.rst`, section 15.2).
+- The hang first given for the ECO does not occur on release 1.0 (section
+  "Release 1.1"). The bench's hang case needs a controller that also holds
+  back requests until its reads have returned, which a controller cannot see
+  from its own ports; the message model deadlocks under the release rule only
+  when one read more than the read-return buffer holds is let past the
+  lookup.
+- The 32-read bound that keeps reads from waiting for a read-return line in
+  the south request queue (29 counted reads plus three in the lookup's
+  stages) has no margin, and no assertion guards it.
+- The bench has these gaps and weaknesses:
+  - The write hold of `test=rdata_stall` needs 15 of its 20 reads back and
+    saw 17. The inverted drain stall of `test=ordering` counts the returned
+    reads but does not judge their rate.
+  - The top-level bench no longer reaches the ring's recirculation; the unit
+    bench does. That bench runs at two round units only, never asserts the
+    key clear or a reset in mid-traffic, and bounds no block's time in the
+    ring: with the fill port ready one cycle in 20, a block waited 12,080
+    cycles in a probe.
   - A victim is judged by its first write beat taking more than 10 cycles,
     and a probe whose data came late is an error. That error has not been
     seen to fail. The pinned-way test judges no victim, because its victims
@@ -151,20 +216,15 @@ flops of the cleared registers at 0 after the clear.
     set with the same history shows the first case.
   - The interface gives no latency bound for a write hit behind an open
     write miss, so only its data and beat order are judged.
-  - The bench sees only the ports, so it does not count the blocks that go
-    round the ring in the drain stall. It fails if any read returns during
-    the stall. A probe of the round units' recirculation select, in an
-    uncommitted copy of the bench, saw it active in `test=ordering` only.
-  - The drain stall depends on a write hit that waits only for
-    `s_wdata_ready` keeping its pad macro reserved. In that state every fill
-    for the macro waits, so read misses wait on the south write channel. No
-    interface rule is broken, but the stall case must find another cause if
-    this changes.
   - The full-buffer case fails unless the read-return buffer is full at one
     of its releases, which depends on how many reads the lookup lets out and
     is not promised by the interface. In the RTL the lookup stops issuing at
     30 counted reads, so the second read waits ahead of its lookup rather
     than in stage 2 as in the model.
+- On the ECO's bad netlist the equivalence checker ends undecided after its
+  30-minute budget rather than with a counterexample, so `make
+  eco-eqcheck-bad` shows that the netlist is not proved equal, not where it
+  differs.
 - The own IR check reads VDD up to 0.3 mV below sign-off, because it feeds
   the grid at squares of the strap width where sign-off feeds pin shapes.
 - Every figure that rests on the SRAM macros uses their abstract,
@@ -175,13 +235,14 @@ flops of the cleared registers at 0 after the clear.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `ime` |
-| `tb/` | top-level testbench, scan and four-state benches, macro simulation models |
+| `tb/` | top-level testbench, scan and four-state benches, macro simulation models (release 1.0) |
+| `eco/` | RTL and test patches of release 1.1, applied to a copy by `make eco-sources` |
 | `model/`, `tests/` | Python reference model and its tests, Murphi models |
 | `constraints/` | SDC for the func, shift and bist modes, and for the timing models |
-| `flow/` | layout stages from floorplan to ECO and final, views, pictures |
+| `flow/` | layout stages from floorplan to ECO and final, the functional ECO stage, views, pictures |
 | `tools/` | tool command lines, synthesis script, tool notes |
 | `scripts/` | own checks, GDS merge, power views, bump feeds, IR map, hand-off tables |
-| `mk/` | make includes of the checks, views, power and tests |
-| `signoff/` | sign-off configuration, locked limits, bump feeds, pending list |
+| `mk/` | make includes of the checks, views, power, tests, models, the ECO and the unit bench |
+| `signoff/` | sign-off configurations of releases 1.0 and 1.1, locked limits, bump feeds, pending list |
 | `doc/` | specification, interface, integration notes, design review, models, pictures, generated tables |
 | `runs/` | run table, run records and the sign-off record |
