@@ -125,7 +125,7 @@ the time each took on this machine at its pinned thread count.
 
 | Target | What it does | Threads | Time |
 |---|---|---|---|
-| `make ci` | the test command, which CI runs through `.ci/run` | 8 | 37 min (trial of commit 57c2dc2, with other runs on the machine) |
+| `make ci` | the test command, which CI runs through `.ci/run` | 8 | 35 min (trial of commit a1c8db4, with the end of run 32 beside it) |
 | `make signoff` | release 1.0's layout from a clean checkout, the ECO stage and both GDS files, the whole sign-off of `signoff/ime_eco.toml`, then every own check on the ECO's layout; fails unless SIGNOFF PASS and every check passes | 8 (layout), `-j 6` (sign-off) | 2 h 10 min (run 32) |
 | `make signoff-1.0` | the same for release 1.0 alone, with `signoff/ime.toml` | 8, `-j 6` | 1 h 51 min (run 26) |
 | `make eco-views` | hand-off views of both layouts (GDS, abstract LEF with its M7 read-back, Liberty and SPEF at SS and FF, netlist, SDC per mode, scan description), and the check that release 1.1's abstract equals release 1.0's | 4 | 5 min 19 s |
