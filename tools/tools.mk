@@ -47,3 +47,6 @@ SIM_THREADS ?= 4
 # register unknown at the start. Netlists run without their timing paths.
 SIMULATE_RTL  = poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps --top
 SIMULATE_GATE = poppy sim --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify --top
+
+# Words: NAME=VALUE, which sets a parameter of the top module at elaboration
+SIMULATE_PARAMETER = -G
