@@ -19,7 +19,7 @@ RTL         := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FUNC_SDC    := constraints/ime_func.sdc constraints/ime_common.sdc constraints/ime_ports.sdc
 
-.PHONY: all synth floorplan place cts global-route route eco final timing-place picture check-floorplan \
+.PHONY: all synth floorplan place cts global-route route eco final timing-place ring-hops picture check-floorplan \
         check-route gds eqcheck clean FORCE
 all: place
 
@@ -73,12 +73,13 @@ $(BUILD)/lib_fast/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 # ------------------------------------------------------------------------------
 
 # A stage reruns only when the content of its inputs changes: each stamp is
-# rewritten only when the hashes differ.
+# rewritten only when the hashes differ. The new list has a name of its own
+# in each make, because the derivative's make reads the release's stamps
+# while another make may write them.
 .SECONDEXPANSION:
 $(BUILD)/stamps/%.sha: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(INPUTS_$*) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -100,13 +101,20 @@ synth: $(BUILD)/1_synth.v
 # Floorplan and placement
 # ------------------------------------------------------------------------------
 
+# A derivative names its settings file, which every stage before the clock
+# tree reads, and the release's pin placement, which its pins follow.
+FLOW_SETTINGS ?=
+PIN_REFERENCE ?=
+export FLOW_SETTINGS_FILE = $(if $(FLOW_SETTINGS),$(CURDIR)/$(FLOW_SETTINGS))
+export PIN_REFERENCE_DEF  = $(if $(PIN_REFERENCE),$(CURDIR)/$(PIN_REFERENCE))
+
 # The last input of each stage is its script.
-SETUP = flow/setup.tcl
+SETUP = flow/setup.tcl $(FLOW_SETTINGS)
 SETUP_CORNERS = flow/setup_corners.tcl
 
 INPUTS_2_1_floorplan   = $(BUILD)/1_synth.v $(FUNC_SDC) $(SETUP) flow/floorplan.tcl
 INPUTS_2_2_macro_place = $(BUILD)/2_1_floorplan.odb $(SETUP) flow/macro_place.tcl
-INPUTS_2_3_pin_place   = $(BUILD)/2_2_macro_place.odb $(SETUP) flow/pin_place.tcl
+INPUTS_2_3_pin_place   = $(BUILD)/2_2_macro_place.odb $(PIN_REFERENCE) $(SETUP) flow/pin_place.tcl
 INPUTS_2_4_pdn         = $(BUILD)/2_3_pin_place.odb $(SETUP) flow/pdn.tcl
 INPUTS_2_5_scan_swap   = $(BUILD)/2_4_pdn.odb $(SETUP) flow/scan_swap.tcl
 INPUTS_3_1_global_place = $(BUILD)/2_5_scan_swap.odb $(FUNC_SDC) $(SETUP) flow/global_place.tcl
@@ -162,6 +170,17 @@ timing-place: $(BUILD)/reports/timing_place_func.txt $(BUILD)/reports/timing_pla
               $(BUILD)/reports/timing_place_shift.txt
 	@grep -H -E "^(tns|wns|worst slack)" $^
 
+# Worst slack of each hop of the round-unit ring, placed and with ideal
+# clocks, in the functional mode.
+$(BUILD)/reports/ring_hops.txt: $(BUILD)/3_3_detail_place.odb flow/ring_hops.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	cd $(BUILD) && RING_DB=$(CURDIR)/$(BUILD)/3_3_detail_place.odb $(LAYOUT) $(CURDIR)/flow/ring_hops.tcl \
+	    > $(CURDIR)/$(BUILD)/logs/ring_hops.log 2>&1 || { tail -20 $(CURDIR)/$(BUILD)/logs/ring_hops.log; exit 1; }
+	grep "^ring_hops:" $(BUILD)/logs/ring_hops.log > $@
+	cat $@
+
+ring-hops: $(BUILD)/reports/ring_hops.txt
+
 LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
        $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
        $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -172,8 +191,11 @@ check-floorplan: $(BUILD)/3_3_detail_place.odb scripts/check_floorplan.py
 
 # The gate after routing reads the summary of the final stage, and lets a
 # fault pass only under a route_drc or route_slack row of signoff/pending.
+ROUTE_KEY_PREFIX ?=
+
 check-route: $(BUILD)/final.odb scripts/check_route.py signoff/pending
-	python3 scripts/check_route.py --summary $(BUILD)/reports/final_summary.txt --pending signoff/pending
+	python3 scripts/check_route.py --summary $(BUILD)/reports/final_summary.txt --pending signoff/pending \
+	    $(if $(ROUTE_KEY_PREFIX),--key-prefix $(ROUTE_KEY_PREFIX))
 
 # ------------------------------------------------------------------------------
 # GDS

@@ -14,9 +14,10 @@ read_sdc $::env(SDC_FUNC)
 
 # The outline was fixed at RTL freeze from the frozen netlist: 48,875.9 um2
 # of macros and 9,219.8 um2 of cells at 62% utilization, 1.5 times as wide
-# as it is tall, on whole sites and rows (doc/spec.rst, section 13.1).
-set core_width  375.030
-set core_height 250.020
+# as it is tall, on whole sites and rows (doc/spec.rst, section 13.1). A
+# derivative gives its own outline by the same rule.
+set core_width  [setting core_width 375.030]
+set core_height [setting core_height 250.020]
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]

@@ -51,10 +51,15 @@ set pad_width  16.72
 set pad_height 84.0
 set back_gap   1.0
 
-set channel [expr {($core_width - 16 * $pad_width - 7 * $back_gap) / 8}]
+# A derivative that is wider than the release keeps the release's pad row,
+# so that its pin channels, pins and M7 channels stay where the neighbours
+# expect them. The extra width then lies east of the row.
+set row_width [setting pad_row_width $core_width]
+
+set channel [expr {($row_width - 16 * $pad_width - 7 * $back_gap) / 8}]
 set channel [expr {$site_width * floor($channel / $site_width)}]
 set pair_pitch [expr {2 * $pad_width + $channel + $back_gap}]
-set row_start  [expr {$core_left + ($core_width - 8 * $pair_pitch + $back_gap) / 2}]
+set row_start  [expr {$core_left + ($row_width - 8 * $pair_pitch + $back_gap) / 2}]
 
 set north_y [expr {$core_top - $pad_height}]
 set north_y [expr {$core_bottom + $row_height * floor(($north_y - $core_bottom) / $row_height)}]
@@ -87,7 +92,7 @@ set tag_width   8.36
 set tag_height  42.0
 set tag_channel 8.0
 set tag_pitch   [expr {2 * $tag_width + $tag_channel + $back_gap}]
-set tag_start   [expr {$core_left + 0.22 * $core_width}]
+set tag_start   [expr {$core_left + 0.22 * $row_width}]
 
 for {set t 0} {$t < 8} {incr t} {
     set x [expr {$tag_start + ($t >> 1) * $tag_pitch}]
@@ -112,8 +117,8 @@ set buffer_height  33.6
 set buffer_channel 12.5
 
 foreach {path x y} [list \
-    u_read_path  [expr {$core_left + 0.66 * $core_width}] [expr {$band_top - $buffer_height - $buffer_channel}] \
-    u_write_path [expr {$core_left + 0.54 * $core_width}] [expr {$band_bottom + $buffer_channel}]] {
+    u_read_path  [expr {$core_left + 0.66 * $row_width}] [expr {$band_top - $buffer_height - $buffer_channel}] \
+    u_write_path [expr {$core_left + 0.54 * $row_width}] [expr {$band_bottom + $buffer_channel}]] {
     place_at "$path.g_buffer\[1\].u_sram.u_macro" $x $y R0
     place_at "$path.g_buffer\[0\].u_sram.u_macro" [expr {$x + $buffer_width + $buffer_channel}] $y R0
 }

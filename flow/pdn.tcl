@@ -97,6 +97,15 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 \
     -offset $m6_band_offset -number_of_straps $m6_band_straps
 puts [format "pdn: %d extra M6 strap pairs over the band from %.3f um" $m6_band_straps $m6_band_offset]
 
+# A derivative whose band draws more current adds a second M5 and M7 set
+# midway between the first. Both layers run north to south, so the sets
+# cross the pad rows too, where the macros leave M5 and M7 free.
+if {[setting second_m5_m7_sets 0]} {
+    add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 3.000
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -offset 7.400
+    puts "pdn: second M5 and M7 sets"
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

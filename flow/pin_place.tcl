@@ -34,6 +34,65 @@ proc ports {pattern} {
 }
 
 # ------------------------------------------------------------------------------
+# Pins of a drop-in derivative
+# ------------------------------------------------------------------------------
+
+# A derivative that replaces the release beside the same neighbours takes
+# the layer, size and position of every pin from the release's pin
+# placement. North pins move up to its taller edge, and the west pins keep
+# their heights, which lie in its centre band too.
+proc place_pins_as {reference} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+    set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+
+    set def [open $reference]
+    set text [read $def]
+    close $def
+    regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units
+    regexp {DIEAREA \( -?\d+ -?\d+ \) \( -?\d+ (-?\d+) \)} $text -> reference_top
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins_text]} {
+        error "pin_place: no pins in $reference"
+    }
+
+    set placed {}
+    foreach entry [split [string map {" ;\n" "\x01"} $pins_text] "\x01"] {
+        if {![regexp {^\s*- (\S+) } $entry -> name]} continue
+        if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x1 y1 x2 y2]} {
+            error "pin_place: no shape for $name in $reference"
+        }
+        if {![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $entry -> x y]} {
+            error "pin_place: $name is not placed in $reference"
+        }
+        set centre_x [expr {($x + ($x1 + $x2) / 2.0) / $def_units}]
+        set centre_y [expr {($y + ($y1 + $y2) / 2.0) / $def_units}]
+        if {$x > 0 && $y > $reference_top / 2} {
+            set centre_y $die_top
+        } elseif {$x > 0} {
+            set centre_y 0.0
+        }
+        set size [list [expr {($x2 - $x1) / double($def_units)}] [expr {($y2 - $y1) / double($def_units)}]]
+        place_pin -pin_name $name -layer $layer -location [list $centre_x $centre_y] -pin_size $size \
+            -force_to_die_boundary
+        dict set placed $name 1
+    }
+
+    foreach bterm [$block getBTerms] {
+        if {![dict exists $placed [$bterm getName]]} {
+            error "pin_place: [$bterm getName] has no pin in $reference"
+        }
+    }
+    puts "pin_place: [dict size $placed] pins placed as in $reference"
+}
+
+if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
+    place_pins_as $::env(PIN_REFERENCE_DEF)
+    write_db  $build_dir/2_3_pin_place.odb
+    write_def $build_dir/2_3_pin_place.def
+    exit
+}
+
+# ------------------------------------------------------------------------------
 # North and south edges
 # ------------------------------------------------------------------------------
 
@@ -79,4 +138,5 @@ foreach inst [$block getInsts] {
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks \
     {*}$shadows
 
-write_db $build_dir/2_3_pin_place.odb
+write_db  $build_dir/2_3_pin_place.odb
+write_def $build_dir/2_3_pin_place.def

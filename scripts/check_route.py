@@ -14,6 +14,7 @@ COUNT_KEYS = ["route_violations", "unrouted_nets"]
 parser = argparse.ArgumentParser()
 parser.add_argument("--summary", required=True)
 parser.add_argument("--pending", required=True)
+parser.add_argument("--key-prefix", default="", help="prefix of the pending keys of a derivative, such as ime5_")
 args = parser.parse_args()
 
 # ------------------------------------------------------------------------------
@@ -97,9 +98,9 @@ def judge(key, bad, text):
 
 for key in COUNT_KEYS:
     count = values[key][0]
-    judge("route_drc", count != 0, f"{key} {count}")
+    judge(args.key_prefix + "route_drc", count != 0, f"{key} {count}")
 for key in SLACK_KEYS + TNS_KEYS:
-    judge("route_slack", negative(key), f"{key} {values[key][1]}")
+    judge(args.key_prefix + "route_slack", negative(key), f"{key} {values[key][1]}")
 
 if failures:
     print(f"check_route: {len(failures)} failed", file=sys.stderr)

@@ -1,0 +1,66 @@
+# =============================================================================
+# ime5.mk: derivative with five round units
+# =============================================================================
+
+# The derivative is release 1.1 with ROUND_UNITS set to 5 on a copy of the
+# patched sources. Its layout runs the release's stages in a build folder of
+# its own, with the outline and drop-in settings of flow/ime5.tcl.
+IME5_DIR      := build/ime5
+IME5_SRC      := $(IME5_DIR)/src
+IME5_FLOW     := $(IME5_DIR)/flow
+IME5_UNITS    := 5
+IME5_RTL      := $(addprefix $(IME5_SRC)/,$(RTL))
+IME5_SETTINGS := flow/ime5.tcl
+IME5_CONFIG   := signoff/ime5.toml
+
+# The layout repeats exactly only at one thread count. Seven lets CI run it
+# beside the release's layout at eight.
+IME5_THREADS := 7
+
+# Committed scan description of the derivative's hand-off
+IME5_SCAN_DESCRIPTION := doc/tables/ime5/scan_chains.txt
+
+.PHONY: ime5-sources ime5-synth
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+
+# One line of the copy changes: the default of ROUND_UNITS at the top level.
+$(IME5_SRC)/copied: $(ECO_SRC)/patched mk/ime5.mk
+	rm -rf $(IME5_SRC)
+	mkdir -p $(IME5_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(IME5_SRC)/
+	sed -i 's/^\(  parameter int ROUND_UNITS = \)2$$/\1$(IME5_UNITS)/' $(IME5_SRC)/rtl/ime.sv
+	test $$(diff $(ECO_SRC)/rtl/ime.sv $(IME5_SRC)/rtl/ime.sv | grep -c '^>') -eq 1
+	diff -r -q -x ime.sv $(ECO_SRC)/rtl $(IME5_SRC)/rtl
+	touch $@
+
+$(IME5_RTL): $(IME5_SRC)/copied
+
+ime5-sources: $(IME5_SRC)/copied
+
+# -----------------------------------------------------------------------------
+# Layout stages
+# -----------------------------------------------------------------------------
+
+# Every stage, report and check of the release's Makefile runs on the
+# derivative through this sub-make.
+IME5_MAKE = $(MAKE) --no-print-directory BUILD=$(IME5_FLOW) RTL="$(IME5_RTL)" FLOW_SETTINGS=$(IME5_SETTINGS) \
+    PNR_THREADS=$(IME5_THREADS) ROUTE_KEY_PREFIX=ime5_ SCAN_DESCRIPTION=$(IME5_SCAN_DESCRIPTION) \
+    TEST_BUILD=$(IME5_DIR)/testsim CHECK_BUILD=$(IME5_DIR)/checks
+
+ime5-synth: ime5-sources
+	$(IME5_MAKE) synth
+
+# The pin stage follows the release's pin placement, so the release's stages
+# up to its pins run first.
+IME5_MAKE += PIN_REFERENCE=$(BUILD)/2_3_pin_place.def
+
+IME5_STEPS   := floorplan place cts global-route route eco final gds timing-place ring-hops check-floorplan check-route \
+                check-final check-clock check-fast-arcs check-scan-inputs x-check eqcheck
+IME5_TARGETS := $(addprefix ime5-,$(IME5_STEPS))
+
+.PHONY: $(IME5_TARGETS)
+$(IME5_TARGETS): ime5-sources $(BUILD)/2_3_pin_place.odb
+	$(IME5_MAKE) $(@:ime5-%=%)
