@@ -279,7 +279,7 @@ clean:
 SIGNOFF_CONFIG := signoff/ime.toml
 SIGNOFF_JOBS   ?= 8
 
-.PHONY: bench early ci signoff signoff-run signoff-1.0 signoff-eco-run eco-bench
+.PHONY: bench early ci signoff signoff-run signoff-1.0 signoff-1.1 signoff-ime5 signoff-eco-run eco-bench
 
 # Lock, design, the testbench on the RTL, its coverage, and mutants.
 bench:
@@ -298,8 +298,9 @@ early: $(BUILD)/3_3_detail_place.odb
 # target fails at the end if any step failed or the verdict is not SIGNOFF
 # PASS. SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run, and
 # SIGNOFF_FLAGS=--release runs the release bars against it. make signoff
-# signs off release 1.1, the ECO on the layout of release 1.0, and make
-# signoff-1.0 signs off release 1.0 alone.
+# signs off every released configuration: release 1.1, the ECO on the
+# layout of release 1.0, and the five-unit derivative ime5. make
+# signoff-1.0, signoff-1.1 and signoff-ime5 sign off one alone.
 SIGNOFF_WHOLE_JOBS ?= 4
 SIGNOFF_FLAGS      ?=
 SIGNOFF_ECO_CONFIG := signoff/ime_eco.toml
@@ -314,34 +315,51 @@ signoff-run: $(BUILD)/final.gds
 	    | tee build/signoff/ime.log
 	@tail -1 build/signoff/ime.log | grep -q '^SIGNOFF PASS'
 
-# The ECO's run, signoff-eco-run, stands in mk/eco.mk beside the ECO's files.
+# The ECO's run, signoff-eco-run, stands in mk/eco.mk beside the ECO's
+# files, and the derivative's, ime5-signoff-run, in mk/ime5.mk.
 
+# Runs every step in turn, then fails if any failed: $(call run_steps,NAME,STEPS)
+define run_steps
+@failed=""; \
+for step in $(2); do \
+    $(MAKE) $$step || failed="$$failed $$step"; \
+done; \
+if [ -n "$$failed" ]; then echo "make $(1): failed:$$failed"; exit 1; fi; \
+echo "make $(1): SIGNOFF PASS and every own check passed"
+endef
+
+# The layouts of release 1.0 and ime5 are built side by side, at eight and
+# seven threads. The sign-off runs follow one at a time, because each takes
+# most of the memory.
 signoff:
-	@failed=""; \
-	for step in gds eco-gds signoff-eco-run $(ECO_OWN_CHECKS); do \
-	    $(MAKE) $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: SIGNOFF PASS and every own check passed"
+	$(MAKE) -j 2 eco-gds ime5-gds || true
+	$(call run_steps,signoff,gds eco-gds signoff-eco-run $(ECO_OWN_CHECKS) ime5-gds ime5-signoff-run $(IME5_OWN_CHECKS))
+
+signoff-1.1:
+	$(call run_steps,signoff-1.1,gds eco-gds signoff-eco-run $(ECO_OWN_CHECKS))
 
 signoff-1.0:
-	@failed=""; \
-	for step in gds signoff-run $(OWN_CHECKS); do \
-	    $(MAKE) $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff-1.0: failed:$$failed"; exit 1; fi; \
-	echo "make signoff-1.0: SIGNOFF PASS and every own check passed"
+	$(call run_steps,signoff-1.0,gds signoff-run $(OWN_CHECKS))
 
-# The test command of the README: every step must pass, in this order.
+signoff-ime5:
+	$(call run_steps,signoff-ime5,ime5-gds ime5-signoff-run $(IME5_OWN_CHECKS))
+
+# The test command of the README: every step must pass, in this order. The
+# layouts of release 1.0 and ime5 are built side by side, at eight and seven
+# threads.
 ci:
 	$(MAKE) bench
 	$(MAKE) eco-bench
+	$(MAKE) ime5-bench
 	$(MAKE) pad-gen-bench
 	$(MAKE) pad-gen-bench-bad
-	$(MAKE) place
+	$(MAKE) ime5-pad-gen-bench
+	$(MAKE) ime5-pad-gen-bench-bad
+	$(MAKE) ime5-ring-check
+	$(MAKE) ime5-ring-check-bad
+	$(MAKE) -j 2 final ime5-final
 	$(MAKE) timing-place
 	$(MAKE) check-floorplan
-	$(MAKE) final
 	$(MAKE) check-route
 	$(MAKE) check-final
 	$(MAKE) check-clock
@@ -355,6 +373,16 @@ ci:
 	$(MAKE) eco-layout
 	$(MAKE) eco-check-route
 	$(MAKE) eco-eqcheck
+	$(MAKE) ime5-timing-place
+	$(MAKE) ime5-ring-hops
+	$(MAKE) ime5-check-floorplan
+	$(MAKE) ime5-check-route
+	$(MAKE) ime5-check-final
+	$(MAKE) ime5-check-dropin
+	$(MAKE) ime5-check-dropin-bad
+	$(MAKE) ime5-scan-sim
+	$(MAKE) ime5-early
+	$(MAKE) ime5-eqcheck
 
 # ------------------------------------------------------------------------------
 # Models

@@ -66,9 +66,9 @@ proc place_pins_as {reference} {
         }
         set centre_x [expr {($x + ($x1 + $x2) / 2.0) / $def_units}]
         set centre_y [expr {($y + ($y1 + $y2) / 2.0) / $def_units}]
-        if {$x > 0 && $y > $reference_top / 2} {
+        if {$centre_x > 1.0 && $y > $reference_top / 2} {
             set centre_y $die_top
-        } elseif {$x > 0} {
+        } elseif {$centre_x > 1.0} {
             set centre_y 0.0
         }
         set size [list [expr {($x2 - $x1) / double($def_units)}] [expr {($y2 - $y1) / double($def_units)}]]

@@ -17,8 +17,10 @@ IME5_CONFIG   := signoff/ime5.toml
 # beside the release's layout at eight.
 IME5_THREADS := 7
 
-# Committed scan description of the derivative's hand-off
+# Committed scan description of the derivative's hand-off, and its bump
+# feeds, both written from its layout
 IME5_SCAN_DESCRIPTION := doc/tables/ime5/scan_chains.txt
+IME5_POWER            := signoff/ime5_power.toml
 
 .PHONY: ime5-sources ime5-synth
 
@@ -48,7 +50,9 @@ ime5-sources: $(IME5_SRC)/copied
 # derivative through this sub-make.
 IME5_MAKE = $(MAKE) --no-print-directory BUILD=$(IME5_FLOW) RTL="$(IME5_RTL)" FLOW_SETTINGS=$(IME5_SETTINGS) \
     PNR_THREADS=$(IME5_THREADS) ROUTE_KEY_PREFIX=ime5_ SCAN_DESCRIPTION=$(IME5_SCAN_DESCRIPTION) \
-    TEST_BUILD=$(IME5_DIR)/testsim CHECK_BUILD=$(IME5_DIR)/checks
+    TEST_BUILD=$(IME5_DIR)/testsim CHECK_BUILD=$(IME5_DIR)/checks POWER_BUILD=$(IME5_DIR)/power \
+    POWER_SOURCES=$(IME5_POWER) POWER_LIMITS=signoff/ime5.limits.toml IR_BIST_SIGNOFF=build/signoff/ime5 \
+    VIEWS=$(IME5_DIR)/views TABLES=doc/tables/ime5 SIGNOFF_TIMING=build/signoff/ime5/timing
 
 ime5-synth: ime5-sources
 	$(IME5_MAKE) synth
@@ -58,9 +62,48 @@ ime5-synth: ime5-sources
 IME5_MAKE += PIN_REFERENCE=$(BUILD)/2_3_pin_place.def
 
 IME5_STEPS   := floorplan place cts global-route route eco final gds timing-place ring-hops check-floorplan check-route \
-                check-final check-clock check-fast-arcs check-scan-inputs x-check eqcheck
+                check-final check-clock check-fast-arcs check-scan-inputs scan-sim x-check eqcheck bump-sources \
+                ir-bist scan-description handoff-tables views
 IME5_TARGETS := $(addprefix ime5-,$(IME5_STEPS))
 
 .PHONY: $(IME5_TARGETS)
 $(IME5_TARGETS): ime5-sources $(BUILD)/2_3_pin_place.odb
 	$(IME5_MAKE) $(@:ime5-%=%)
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+
+ime5-picture: doc/ime5_placed.png doc/ime5_layout.png
+
+doc/ime5_placed.png: $(IME5_FLOW)/3_3_detail_place.odb flow/picture.tcl
+	PICTURE=placed PICTURE_DEF=$(IME5_FLOW)/3_place.def PICTURE_FILE=$@ $(PICTURE) > $(IME5_FLOW)/logs/picture_placed.log 2>&1 \
+	    || { tail -20 $(IME5_FLOW)/logs/picture_placed.log; exit 1; }
+
+doc/ime5_layout.png: $(IME5_FLOW)/final.odb flow/picture.tcl
+	PICTURE=routed PICTURE_DEF=$(IME5_FLOW)/final.def PICTURE_FILE=$@ $(PICTURE) > $(IME5_FLOW)/logs/picture_routed.log 2>&1 \
+	    || { tail -20 $(IME5_FLOW)/logs/picture_routed.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Lock, design and the release 1.1 bench on the derivative's RTL
+ime5-bench: ime5-sources power-views
+	signoff run $(IME5_CONFIG) --only lock,design,bench --out build/signoff/ime5_bench -j $(SIGNOFF_JOBS)
+
+# Constraints and taps on the placed layout, in every mode and corner
+ime5-early: ime5-place power-views
+	signoff run $(IME5_CONFIG) --early $(IME5_FLOW)/3_place.def --out build/signoff/ime5_early -j $(SIGNOFF_JOBS)
+
+# Coverage and mutants of the derivative run only here, because its RTL
+# differs from release 1.1's by one parameter.
+ime5-signoff-run: ime5-gds ime5-sources power-views
+	@mkdir -p build/signoff
+	signoff run $(IME5_CONFIG) --out build/signoff/ime5 -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
+	    | tee build/signoff/ime5.log
+	@tail -1 build/signoff/ime5.log | grep -q '^SIGNOFF PASS'
+
+IME5_OWN_CHECKS := ime5-check-floorplan ime5-check-final ime5-check-clock ime5-check-route ime5-check-fast-arcs \
+                   ime5-check-scan-inputs ime5-scan-sim ime5-x-check ime5-eqcheck ime5-ir-bist ime5-check-dropin \
+                   ime5-pad-gen-bench ime5-ring-check

@@ -6,6 +6,8 @@ POWER_BUILD   ?= build/power
 POWER_DEF     ?= $(BUILD)/final.def
 POWER_SIGNOFF ?= build/signoff/power_ir
 POWER_JOBS    ?= 4
+POWER_SOURCES ?= signoff/ime_power.toml
+POWER_LIMITS  ?= signoff/ime.limits.toml
 
 .PHONY: power-views power-views-bad power-ir bump-sources bump-sources-bad ir-map ir-bist ir-bist-table \
         ir-bist-bad ir-bist-map
@@ -53,7 +55,7 @@ BUMP_STEP      := 2.0
 
 bump-sources:
 	python3 scripts/bump_sources.py --def $(POWER_DEF) --pitch $(BUMP_PITCH) \
-	    --footprint $(BUMP_FOOTPRINT) --step $(BUMP_STEP) --output signoff/ime_power.toml
+	    --footprint $(BUMP_FOOTPRINT) --step $(BUMP_STEP) --output $(POWER_SOURCES)
 
 # A footprint narrower than the strap pitch leaves some bumps over no strap
 # of their net, which must stop the script.
@@ -74,10 +76,10 @@ POWER_SUPPLY := 0.7
 
 ir-map: doc/ir_map.png
 
-doc/ir_map.png: $(POWER_SIGNOFF)/ir/VDD.voltage.csv $(POWER_SIGNOFF)/ir/VSS.voltage.csv signoff/ime_power.toml \
+doc/ir_map.png: $(POWER_SIGNOFF)/ir/VDD.voltage.csv $(POWER_SIGNOFF)/ir/VSS.voltage.csv $(POWER_SOURCES) \
                 scripts/ir_map.py
 	$(PYTHON_EXE) scripts/ir_map.py --def $(POWER_DEF) $(addprefix --lef $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(POWER_MACROS))) \
-	    --voltage-dir $(POWER_SIGNOFF)/ir --sources signoff/ime_power.toml --supply $(POWER_SUPPLY) --output $@
+	    --voltage-dir $(POWER_SIGNOFF)/ir --sources $(POWER_SOURCES) --supply $(POWER_SUPPLY) --output $@
 
 # -----------------------------------------------------------------------------
 # Drop per group of active pad macros
@@ -99,8 +101,8 @@ IR_BIST_SOLVER    ?= openroad -no_init -no_splash -threads 2 -exit
 IR_BIST_ACTIVE_MW ?= 3.5
 IR_BIST_TABLE     := doc/tables/ir_bist.rst
 IR_BIST_ARGS       = --solver "$(IR_BIST_SOLVER)" --def $(IR_BIST_DEF) \
-                     --instances $(IR_BIST_SIGNOFF)/power/instances.tsv --sources signoff/ime_power.toml \
-                     --limits signoff/ime.limits.toml --supply $(POWER_SUPPLY) --active-mw $(IR_BIST_ACTIVE_MW)
+                     --instances $(IR_BIST_SIGNOFF)/power/instances.tsv --sources $(POWER_SOURCES) \
+                     --limits $(POWER_LIMITS) --supply $(POWER_SUPPLY) --active-mw $(IR_BIST_ACTIVE_MW)
 
 ir-bist:
 	python3 scripts/ir_bist.py $(IR_BIST_ARGS) --reference $(IR_BIST_SIGNOFF)/ir --out $(IR_BIST_BUILD)
@@ -128,6 +130,6 @@ ir-bist-map:
 	$(PYTHON_EXE) scripts/ir_map.py --def $(IR_BIST_DEF) \
 	    $(addprefix --lef $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(POWER_MACROS))) \
 	    --voltage-dir $(IR_BIST_BUILD) --group $$group --active $$macros \
-	    --sources signoff/ime_power.toml --supply $(POWER_SUPPLY) --fill-macros --pixels 1000 \
+	    --sources $(POWER_SOURCES) --supply $(POWER_SUPPLY) --fill-macros --pixels 1000 \
 	    --caption "Worst group, pad macros $$macros at $(IR_BIST_ACTIVE_MW) mW each, layout of run $(LAYOUT_RUN) (make ir-bist-map)." \
 	    --output doc/ir_bist_map.png
