@@ -109,8 +109,8 @@ export FLOW_SETTINGS_FILE = $(if $(FLOW_SETTINGS),$(CURDIR)/$(FLOW_SETTINGS))
 export PIN_REFERENCE_DEF  = $(if $(PIN_REFERENCE),$(CURDIR)/$(PIN_REFERENCE))
 
 # The last input of each stage is its script.
-SETUP = flow/setup.tcl $(FLOW_SETTINGS)
-SETUP_CORNERS = flow/setup_corners.tcl
+SETUP = flow/setup.tcl flow/settings.tcl $(FLOW_SETTINGS)
+SETUP_CORNERS = flow/setup_corners.tcl flow/settings.tcl $(FLOW_SETTINGS)
 
 INPUTS_2_1_floorplan   = $(BUILD)/1_synth.v $(FUNC_SDC) $(SETUP) flow/floorplan.tcl
 INPUTS_2_2_macro_place = $(BUILD)/2_1_floorplan.odb $(SETUP) flow/macro_place.tcl

@@ -45,6 +45,55 @@ global_route -start_incremental
 repair_design_test_inputs_free -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 4
+
+# ------------------------------------------------------------------------------
+# SLVT share
+# ------------------------------------------------------------------------------
+
+# The repairs take SLVT cells on paths with ample slack, which put a
+# derivative with a larger ring over the specification's SLVT share. Where a
+# settings file gives a limit, SLVT cells go back to LVT, those with the
+# most setup slack first and none with less than the margin, until the share
+# meets the limit. Both flavours have the same footprint.
+set slvt_limit [setting slvt_share_limit 0]
+if {$slvt_limit > 0} {
+    set slvt_margin 60.0
+    set db    [ord::get_db]
+    set block [ord::get_db_block]
+    set logic 0
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+        incr logic
+        if {![string match *_ASAP7_75t_SL [$master getName]]} continue
+        set slack 1e9
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set pin_slack [get_property [sta::find_pin [$iterm getName]] slack_max]
+            if {$pin_slack ne "" && $pin_slack < $slack} {
+                set slack $pin_slack
+            }
+        }
+        lappend candidates [list $slack $inst]
+    }
+    set slvt [llength $candidates]
+    set excess [expr {$slvt - int(floor($slvt_limit * $logic))}]
+    set swapped 0
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+        lassign $candidate slack inst
+        if {$slack > 1e8} continue
+        if {$swapped >= $excess || $slack < $slvt_margin} break
+        set lvt [$db findMaster [regsub {_SL$} [[$inst getMaster] getName] _L]]
+        if {$lvt eq "NULL"} continue
+        $inst swapMaster $lvt
+        incr swapped
+    }
+    puts [format "global_route: SLVT %d of %d cells (%.3f), %d swapped to LVT, share now %.3f" \
+        $slvt $logic [expr {double($slvt) / $logic}] $swapped [expr {double($slvt - $swapped) / $logic}]]
+    report_worst_slack -max -digits 1
+}
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
 

@@ -23,3 +23,11 @@ dict set settings pad_row_width 375.030
 # ------------------------------------------------------------------------------
 
 dict set settings second_m5_m7_sets 1
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# A share of 1 to 3 points below the specification's 28%, which the ECO
+# stage's repair may take back
+dict set settings slvt_share_limit 0.25

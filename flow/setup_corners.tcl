@@ -5,6 +5,8 @@
 set platform_dir $::env(PLATFORM_DIR)
 set build_dir    $::env(BUILD_DIR)
 
+source [file join [file dirname [info script]] settings.tcl]
+
 set corners {slow fast}
 
 # ------------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # ime5.toml: sign-off configuration of the five-unit derivative
 # ==============================================================================
 
-include = ["signoff/ime5.limits.toml", "signoff/ime_common.toml"]
+include = ["signoff/ime5.limits.toml", "signoff/ime5_power.toml", "signoff/ime_common.toml"]
 design  = "design_ime5.json"
 
 # ------------------------------------------------------------------------------
