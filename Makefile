@@ -357,6 +357,8 @@ ci:
 	$(MAKE) ime5-pad-gen-bench-bad
 	$(MAKE) ime5-ring-check
 	$(MAKE) ime5-ring-check-bad
+	$(MAKE) ime5-extra-bench
+	$(MAKE) ime5-extra-bench-bad
 	$(MAKE) -j 2 final ime5-final
 	$(MAKE) timing-place
 	$(MAKE) check-floorplan
