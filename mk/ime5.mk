@@ -107,3 +107,9 @@ ime5-signoff-run: ime5-gds ime5-sources power-views
 IME5_OWN_CHECKS := ime5-check-floorplan ime5-check-final ime5-check-clock ime5-check-route ime5-check-fast-arcs \
                    ime5-check-scan-inputs ime5-scan-sim ime5-x-check ime5-eqcheck ime5-ir-bist ime5-check-dropin \
                    ime5-pad-gen-bench ime5-ring-check ime5-extra-bench
+
+# Each round unit's cells in a colour of their own, at placement
+doc/ime5_ring.png: $(IME5_FLOW)/3_3_detail_place.odb scripts/ring_picture.py
+	python3 scripts/ring_picture.py --def $(IME5_FLOW)/3_place.def --output $@
+
+ime5-picture: doc/ime5_ring.png
