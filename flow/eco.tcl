@@ -68,6 +68,34 @@ global_route -start_incremental
 repair_design_test_inputs_free -slew_margin 2 -cap_margin 2
 repair_timing -setup -setup_margin 12
 repair_timing -hold -hold_margin 3
+
+# A repair that rebuilds a cone of logic can take in the buffer of an input
+# port, and every input that switches must meet a buffer first. Such a port
+# gets a buffer again, and the repairs run once more without rebuilding
+# logic or removing buffers. The static test inputs are left as they are.
+set unbuffered {}
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in {test_mode scan_en}} continue
+    set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    foreach load $loads {
+        if {![regexp {^(BUF|HB|INV|CKINV)} [get_property [get_cells -of_objects $load] ref_name]]} {
+            lappend unbuffered $port
+            break
+        }
+    }
+}
+foreach port $unbuffered {
+    set buffer_name "port_buffer_[regsub -all {\W} [get_full_name $port] _]"
+    insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx2_ASAP7_75t_SL \
+        -buffer_name $buffer_name -net_name ${buffer_name}_n
+    puts "eco: input port [get_full_name $port] given a buffer again"
+}
+if {[llength $unbuffered]} {
+    repair_timing -setup -setup_margin 12 -skip_remap -skip_buffer_removal
+    repair_timing -hold -hold_margin 3
+}
+
 detailed_placement
 check_placement -verbose
 

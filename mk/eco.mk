@@ -22,13 +22,20 @@ ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL))
 
 INPUTS_eco_sources = $(RTL) $(sort $(wildcard tb/*.sv tb/macros/*.v)) $(ECO_PATCHES)
 
+# The copy is made beside the old one and replaces it only when it differs,
+# because a sign-off or bench run may be reading the old one.
 $(ECO_SRC)/patched: $(BUILD)/stamps/eco_sources.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	cp -r rtl tb $(ECO_SRC).new/
 	for patch in $(ECO_PATCHES); do \
-	    patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	    patch -d $(ECO_SRC).new -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
 	done
+	if diff -r -q -x patched $(ECO_SRC) $(ECO_SRC).new > /dev/null 2>&1; then \
+	    rm -rf $(ECO_SRC).new; \
+	else \
+	    rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); \
+	fi
 	touch $@
 
 $(ECO_RTL): $(ECO_SRC)/patched

@@ -29,13 +29,19 @@ IME5_POWER            := signoff/ime5_power.toml
 # -----------------------------------------------------------------------------
 
 # One line of the copy changes: the default of ROUND_UNITS at the top level.
+# The copy replaces the old one only when it differs, as the ECO's does.
 $(IME5_SRC)/copied: $(ECO_SRC)/patched mk/ime5.mk
-	rm -rf $(IME5_SRC)
-	mkdir -p $(IME5_SRC)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(IME5_SRC)/
-	sed -i 's/^\(  parameter int ROUND_UNITS = \)2$$/\1$(IME5_UNITS)/' $(IME5_SRC)/rtl/ime.sv
-	test $$(diff $(ECO_SRC)/rtl/ime.sv $(IME5_SRC)/rtl/ime.sv | grep -c '^>') -eq 1
-	diff -r -q -x ime.sv $(ECO_SRC)/rtl $(IME5_SRC)/rtl
+	rm -rf $(IME5_SRC).new
+	mkdir -p $(IME5_SRC).new
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(IME5_SRC).new/
+	sed -i 's/^\(  parameter int ROUND_UNITS = \)2$$/\1$(IME5_UNITS)/' $(IME5_SRC).new/rtl/ime.sv
+	test $$(diff $(ECO_SRC)/rtl/ime.sv $(IME5_SRC).new/rtl/ime.sv | grep -c '^>') -eq 1
+	diff -r -q -x ime.sv $(ECO_SRC)/rtl $(IME5_SRC).new/rtl
+	if diff -r -q -x copied $(IME5_SRC) $(IME5_SRC).new > /dev/null 2>&1; then \
+	    rm -rf $(IME5_SRC).new; \
+	else \
+	    rm -rf $(IME5_SRC) && mv $(IME5_SRC).new $(IME5_SRC); \
+	fi
 	touch $@
 
 $(IME5_RTL): $(IME5_SRC)/copied
