@@ -422,7 +422,85 @@ findings are given in the following table, in the form of section 1.
      - this document set, ``test=ordering``
      - Done in release 1.1.
 
-3 Budgets found consistent
+3 Derivative ime5
+=================
+
+The derivative ``ime5`` is release 1.1 at five round units on an outline of
+its own (specification, section 16). Its plan was reviewed from the
+requirements, the plan and the released RTL, bench, specification and flow,
+and the review recomputed the derivative's budgets. Findings D1 to D4 are
+given in the following table, in the form of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 24 16 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - D1
+     - A miss-rate goal of at least 0.5 at five units is the ring's exact
+       ceiling. The bench's window of 320 completions can end on a write
+       completion two cycles behind a read, which reads 956/1914 = 0.4995,
+       printed 0.499, so no run could pass.
+     - high
+     - The goal is 0.495, the rate to two decimals. The bench's own rate
+       checks use 0.2, so ``signoff/ime5.toml`` holds the steady miss streams
+       after and during the write holds to 0.495 too.
+     - sign-off goals of ``ime5``, ``test=workload``, ``test=ordering``,
+       ``test=rdata_stall``
+     - Run 34: 0.499 in the workload, 0.498 after the write holds and 0.503
+       during one.
+   * - D2
+     - Exit and entry of the ring both favour the lowest unit. With the fill
+       port ready one cycle in five or ten, the same slot wins every time and
+       a finished block can wait for the whole phase. At the top level the
+       drain is at least one block every two cycles, which is coprime with
+       five, but no test showed it.
+     - medium
+     - The locked unit bench runs at five units by an override at
+       elaboration. A monitor bound into the top-level bench at five units
+       fails when a finished block waits longer than 43 cycles, the bound
+       that a drain of one block every two cycles gives, or when more than
+       32 reads are outstanding.
+     - ``make ime5-pad-gen-bench``, ``make ime5-ring-check``, each with a bad
+       copy
+     - Run 34: the unit bench passes at five units, with waits of up to
+       2,004 cycles in its phases of one ready cycle in five or ten. The
+       monitor saw a worst wait of 1 cycle and at most 32 outstanding reads
+       in all twelve runs. Its bad copies (an exit every 16 cycles, a read
+       limit of 33) fail.
+   * - D3
+     - Spreading the 8 um of extra width over the pin channels moves every
+       pin channel and M7 channel. Pin channel 7 would move from 345.6 to
+       352.8 um, under which release 1.1's pins would lie below a pad macro,
+       and the east M7 channel would not overlap its old place.
+     - medium
+     - The pad row keeps release 1.1's width, so the pad macros, pin
+       channels and every pin keep their x positions and the extra width
+       lies at the east end. The pins are placed from release 1.1's pin
+       placement, north pins moved up to the taller edge. Each M7 channel
+       keeps its centre to half a track and grows from 123 to 126 tracks.
+       M8 and M9 keep their pitch.
+     - ``make ime5-check-dropin`` and its bad copies (a moved south pin, a
+       moved M7 channel)
+     - Run 36: every pin, pad macro, M7 channel and M8 and M9 strap as in
+       release 1.1.
+   * - D4
+     - CI took 35 minutes, the release layout 13 minutes at eight threads,
+       and ``ime5`` has 1.37 times the cells. A second layout and a second
+       mutant draw in series would take CI far past its aim.
+     - medium
+     - CI runs the lock, design and bench of ``ime5`` and its layout through
+       detailed routing beside the release layout, at seven threads against
+       eight. Coverage and mutants of ``ime5`` run in ``make signoff``.
+     - ``make ci``
+     - See the README for the time of a CI trial.
+
+4 Budgets found consistent
 ==========================
 
 The review recomputed the following and found them sound: the write hit in 6

@@ -1150,3 +1150,100 @@ failed on a copy of the fast RVT library without the A to Y arcs of
 
 The project writes no check of its own for what ``signoff`` covers. Results
 are recorded in ``runs/``.
+
+16 Derivative with five round units
+===================================
+
+16.1 Sources
+------------
+
+Release 1.1 runs the ring at two round units, because two units bring the
+synthesized total nearest the planned 80,000 cells, and a miss then gets 0.2
+pad blocks a cycle. The derivative ``ime5`` is the same block at the planned
+five units, which gives one pad block every two cycles. Its ports, pin
+sides, clocks, modes, memories, port budgets and targets are those of
+release 1.1. Its RTL is a copy of release 1.1's patched sources in which the
+default of ``ROUND_UNITS`` in ``rtl/ime.sv`` is 5 (``make ime5-sources``),
+and it is tested with release 1.1's bench. The frozen files are unchanged,
+and releases 1.0 and 1.1 still build byte for byte from the same checkout.
+
+16.2 Size and outline
+---------------------
+
+The first synthesis of the copy (run 33) gave 109,354 cells, of which 61,940
+are in the pad generator, 13,845 flops and 11,842.2 um2 of cells. By the rule
+of 13.1 this gives the outline in the following table.
+
+=====================  ========================  ============
+Outline                Width x height (um)       Area (um2)
+=====================  ========================  ============
+core                   383.130 x 255.420         97,859.1
+die                    385.290 x 257.580         99,243.0
+=====================  ========================  ============
+
+The floorplan script reports 62.0% for the netlist in it. The settings file
+``flow/ime5.tcl`` holds the outline and the other settings of the
+derivative, and the release's stage scripts take them in place of their own.
+
+16.3 Floorplan and pins
+-----------------------
+
+The derivative replaces release 1.1 beside the same controller and under the
+same PHY buses of the top, so its pins and M7 channels stay where release
+1.1 has them. The pad row keeps release 1.1's width of 375.030 um, so the 32
+pad macros, the 8 pin channels of 12.528 um and the gaps between
+back-to-back macros keep their x positions, and the extra 8.1 um of core
+width lies east of the row. The tag and buffer macros keep their positions
+in the same frame. The centre band grows by the 5.4 um of extra height, from
+77.8 to 83.2 um (87.080 to 170.260 um).
+
+Every pin takes its layer, size and position from release 1.1's pin
+placement. North pins move up with the taller edge, and the west pins keep
+their heights, which lie in the band of both outlines. The M7 channels stay
+centred over the pad macro columns, so each keeps its centre to half a track
+and grows from 123 to 126 tracks (8.064 um). They then hold 2,016 of the
+die's 6,020 M7 tracks (33.5%). The M8 and M9 straps keep release 1.1's
+pitch and positions, because they stand for the top's grid.
+
+``make ime5-check-dropin`` compares the final layout with release 1.1's:
+every pin, pad macro, M7 channel and M8 and M9 strap. It failed on copies
+with one south pin and one M7 channel moved by one track.
+
+16.4 Ring
+---------
+
+At five units the ring takes 57% of the cells. The placer is given no region
+for it, and it places the five units interleaved, bit slice by bit slice, in
+one block of about 115 by 80 um at the west end of the band, next to the key
+registers (``doc/ime5_ring.png``, ``make doc/ime5_ring.png``). Every hop, the
+return from unit 4 to unit 0 included, then runs between neighbouring slices.
+The worst slack of each hop at placement is given in the following table
+(``make ime5-ring-hops``, run 39, ideal clocks).
+
+=============  =========
+Hop            Slack
+=============  =========
+unit 0 to 1    +17.2 ps
+unit 1 to 2    +19.7 ps
+unit 2 to 3    +22.1 ps
+unit 3 to 4    +29.6 ps
+unit 4 to 0    +27.9 ps
+=============  =========
+
+No hop is much slower than the others, so the placer is not guided.
+
+16.5 Power grid and threshold voltages
+--------------------------------------
+
+The logic of the band draws more current at five units, so the grid gets a
+second set of M5 and M7 straps midway between the first. Both layers run
+north to south, so the sets cross the pad rows too, where the macros leave
+M5 and M7 free. The M7 straps stay out of the reserved channels. M8 and M9
+are those of release 1.1.
+
+The repairs after the clock tree took SLVT cells on paths with ample slack,
+and the first layouts ended at 29.5% SLVT cells against the limit of 28%.
+The global-route stage of the derivative therefore swaps SLVT cells back to
+LVT, most setup slack first and none under 60 ps, until 25% of the cells
+are SLVT (``runs/ime5_derivative.rst``, section 4). The ECO stage's repair
+may take back a few.

@@ -65,6 +65,18 @@ Run   Date (UTC)          Stage        RU    WNS (ps)           TNS (ps)      Ho
                           (bench)                                                                                   bench, coverage, mutants, gatesim)
 32    2026-12-26 20:05    make         2     func, bist +23.0,  0             +8.1 (FF)  n/a       0    11,685      ``eco1_release11.rst``, section 6 (release 1.1,
                           signoff                shift +285.4                                                       SIGNOFF PASS with the release bars)
+33    2026-12-26 23:35    synthesis    5     n/a                n/a           n/a        n/a       n/a  11,842      ``ime5_derivative.rst`` (ime5, 109,354 cells)
+34    2026-12-26 23:34    sign-off     5     n/a                n/a           n/a        n/a       n/a  n/a         ``ime5_derivative.rst``, section 2 (ime5 bench)
+                          (bench)
+35    2026-12-26 23:54    ECO, final   5     func +11.5         0             +7.8 (FF)  10 edges  0    not read    ``ime5_derivative.rst``, section 3
+36    2026-12-27 00:10    ECO, final   5     func +7.8          0             +7.3 (FF)  10 edges  0    not read    ``ime5_derivative.rst``, section 3 (SLVT 29.5%)
+37    2026-12-27 00:26    global rt.   5     func +26.9         0             not read   n/a       n/a  not read    ``ime5_derivative.rst``, section 4 (stopped)
+38    2026-12-27 00:30    sign-off     5     n/a                n/a           n/a        n/a       n/a  n/a         ``ime5_derivative.rst``, section 5 (coverage, mutants)
+39    2026-12-27 00:33    ECO, final   5     func +17.3         0             +7.2 (FF)  not read  0    14,580      ``ime5_derivative.rst``, section 4
+40    2026-12-27 00:36    sign-off     5     func, bist +24.6,  0             +7.2       n/a       n/a  n/a         ``ime5_derivative.rst``, section 6
+                          (whole)                shift +446.8
+41    2026-12-27 01:38    ECO, final   5     func +16.5         0             +7.2 (FF)  not read  0    not read    ``ime5_derivative.rst``, section 6 (port buffer)
+43    2026-12-27 01:39    CI trial     2, 5  as runs 26 and 41  0             as 26, 41  n/a       0    n/a         ``ime5_derivative.rst``, section 7
 ====  ==================  ===========  ====  =================  ============  =========  ========  ===  ==========  ==================================
 
 Runs 8 to 12 used the reworked floorplan of ``clock_route.rst``, and the
@@ -90,7 +102,12 @@ are functional ECO 1: run 30 the ECO stage on the layout of run 26 with
 every sign-off check but the bench's, run 31 the bench, coverage, mutant and
 gate-level checks of the patched sources, and run 32 ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean checkout of commit a1c8db4, release
-1.1, which passed with every own check.
+1.1, which passed with every own check. Runs 33 to 43 are the five-unit
+derivative ``ime5`` (``ime5_derivative.rst``): its synthesis, bench, four
+layouts, its coverage and mutants, its first whole sign-off (run 40), the
+ECO stage that gave a port its buffer again (run 41), the whole sign-off of
+that layout (run 42) and a CI trial from a fresh clone (run 43). Their
+figures are the flow's own unless the row is a sign-off run.
 
 ``signoff.csv`` holds the main figures of each configuration's final
 layout, which the sign-off record check compares each run with. The rows of

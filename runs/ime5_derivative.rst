@@ -1,0 +1,139 @@
+.. =============================================================================
+.. ime5_derivative.rst: runs of the five-unit derivative ime5
+.. =============================================================================
+
+=============================================
+Runs 33 to 40: the five-unit derivative ime5
+=============================================
+
+The derivative is release 1.1 with ``ROUND_UNITS`` set to 5 on a copy of the
+patched sources (specification, section 16). Its layout runs the release's
+stage scripts with the settings of ``flow/ime5.tcl``, at seven threads.
+
+1 Synthesis and outline (run 33)
+================================
+
+The first synthesis of the copy gave the cell counts below
+(``build/ime5/flow/reports/cells_by_unit.txt``), against the trial at five
+units before freeze (108,727 cells). The pad generator doubles, and every
+other unit is within 1% of release 1.1's.
+
+====================  ========  ========  ==========
+Unit                  Cells     Flops     Area (um2)
+====================  ========  ========  ==========
+``u_pad_gen``         61,940    2,995     5,614.4
+``u_pad_store``       13,144    844       1,300.5
+``u_lookup``          11,145    2,572     1,465.3
+other units           23,125    7,434     3,462.0
+total                 109,354   13,845    11,842.2
+====================  ========  ========  ==========
+
+The netlist has 22,477 SLVT cells (20.6%). The outline rule of the
+specification (section 13.1) gives a core of 383.130 x 255.420 um (946 rows,
+7,095 sites) and a die of 385.290 x 257.580 um, or 99,243.0 um2, at 62.0%.
+
+2 Bench at five units (run 34)
+==============================
+
+``signoff run signoff/ime5.toml --only lock,design,bench`` passed all twelve
+runs of the release 1.1 bench on the five-unit RTL. The figures it printed
+are given in the following table.
+
+================================================  ========
+Figure                                            Run 34
+================================================  ========
+``write_hit_bytes_per_cycle``                     16.00
+``read_hit_bytes_per_cycle``                      16.00
+``miss_pad_blocks_per_cycle``                     0.499
+``miss_pad_blocks_per_cycle_after_write_hold``    0.498
+``miss_pad_blocks_per_cycle_during_write_hold``   0.503
+``write_hit_latency_cycles``                      6
+``write_hit_latency_behind_miss_cycles``          6
+``read_hit_latency_cycles``                       3
+``bist_cycles``                                   20,484
+================================================  ========
+
+The same session ran the pad generator's unit bench at five units (``make
+ime5-pad-gen-bench``, 3,533 jobs, 14,132 blocks, no error) and the ring
+monitor over the twelve runs (``make ime5-ring-check``). The monitor saw a
+worst wait of one cycle between a block's tenth round and its exit, against
+the bound of 43, and at most 32 reads outstanding (in ``test=latency`` and
+``test=rdata_stall``). No block went round the ring again at the top level,
+and the fill FIFO held at most three blocks.
+
+3 First layouts (runs 35 and 36)
+================================
+
+Run 35 placed the first outline with eight threads and ran the clock tree to
+the final stage with seven. Global placement formed the ring by itself: the
+worst slack of each hop at placement, with ideal clocks, is given in the
+following table (``make ime5-ring-hops``), with run 36's.
+
+=============  ==========  ==========
+Hop            Run 35      Run 36
+=============  ==========  ==========
+unit 0 to 1    +14.0 ps    +17.2 ps
+unit 1 to 2    +17.0 ps    +19.7 ps
+unit 2 to 3    +18.8 ps    +22.1 ps
+unit 3 to 4    +20.5 ps    +29.6 ps
+unit 4 to 0    +17.7 ps    +27.9 ps
+=============  ==========  ==========
+
+No hop is far from the others, the return from unit 4 included, so the
+placer was given no guide. Run 35 placed the west pins by region alone, so
+their order differed from release 1.1's, and run 36 takes every pin from
+the release's pin placement. A first try of run 36 read the west pins as
+north and south pins (``clk`` ended on the south edge, seen by the floorplan
+check) and was stopped at the tree.
+
+Both runs routed clean. The stage summaries are given in the following
+table.
+
+===========================  ========  ========  ========
+Figure                       Run 35    Run 36    Run 39
+===========================  ========  ========  ========
+setup, slow (ps)             +11.5     +7.8      +17.3
+hold, slow (ps)              +21.6     +20.4     +20.6
+hold, fast (ps)              +7.85     +7.27     +7.22
+setup, shift slow (ps)       +252.0    +150.6    +193.0
+router markers               0         0         0
+unrouted nets                0         0         0
+SLVT share                   not read  29.5%     25.0%
+longest scan chain           598       598       598
+===========================  ========  ========  ========
+
+4 SLVT share (runs 36, 37 and 39)
+=================================
+
+The final check of run 36 failed one target:
+
+.. code-block:: text
+
+   MISS  SLVT share 0.295 of 128762 cells (limit 0.28, 174160 taps, fillers and decaps left out)
+
+The SLVT count rose from 22,864 at placement to 37,995 at the end, in the
+repairs after the tree (79,197 threshold changes in the tree stage and 13,025
+at global route). A histogram of the worst setup slack at each SLVT cell on
+run 36's global-route database showed most of them far from critical: 28,700
+of 38,004 had more than 80 ps and only 799 had less than 40 ps. The
+repair's power recovery changed nothing there, because the placement
+estimate left four endpoints failing.
+
+The global-route stage now swaps SLVT cells back to LVT where a settings file
+gives a limit, most slack first and none under 60 ps, until the share meets
+the limit. Run 37 swapped none, because cells without a constrained path
+ended the loop, and was stopped at detailed routing. Run 39, from global
+route with that fixed and a limit of 25%, swapped 5,844 cells and reported a
+worst slack of +16.9 ps after the swaps. The final layout has 25.0% SLVT
+cells, and the setup slack at the end rose to +17.3 ps, because the swaps
+moved the repairs that follow them.
+
+5 Coverage and mutants (run 38)
+===============================
+
+``signoff run signoff/ime5.toml --only coverage,mutants`` passed in 15
+minutes. The bench covered 99.4% of the lines and 99.0% of the branches, and
+caught 28 of 30 mutants and 20 of 20 in control. Besides the release's
+survivor (the test enable of a buffer macro's clock gate held at 0), a
+mutant in ``rtl/ime_req_out.sv`` survived, which compares the queue entry's
+miss entry with bit 1 held at 0 when a fill completes.

@@ -8,8 +8,16 @@ and ended in SIGNOFF PASS for the ECO's configuration
 (`signoff/ime_eco.toml`) in the func, shift and bist modes, with the frozen
 check passing and every own check passing. Release 1.0 (commit 382cc35, run
 26) still builds from the same checkout, and `make signoff-1.0` signs it off
-with `signoff/ime.toml`. Later commits change only documents, run records
-and the generated tables.
+with `signoff/ime.toml`.
+
+**Derivative `ime5`, not signed off yet**: `ime5` is the same block at five
+round units on an outline of its own (section "Derivative ime5"). Its
+layout routes clean and met every target that has been run on it, and its
+first whole sign-off runs are recorded in `runs/ime5_derivative.rst`, but no
+clean-checkout `make signoff` with the release bars has been run for it, so
+release 2.0 is not declared. The layout scripts gained the derivative's
+settings after release 1.1. The release's layout still rebuilds byte for
+byte from them (run 43, a CI trial from a fresh clone).
 
 `ime` sits between the system fabric (north) and one x16 LPDDR5X-9600 channel
 controller (south) and XORs every 64-byte line with a pad. The pad of each
@@ -56,6 +64,46 @@ held low behind a waiting write, and a controller that also holds back
 requests until its reads have returned hangs it (`make eco-bench-release`).
 Release 1.1 passes both. The ring's recirculation, which the top-level bench
 can no longer reach, is covered by `make pad-gen-bench`.
+
+## Derivative ime5
+
+Release 1.1 runs the pad generator's ring at two round units, which gives a
+miss 0.2 pad blocks a cycle. `ime5` is release 1.1 at the planned five
+units, which gives one block every two cycles. It is built from a copy of
+release 1.1's patched sources in which the default of `ROUND_UNITS` is 5
+(`make ime5-sources`), tested with release 1.1's bench, and laid out by the
+release's stage scripts with the settings of `flow/ime5.tcl` in
+`build/ime5/` (`mk/ime5.mk`). Its sign-off configuration is
+`signoff/ime5.toml`, which includes the locked `signoff/ime5.limits.toml`.
+The specification describes it in section 16.
+
+It differs from release 1.1 in these ways:
+
+- 109,354 synthesized cells against 79,813, and a core of 383.130 x 255.420
+  um inside a die of 385.290 x 257.580 um (99,243.0 um2), by the same
+  outline rule.
+- The pad macros, pin channels, every pin and the M8 and M9 straps keep
+  release 1.1's positions, so the block is a drop-in for the abutted
+  controller and the top's grid. The extra width lies at the east end. The
+  16 M7 channels keep their centres to half a track and grow from 123 to
+  126 tracks, so that one third of the wider die stays reserved. `make
+  ime5-check-dropin` compares the two layouts.
+- The grid has a second set of M5 and M7 straps, and the global-route stage
+  swaps SLVT cells with ample slack back to LVT until 25% of the cells are
+  SLVT, because the repairs had left 29.5%.
+- The ECO stage puts a buffer back on an input port whose buffer a repair
+  had rebuilt into logic (`n_req_valid` in `ime5`). The release has no such
+  port, and its layout is unchanged.
+
+Three own checks come with it. `make ime5-pad-gen-bench` runs the locked
+unit bench of the pad generator at five units. `make ime5-ring-check` binds
+a monitor into the top-level bench that fails when a finished pad block waits
+in the ring longer than 43 cycles or more than 32 reads are outstanding. `make
+ime5-extra-bench` holds read misses in every south queue entry across fill
+completions, which catches a mutant that survived the release bench at five
+units. Each has a bad copy that must fail.
+
+![Round units of ime5 at placement, one colour each, interleaved in one block at the west end of the centre band (run 39)](doc/ime5_ring.png)
 
 ## Targets and measured results
 
@@ -125,8 +173,9 @@ the time each took on this machine at its pinned thread count.
 
 | Target | What it does | Threads | Time |
 |---|---|---|---|
-| `make ci` | the test command, which CI runs through `.ci/run` | 8 | 35 min (trial of commit a1c8db4, with the end of run 32 beside it) |
-| `make signoff` | release 1.0's layout from a clean checkout, the ECO stage and both GDS files, the whole sign-off of `signoff/ime_eco.toml`, then every own check on the ECO's layout; fails unless SIGNOFF PASS and every check passes | 8 (layout), `-j 6` (sign-off) | 2 h 10 min (run 32) |
+| `make ci` | the test command, which CI runs through `.ci/run` | 8 and 7 | about 48 min (run 43, a trial of commit 38a7189 from a fresh clone, with a sign-off run beside it) |
+| `make signoff` | the layouts of release 1.0 and `ime5` side by side from a clean checkout, the ECO stage, the whole sign-off of `signoff/ime_eco.toml` and then of `signoff/ime5.toml`, each followed by its own checks; fails unless both give SIGNOFF PASS and every check passes | 8 and 7 (layouts), `-j 4` (sign-off) | not run whole yet; about 2 h 10 min for release 1.1 (run 32) and 1 h 50 min for the sign-off of `ime5` (run 40) |
+| `make signoff-1.1`, `make signoff-ime5` | the same for one configuration alone | as above | as above |
 | `make signoff-1.0` | the same for release 1.0 alone, with `signoff/ime.toml` | 8, `-j 6` | 1 h 51 min (run 26) |
 | `make eco-views` | hand-off views of both layouts (GDS, abstract LEF with its M7 read-back, Liberty and SPEF at SS and FF, netlist, SDC per mode, scan description), and the check that release 1.1's abstract equals release 1.0's | 4 | 5 min 19 s |
 | `make eco-bench-release` | the bench cases of release 1.1 on the RTL of release 1.0, which must fail | 4 | 1 min |
@@ -148,8 +197,17 @@ against the committed scan description, the four-state reset, the early
 constraints on the placed DEF and equivalence of the routed netlist with the
 RTL. Last, it runs the ECO stage of release 1.1 through detailed routing,
 its route gate and the equivalence of its netlist with the patched RTL.
-`make signoff` adds the whole sign-off and the IR check per pad macro group
-(`make eco-ir-bist`).
+It then runs, for `ime5`, the lock, design and bench checks, the unit bench
+at five units, the ring monitor and the fill-order bench with their bad
+copies, and builds its layout through detailed routing beside the release's,
+at seven threads against eight. On it CI checks placed timing, the ring
+hops, the floorplan and scan targets on the placed and final layouts, the
+route gate (pending keys `ime5_route_drc` and `ime5_route_slack`), the
+drop-in comparison with release 1.1 and its bad copies, the scan shift, the
+early constraints and equivalence. Coverage and mutants of `ime5`, whose RTL
+differs from release 1.1's by one parameter, run in `make signoff`. `make
+signoff` adds the whole sign-off of both configurations and the IR check per
+pad macro group (`make eco-ir-bist`, `make ime5-ir-bist`).
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the run, and
 `SIGNOFF_FLAGS=--release` runs the release bars.
 
