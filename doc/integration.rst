@@ -626,3 +626,60 @@ The pins are listed by edge below, each in its order along the edge. The
 south list is the block's own order, which the abutted controller follows.
 
 .. include:: tables/pins.rst
+
+10 Derivative ime5
+==================
+
+The derivative ``ime5`` is the same block at five round units (IME Inline
+Memory Encryption: Specification, section 16). It replaces release 1.1
+beside the same controller and under the same PHY buses, and differs from
+it at the boundary only where the following table says.
+
+===============================  ==============================  ==============================
+Item                             Release 1.1                     ``ime5``
+===============================  ==============================  ==============================
+die (um)                         377.190 x 252.180               385.290 x 257.580
+core (um)                        375.030 x 250.020               383.130 x 255.420
+north pins, y of the centre      252.138 um                      257.538 um
+north, south and west pins, x    as section 9                    as release 1.1, each pin
+west pins, y                     as section 9                    as release 1.1, each pin
+pad macros, pin channels         as section 4                    as release 1.1, extra width east
+M7 channels                      16 of 123 tracks (7.872 um)     16 of 126 tracks (8.064 um)
+M7 tracks reserved               1,968 of 5,894                  2,016 of 6,020
+M8 and M9 straps                 68, at a 20 um pitch            the same 68 straps
+===============================  ==============================  ==============================
+
+Each M7 channel keeps the centre of release 1.1's to half a track (32 nm),
+because its three extra tracks cannot be split evenly. ``make
+ime5-check-dropin`` compares every pin, pad macro, M7 channel and M8 and M9
+strap of the two routed layouts. The derivative's generated tables are in
+``doc/tables/ime5/``: pins (``pins.rst``, ``pins_summary.rst``), M7 channels
+(``m7_channels.rst``), BIST macros (``bist_macros.rst``) and the scan
+description (``scan_chains.txt``).
+
+.. include:: tables/ime5/m7_channels.rst
+
+The figures of the derivative's whole sign-off that concern the top are
+given in the following table, from run 40 on the layout of run 39, and the
+clock figures from ``make ime5-check-clock`` on that layout. The layout of
+run 41 differs from it by one port buffer and the nets routed again around
+it.
+
+=======================================  =============================  ==============
+Figure                                   ``ime5`` (run 40)              Release 1.1
+=======================================  =============================  ==============
+power at the workload, TT                85.7 mW                        79.2 mW
+of which SRAMs                           45.5 mW                        45.4 mW
+static IR drop, VDD                      1.40% (9.8 mV)                 2.01%
+static IR drop, VSS                      1.32% (9.2 mV)                 1.80%
+largest clock insertion, SS              394.9 ps (limit 400)           362.2 ps
+register skew, SS                        20.7 ps (limit 40)             21.5 ps
+setup slack, SS, func and bist           +24.6 ps                       +23.0 ps
+hold slack, FF                           +7.2 ps                        +8.1 ps
+=======================================  =============================  ==============
+
+The drop is lower than release 1.1's although the band draws more, because
+the grid has a second set of M5 and M7 straps and the SLVT share is 25%
+against 26.2%. The hand-off views of the derivative are written by ``make
+ime5-views`` to ``build/ime5/views/``, with the same names and checks as
+release 1.1's (section 6).

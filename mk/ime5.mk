@@ -69,7 +69,7 @@ IME5_MAKE += PIN_REFERENCE=$(BUILD)/2_3_pin_place.def
 
 IME5_STEPS   := floorplan place cts global-route route eco final gds timing-place ring-hops check-floorplan check-route \
                 check-final check-clock check-fast-arcs check-scan-inputs scan-sim x-check eqcheck bump-sources \
-                ir-bist scan-description handoff-tables views
+                ir-bist scan-description handoff-tables pin-table bist-macro-table m7-table timing-model-table views
 IME5_TARGETS := $(addprefix ime5-,$(IME5_STEPS))
 
 .PHONY: $(IME5_TARGETS)

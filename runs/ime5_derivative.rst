@@ -137,3 +137,63 @@ caught 28 of 30 mutants and 20 of 20 in control. Besides the release's
 survivor (the test enable of a buffer macro's clock gate held at 0), a
 mutant in ``rtl/ime_req_out.sv`` survived, which compares the queue entry's
 miss entry with bit 1 held at 0 when a fill completes.
+
+6 Whole sign-off and the port buffer (runs 40 to 42)
+====================================================
+
+Run 40 was ``make ime5-signoff-run SIGNOFF_FLAGS=--record`` on the layout of
+run 39, at four jobs. It took 2 h 19 min, most of it in the DRC windows, and
+ended in SIGNOFF FAIL with one item:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed, 2561 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: n_req_valid
+
+Every other check passed: slack (63 items), clocks, constrained, sdc,
+exceptions, crossings, equivalence, structure, rtl, bench (12 runs), gatesim
+(24 of 24), coverage, mutants, power, ir, grid, routing, placement, macros,
+drc, lvs and the goals. The figures that bind are given in the following
+table.
+
+====================================  =============================
+Figure                                Run 40
+====================================  =============================
+setup, SS, func and bist              +24.6 ps
+setup, SS, shift                      +446.8 ps
+hold, FF and SS                       +7.2 ps, +19.9 ps
+port register skew, SS                7.8 ps (limit 34.7 ps)
+clock slew, TT                        35.6 ps (limit 60 ps)
+static IR drop, VDD and VSS           1.40%, 1.32%
+power at the workload                 85.7 mW (45.5 mW in the SRAMs)
+DRC                                   no class beyond a stock block's, 203 windows
+====================================  =============================
+
+The input buffer that the placement stage put on ``n_req_valid`` was taken
+into an AND2 by the setup repair at placement, which rebuilds cones of logic,
+and the later repairs rebuilt that cone again (``remap30805`` in the final
+DEF). The ECO stage now gives every switching input that meets logic first a
+buffer again, and repairs setup and hold once more without rebuilding logic
+or removing buffers. In run 41 it found ``n_req_valid`` alone, rerouted 914
+nets in all, and ended at +16.5 ps of setup and +7.2 ps of hold at FF, with
+no router marker. The release's ports all meet a buffer, so its layout is
+unchanged.
+
+The ECO stage of run 41 rewrote the final DEF and GDS while run 40 was still
+running its later checks. The DRC windows had been cut from run 39's GDS at
+the start, but the routing and IR checks may have read the files of either
+run, so run 40 is the record of run 39 only where its checks had ended by
+01:38.
+
+7 CI trial (run 43)
+===================
+
+``bash .ci/run`` with an empty HOME in a fresh clone of commit 38a7189 ran
+the whole test command up to ``make ime5-scan-sim`` in 40 minutes, with the
+sign-off run 40 beside it, and stopped there because the scan description
+of ``ime5`` had not been committed. The release's layout came out byte for
+byte as run 32's, and the derivative's as run 41's. After commit 3026b2d
+added the description, the remaining steps (``make ime5-scan-sim``,
+``ime5-early`` and ``ime5-eqcheck``) passed in the same clone in 7 min 46 s,
+so the test command takes about 48 minutes. The whole command has not been
+run again from a fresh clone since.

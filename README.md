@@ -103,6 +103,35 @@ ime5-extra-bench` holds read misses in every south queue entry across fill
 completions, which catches a mutant that survived the release bench at five
 units. Each has a bad copy that must fail.
 
+The next table gives each target against the figure measured on `ime5`.
+Sign-off figures come from run 40, the first whole sign-off, on the layout of
+run 39. Its one failure, an input port without a buffer, was mended by the
+ECO stage in run 41, whose whole sign-off is run 42 (`runs/ime5_derivative.rst`).
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock, setup at SS, 5% OCV, 21 ps | 694 ps | +24.6 ps in func and bist, +446.8 ps in shift | run 40 sign-off slack |
+| Hold, 8 ps, every mode and corner | 0 ps slack | +7.2 ps at FF, +19.9 ps at SS | run 40 sign-off slack |
+| Port budgets, slew, capacitance, port buffers | every mode | met, but for the buffer of `n_req_valid` in run 40, given back in run 41 | run 40 sign-off electrical, run 41 |
+| Write hit, read hit latency | 6, 3 cycles | 6, 3 | run 40 sign-off bench |
+| Hit throughput, each direction | 16 B/cycle | 16 write, 16 read | run 40 sign-off bench |
+| Miss throughput at five units | 0.495 blocks/cycle (0.5 to two decimals) | 0.499; 0.498 after the write holds, 0.503 during one | run 40 sign-off goals |
+| Memory BIST over 44 macros | < 40,000 cycles | 20,484, with injected faults found | run 40 sign-off bench |
+| Gate-level simulation | pass | 24 of 24 | run 40 sign-off gatesim |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 (the survivor of `rtl/ime_req_out.sv` is caught by `make ime5-extra-bench`) | runs 38 and 40 |
+| Coverage of lines and branches | 90% | 99.4%, 99.0% | runs 38 and 40 |
+| Sign-off size | about 110,000 synthesized cells | 109,354 synthesized, 128,751 placed | run 33, run 40 sign-off size |
+| SLVT share | at most 28% | 25.0% | `make ime5-check-final`, run 41 |
+| Outline, die area | 62%, 1.5:1, at most 99,243 um2 | 62.0%, 1.500, 99,243.0 um2 | run 40 sign-off goals |
+| Scan | 24 chains, at most 600 flops | 24 chains, longest 598, every chain flushed, no key bit on `scan_out` | `make ime5-check-final`, `make ime5-scan-sim`, run 41 |
+| M7 reservation | one third of the tracks | 16 channels, 2,016 of 6,020 tracks, centres as release 1.1 | `make ime5-check-dropin`, `make ime5-views`, run 41 |
+| Pins, pad macros, M8 and M9 | as release 1.1 | every one as release 1.1 | `make ime5-check-dropin`, run 41 |
+| Clock tree (spec 12.4) | skew 40 ps, insertion 400 ps, SRAM offset 40 ± 20 ps | 20.7 ps, 394.9 ps, within 11.7 ps of the offset | `make ime5-check-clock`, run 39 |
+| Router violations, unrouted nets | 0 | 0, 0 | run 41 route gate, run 40 sign-off routing |
+| Static IR drop per rail | 2.5% | VDD 1.40%, VSS 1.32% | run 40 sign-off ir |
+| Power at the workload | (none) | 85.7 mW, of which 45.5 mW SRAM | run 40 sign-off power |
+| LVS, DRC, equivalence, crossings, clocks, sdc, exceptions | pass | pass (LVS with the SRAMs as black boxes, DRC on 203 of 1,014 windows) | run 40 sign-off |
+
 ![Round units of ime5 at placement, one colour each, interleaved in one block at the west end of the centre band (run 39)](doc/ime5_ring.png)
 
 ## Targets and measured results
