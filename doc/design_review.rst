@@ -498,7 +498,8 @@ given in the following table, in the form of section 1.
        detailed routing beside the release layout, at seven threads against
        eight. Coverage and mutants of ``ime5`` run in ``make signoff``.
      - ``make ci``
-     - See the README for the time of a CI trial.
+     - Run 43: the test command took about 48 minutes from a fresh clone,
+       with a sign-off run beside it, and rebuilt both layouts byte for byte.
 
 4 Budgets found consistent
 ==========================

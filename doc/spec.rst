@@ -32,6 +32,7 @@ Release  Date              Change
 =======  ================  ============================================================================================
 1.0      2026-12-26        first release, at commit 382cc35
 1.1      2026-12-26        a write reserves its pad macro only in a cycle in which it issues (10.3), at commit a1c8db4
+2.0      2026-12-27        derivative ``ime5`` at five round units (16), not yet signed off with the release bars
 =======  ================  ============================================================================================
 
 1.1 Context
@@ -1247,3 +1248,28 @@ The global-route stage of the derivative therefore swaps SLVT cells back to
 LVT, most setup slack first and none under 60 ps, until 25% of the cells
 are SLVT (``runs/ime5_derivative.rst``, section 4). The ECO stage's repair
 may take back a few.
+
+16.6 Results
+------------
+
+The bench of release 1.1 passed all twelve runs on the five-unit RTL (run
+34), with the figures of the release but for the miss pad rates, which are
+0.499 in the workload, 0.498 after the write holds and 0.503 during one,
+against 0.5 to two decimals. The unit bench of the pad generator passes at
+five units (``make ime5-pad-gen-bench``). With the fill port ready one cycle
+in five or ten it showed finished blocks waiting up to 2,004 cycles, which
+no top-level traffic can cause, because the write stream never holds the
+fill port two cycles running. The ring monitor of ``make ime5-ring-check``
+saw a worst wait of one cycle against its bound of 43, and at most 32
+outstanding reads, in all twelve runs. Coverage was 99.4% of lines and
+99.0% of branches, and the mutant check caught 28 of 30 and 20 of 20 in
+control (run 38). The new survivor takes one fill completion for another in
+one south queue entry. At five units the held read of ``test=ordering``
+leaves on the edge of its own completion, where the head check marks it
+correctly, so ``make ime5-extra-bench`` sweeps a held read through all eight
+queue entries and catches it.
+
+The first whole sign-off (run 40) passed every check but one electrical
+item, an input port without a buffer, which the ECO stage now mends (run
+41). Its main figures are given in the README and in
+``runs/ime5_derivative.rst``.
