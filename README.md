@@ -316,6 +316,24 @@ run 26 at 382cc35.
   the grid at squares of the strap width where sign-off feeds pin shapes.
 - Every figure that rests on the SRAM macros uses their abstract,
   typical-only views and is an estimate.
+- `ime5` is not signed off. Its first whole sign-off (run 40) failed the
+  port buffer of `n_req_valid`, which run 41 gives back; the whole sign-off
+  of run 41's layout is run 42 (`runs/ime5_derivative.rst`, section 6), and
+  no clean-checkout `make signoff` with the release bars has been run for
+  either configuration since release 1.1. `make ime5-ir-bist` and the
+  timing-model tables of `ime5` need a finished sign-off run of its final
+  layout and have not been run.
+- The ring monitor of `ime5` never sees a finished block go round the ring
+  at the top level (worst wait 1 cycle against 43), so its wait bound is
+  shown only on its bad copy. The 32 outstanding reads are reached with no
+  margin, now watched by that monitor at five units.
+- The mutant of `rtl/ime_req_out.sv` that survived the release bench at five
+  units is caught only by `make ime5-extra-bench`, an own bench that
+  sign-off does not count. That bench relies on the south queue's depth of
+  8, which the interface does not state, and its failing windows sit about
+  6 cycles inside its sweep.
+- The largest clock insertion of `ime5` is 394.9 ps against the
+  specification's 400 ps.
 
 ## Contents
 
@@ -324,6 +342,7 @@ run 26 at 382cc35.
 | `rtl/` | SystemVerilog RTL, one module per file, top `ime` |
 | `tb/` | top-level testbench, scan and four-state benches, macro simulation models (release 1.0) |
 | `eco/` | RTL and test patches of release 1.1, applied to a copy by `make eco-sources` |
+| `flow/ime5.tcl`, `mk/ime5*.mk` | settings and make targets of the derivative `ime5`; its tables are in `doc/tables/ime5/` |
 | `model/`, `tests/` | Python reference model and its tests, Murphi models |
 | `constraints/` | SDC for the func, shift and bist modes, and for the timing models |
 | `flow/` | layout stages from floorplan to ECO and final, the functional ECO stage, views, pictures |
