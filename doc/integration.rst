@@ -660,13 +660,11 @@ description (``scan_chains.txt``).
 .. include:: tables/ime5/m7_channels.rst
 
 The figures of the derivative's whole sign-off that concern the top are
-given in the following table, from run 40 on the layout of run 39, and the
-clock figures from ``make ime5-check-clock`` on that layout. The layout of
-run 41 differs from it by one port buffer and the nets routed again around
-it.
+given in the following table, from run 42 on the layout of run 41, and the
+clock figures from ``make ime5-check-clock`` on that layout.
 
 =======================================  =============================  ==============
-Figure                                   ``ime5`` (run 40)              Release 1.1
+Figure                                   ``ime5`` (run 42)              Release 1.1
 =======================================  =============================  ==============
 power at the workload, TT                85.7 mW                        79.2 mW
 of which SRAMs                           45.5 mW                        45.4 mW
@@ -674,12 +672,14 @@ static IR drop, VDD                      1.40% (9.8 mV)                 2.01%
 static IR drop, VSS                      1.32% (9.2 mV)                 1.80%
 largest clock insertion, SS              394.9 ps (limit 400)           362.2 ps
 register skew, SS                        20.7 ps (limit 40)             21.5 ps
-setup slack, SS, func and bist           +24.6 ps                       +23.0 ps
+setup slack, SS, func and bist           +16.8 ps                       +23.0 ps
 hold slack, FF                           +7.2 ps                        +8.1 ps
 =======================================  =============================  ==============
 
 The drop is lower than release 1.1's although the band draws more, because
 the grid has a second set of M5 and M7 straps and the SLVT share is 25%
-against 26.2%. The hand-off views of the derivative are written by ``make
+against 26.2%. With four pad macros of a BIST pass, or the worst four of any
+pad macros, at 3.5 mW each, the drop stays at most 1.45% on VDD and 1.35% on
+VSS (``make ime5-ir-bist`` on run 42). The hand-off views of the derivative are written by ``make
 ime5-views`` to ``build/ime5/views/``, with the same names and checks as
 release 1.1's (section 6).

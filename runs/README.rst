@@ -76,6 +76,8 @@ Run   Date (UTC)          Stage        RU    WNS (ps)           TNS (ps)      Ho
 40    2026-12-27 00:36    sign-off     5     func, bist +24.6,  0             +7.2       n/a       n/a  n/a         ``ime5_derivative.rst``, section 6
                           (whole)                shift +446.8
 41    2026-12-27 01:38    ECO, final   5     func +16.5         0             +7.2 (FF)  not read  0    not read    ``ime5_derivative.rst``, section 6 (port buffer)
+42    2026-12-27 02:56    sign-off     5     func, bist +16.8,  0             +7.2       n/a       n/a  n/a         ``ime5_derivative.rst``, section 6 (SIGNOFF PASS)
+                          (whole)                shift +446.8
 43    2026-12-27 01:39    CI trial     2, 5  as runs 26 and 41  0             as 26, 41  n/a       0    n/a         ``ime5_derivative.rst``, section 7
 ====  ==================  ===========  ====  =================  ============  =========  ========  ===  ==========  ==================================
 

@@ -179,6 +179,38 @@ nets in all, and ended at +16.5 ps of setup and +7.2 ps of hold at FF, with
 no router marker. The release's ports all meet a buffer, so its layout is
 unchanged.
 
+Run 42 was the same command on the layout of run 41, at eight jobs, and took
+1 h 7 min. It ended in SIGNOFF PASS, with every check passing and the record
+written to ``runs/signoff.csv`` (23 figures, not compared). The figures that
+moved are given in the following table.
+
+====================================  ==========  ==========
+Figure                                Run 40      Run 42
+====================================  ==========  ==========
+setup, SS, func and bist              +24.6 ps    +16.8 ps
+hold, FF                              +7.2 ps     +7.2 ps
+port buffers                          1 missing   0 missing
+placed cells                          128,751     128,767
+static IR drop, VDD and VSS           1.40, 1.32  1.40, 1.32 %
+====================================  ==========  ==========
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 1765 s
+   PASS  slack        63 of 63 items passed, 1773 s
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS ime5: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The setup slack fell by 8 ps. The worst path of run 42 starts at
+``n_req_valid`` and runs through its new buffer to ``u_req_in.entries``, so
+the buffer costs that port path what the repair after it did not win back.
+On run 42, ``make ime5-ir-bist`` passed, with every pad BIST pass and the
+worst four pad macros at most 1.45% on VDD and 1.35% on VSS. The other own
+checks of ``make signoff-ime5`` passed on run 41's layout: floorplan, final,
+clock, route gate, fast arcs, scan inputs, scan shift, four-state reset,
+equivalence, drop-in, unit bench, ring monitor and fill-order bench. ``make
+signoff-ime5`` was not run as one command.
+
 The ECO stage of run 41 rewrote the final DEF and GDS while run 40 was still
 running its later checks. The DRC windows had been cut from run 39's GDS at
 the start, but the routing and IR checks may have read the files of either

@@ -21,6 +21,29 @@ ime,setup_slack_ns,0.022958
 ime,synth_cells,79724
 ime,timed_endpoints,94670
 ime,wire_length_um,1.29155e+06
+ime5,bench_bist_cycles,20484
+ime5,bench_cycles,11858
+ime5,bench_miss_pad_blocks_per_cycle,0.499
+ime5,bench_miss_pad_blocks_per_cycle_after_write_hold,0.498
+ime5,bench_miss_pad_blocks_per_cycle_during_write_hold,0.503
+ime5,bench_read_hit_bytes_per_cycle,16
+ime5,bench_read_hit_latency_cycles,3
+ime5,bench_write_hit_bytes_per_cycle,16
+ime5,bench_write_hit_latency_behind_miss_cycles,6
+ime5,bench_write_hit_latency_cycles,6
+ime5,cell_area_um2,14581.4
+ime5,core_area_um2,97859.1
+ime5,die_area_um2,99243
+ime5,excepted_endpoints,588
+ime5,exceptions,11
+ime5,hold_slack_ns,0.007194
+ime5,max_delays_ns,0.694
+ime5,period_ns,0.694
+ime5,power_mw,85.7044
+ime5,setup_slack_ns,0.016808
+ime5,synth_cells,109354
+ime5,timed_endpoints,99494
+ime5,wire_length_um,1.48371e+06
 ime_eco,bench_bist_cycles,20484
 ime_eco,bench_cycles,17214
 ime_eco,bench_miss_pad_blocks_per_cycle,0.201

@@ -10,13 +10,16 @@ check passing and every own check passing. Release 1.0 (commit 382cc35, run
 26) still builds from the same checkout, and `make signoff-1.0` signs it off
 with `signoff/ime.toml`.
 
-**Derivative `ime5`, not signed off yet**: `ime5` is the same block at five
-round units on an outline of its own (section "Derivative ime5"). Its
-layout routes clean and met every target that has been run on it, and its
-first whole sign-off runs are recorded in `runs/ime5_derivative.rst`, but no
-clean-checkout `make signoff` with the release bars has been run for it, so
-release 2.0 is not declared. The layout scripts gained the derivative's
-settings after release 1.1. The release's layout still rebuilds byte for
+**Derivative `ime5`, SIGNOFF PASS without the release bars**: `ime5` is the
+same block at five round units on an outline of its own (section
+"Derivative ime5"). Its whole sign-off of run 42 (`make ime5-signoff-run
+SIGNOFF_FLAGS=--record` on the layout of run 41) ended in SIGNOFF PASS for
+`signoff/ime5.toml` in the func, shift and bist modes, and every own check
+of `make signoff-ime5` passed on that layout. It is not released: no
+clean-checkout `make signoff SIGNOFF_FLAGS=--release` has been run for it,
+so release 2.0 is not declared and `ime5` is not signed off with the
+release bars. The layout scripts gained the derivative's settings after
+release 1.1. The layouts of releases 1.0 and 1.1 still rebuild byte for
 byte from them (run 43, a CI trial from a fresh clone).
 
 `ime` sits between the system fabric (north) and one x16 LPDDR5X-9600 channel
@@ -104,33 +107,32 @@ completions, which catches a mutant that survived the release bench at five
 units. Each has a bad copy that must fail.
 
 The next table gives each target against the figure measured on `ime5`.
-Sign-off figures come from run 40, the first whole sign-off, on the layout of
-run 39. Its one failure, an input port without a buffer, was mended by the
-ECO stage in run 41, whose whole sign-off is run 42 (`runs/ime5_derivative.rst`).
+Sign-off figures come from run 42, the whole sign-off of the layout of run
+41, which ended in SIGNOFF PASS (`runs/ime5_derivative.rst`, section 6).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 21 ps | 694 ps | +24.6 ps in func and bist, +446.8 ps in shift | run 40 sign-off slack |
-| Hold, 8 ps, every mode and corner | 0 ps slack | +7.2 ps at FF, +19.9 ps at SS | run 40 sign-off slack |
-| Port budgets, slew, capacitance, port buffers | every mode | met, but for the buffer of `n_req_valid` in run 40, given back in run 41 | run 40 sign-off electrical, run 41 |
-| Write hit, read hit latency | 6, 3 cycles | 6, 3 | run 40 sign-off bench |
-| Hit throughput, each direction | 16 B/cycle | 16 write, 16 read | run 40 sign-off bench |
-| Miss throughput at five units | 0.495 blocks/cycle (0.5 to two decimals) | 0.499; 0.498 after the write holds, 0.503 during one | run 40 sign-off goals |
-| Memory BIST over 44 macros | < 40,000 cycles | 20,484, with injected faults found | run 40 sign-off bench |
-| Gate-level simulation | pass | 24 of 24 | run 40 sign-off gatesim |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 (the survivor of `rtl/ime_req_out.sv` is caught by `make ime5-extra-bench`) | runs 38 and 40 |
-| Coverage of lines and branches | 90% | 99.4%, 99.0% | runs 38 and 40 |
-| Sign-off size | about 110,000 synthesized cells | 109,354 synthesized, 128,751 placed | run 33, run 40 sign-off size |
+| Core clock, setup at SS, 5% OCV, 21 ps | 694 ps | +16.8 ps in func and bist, +446.8 ps in shift | run 42 sign-off slack |
+| Hold, 8 ps, every mode and corner | 0 ps slack | +7.2 ps at FF, +19.9 ps at SS | run 42 sign-off slack |
+| Port budgets, slew, capacitance, port buffers | every mode | met (run 40 missed the buffer of `n_req_valid`, given back in run 41) | run 42 sign-off constrained, electrical |
+| Write hit, read hit latency | 6, 3 cycles | 6, 3 | run 42 sign-off bench |
+| Hit throughput, each direction | 16 B/cycle | 16 write, 16 read | run 42 sign-off bench |
+| Miss throughput at five units | 0.495 blocks/cycle (0.5 to two decimals) | 0.499; 0.498 after the write holds, 0.503 during one | run 42 sign-off goals |
+| Memory BIST over 44 macros | < 40,000 cycles | 20,484, with injected faults found | run 42 sign-off bench |
+| Gate-level simulation | pass | 24 of 24 | run 42 sign-off gatesim |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 (the survivor of `rtl/ime_req_out.sv` is caught by `make ime5-extra-bench`) | runs 38 and 42 |
+| Coverage of lines and branches | 90% | 99.4%, 99.0% | runs 38 and 42 |
+| Sign-off size | about 110,000 synthesized cells | 109,354 synthesized, 128,767 placed | run 33, run 42 sign-off size |
 | SLVT share | at most 28% | 25.0% | `make ime5-check-final`, run 41 |
-| Outline, die area | 62%, 1.5:1, at most 99,243 um2 | 62.0%, 1.500, 99,243.0 um2 | run 40 sign-off goals |
+| Outline, die area | 62%, 1.5:1, at most 99,243 um2 | 62.0%, 1.500, 99,243.0 um2 | run 42 sign-off goals |
 | Scan | 24 chains, at most 600 flops | 24 chains, longest 598, every chain flushed, no key bit on `scan_out` | `make ime5-check-final`, `make ime5-scan-sim`, run 41 |
 | M7 reservation | one third of the tracks | 16 channels, 2,016 of 6,020 tracks, centres as release 1.1 | `make ime5-check-dropin`, `make ime5-views`, run 41 |
 | Pins, pad macros, M8 and M9 | as release 1.1 | every one as release 1.1 | `make ime5-check-dropin`, run 41 |
-| Clock tree (spec 12.4) | skew 40 ps, insertion 400 ps, SRAM offset 40 ± 20 ps | 20.7 ps, 394.9 ps, within 11.7 ps of the offset | `make ime5-check-clock`, run 39 |
-| Router violations, unrouted nets | 0 | 0, 0 | run 41 route gate, run 40 sign-off routing |
-| Static IR drop per rail | 2.5% | VDD 1.40%, VSS 1.32% | run 40 sign-off ir |
-| Power at the workload | (none) | 85.7 mW, of which 45.5 mW SRAM | run 40 sign-off power |
-| LVS, DRC, equivalence, crossings, clocks, sdc, exceptions | pass | pass (LVS with the SRAMs as black boxes, DRC on 203 of 1,014 windows) | run 40 sign-off |
+| Clock tree (spec 12.4) | skew 40 ps, insertion 400 ps, SRAM offset 40 ± 20 ps | 20.7 ps, 394.9 ps, within 11.7 ps of the offset | `make ime5-check-clock`, run 41 |
+| Router violations, unrouted nets | 0 | 0, 0 | run 41 route gate, run 42 sign-off routing |
+| Static IR drop per rail | 2.5% | VDD 1.40%, VSS 1.32%; every pad BIST pass and the worst four pad macros at most 1.45% | run 42 sign-off ir, `make ime5-ir-bist` |
+| Power at the workload | (none) | 85.7 mW, of which 45.5 mW SRAM | run 42 sign-off power |
+| LVS, DRC, equivalence, crossings, clocks, sdc, exceptions | pass | pass (LVS with the SRAMs as black boxes, DRC on 203 of 1,014 windows) | run 42 sign-off |
 
 ![Round units of ime5 at placement, one colour each, interleaved in one block at the west end of the centre band (run 39)](doc/ime5_ring.png)
 
@@ -316,13 +318,13 @@ run 26 at 382cc35.
   the grid at squares of the strap width where sign-off feeds pin shapes.
 - Every figure that rests on the SRAM macros uses their abstract,
   typical-only views and is an estimate.
-- `ime5` is not signed off. Its first whole sign-off (run 40) failed the
-  port buffer of `n_req_valid`, which run 41 gives back; the whole sign-off
-  of run 41's layout is run 42 (`runs/ime5_derivative.rst`, section 6), and
-  no clean-checkout `make signoff` with the release bars has been run for
-  either configuration since release 1.1. `make ime5-ir-bist` and the
-  timing-model tables of `ime5` need a finished sign-off run of its final
-  layout and have not been run.
+- `ime5` is not signed off with the release bars. Its first whole sign-off
+  (run 40) failed the port buffer of `n_req_valid`, which run 41 gives
+  back, and run 42 passed on run 41's layout (`runs/ime5_derivative.rst`,
+  section 6), but no clean-checkout `make signoff` with the release bars has been run for
+  either configuration since release 1.1. The timing-model tables of
+  `ime5` (`make ime5-timing-model-table`) failed on run 42: its SS sign-off
+  table has no path at the `apb_*` inputs. The cause was not looked into.
 - The ring monitor of `ime5` never sees a finished block go round the ring
   at the top level (worst wait 1 cycle against 43), so its wait bound is
   shown only on its bad copy. The 32 outstanding reads are reached with no
