@@ -683,3 +683,14 @@ pad macros, at 3.5 mW each, the drop stays at most 1.45% on VDD and 1.35% on
 VSS (``make ime5-ir-bist`` on run 42). The hand-off views of the derivative are written by ``make
 ime5-views`` to ``build/ime5/views/``, with the same names and checks as
 release 1.1's (section 6).
+
+The timing models of the derivative are set beside its flat sign-off timing
+in the following tables, which ``make ime5-timing-model-table`` writes in the
+same way as those of section 6.2. At SS the setup arcs of the north and
+south inputs are 15 to 51 ps smaller than release 1.1's and their hold arcs
+9 to 21 ps larger, because the clock reaches the registers about 33 ps later
+over the larger core.
+
+.. include:: tables/ime5/timing_model.rst
+
+.. include:: tables/ime5/clock_insertion.rst

@@ -176,6 +176,12 @@ def read_slacks(path):
     return rows
 
 
+def flat_text(worst):
+    if worst is None:
+        return "n/a"
+    return f"{1000 * worst[0]:.1f}" + (" (est.)" if worst[2] else "")
+
+
 def flat_worst(rows, side, prefix, direction):
     """Worst slack of the paths that start at (inputs) or end at (outputs) a port of the group."""
     best = None
@@ -286,6 +292,7 @@ def main():
         setup_rows = []
         hold_rows = []
         through_macros = 0
+        unlisted = {}
         for groups, direction in ((INPUT_GROUPS, "in"), (OUTPUT_GROUPS, "out")):
             for label, prefix in groups:
                 setup = [label, "setup to clock" if direction == "in" else "clock to output, late"]
@@ -300,16 +307,21 @@ def main():
                         low = model_worst(pins, templates, args.load, prefix, "out", ("rising_edge",), True, False)
                     flat = flat_worst(slacks[corner], "max", prefix, direction)
                     flat_hold = flat_worst(slacks[corner], "min", prefix, direction)
-                    if flat is None or flat_hold is None:
-                        raise TableError(f"the {corner} sign-off table has no path at the {label}")
+
+                    # The table keeps one worst path an endpoint, so a group
+                    # with more slack than its endpoints' other paths has none.
+                    for side, worst in (("setup", flat), ("hold", flat_hold)):
+                        if worst is None:
+                            unlisted.setdefault(f"{side} of the {label}", []).append(corner)
+
                     # A slack that rests on an SRAM view is an estimate.
-                    setup += [f"{arc[0]:.1f}", f"{1000 * flat[0]:.1f}" + (" (est.)" if flat[2] else "")]
-                    hold += [f"{low[0]:.1f}", f"{1000 * flat_hold[0]:.1f}" + (" (est.)" if flat_hold[2] else "")]
-                    through_macros += flat[2] + flat_hold[2]
+                    setup += [f"{arc[0]:.1f}", flat_text(flat)]
+                    hold += [f"{low[0]:.1f}", flat_text(flat_hold)]
+                    through_macros += sum(worst[2] for worst in (flat, flat_hold) if worst is not None)
                     if corner == "SS":
-                        setup.append(f"``{flat[1]}``")
+                        setup.append(f"``{flat[1]}``" if flat else "n/a")
                     else:
-                        hold.append(f"``{flat_hold[1]}``")
+                        hold.append(f"``{flat_hold[1]}``" if flat_hold else "n/a")
                 setup_rows.append(setup)
                 hold_rows.append(hold)
 
@@ -352,6 +364,14 @@ def main():
         stream.write(rst_table(["Ports", "Model arc", "SS arc", "SS slack", "Worst port (SS)", "FF arc",
                                 "FF slack"], setup_rows))
         stream.write("\n")
+        if unlisted:
+            stream.write(paragraph(
+                "The sign-off timing table keeps only the worst path of each endpoint. No such path starts "
+                "or ends at the ports of a group for the "
+                + ", ".join(f"{side} at {' and '.join(corners)}" for side, corners in unlisted.items())
+                + ", so those cells read "
+                "n/a. Every endpoint that these ports reach has a worse path from another start point, and that "
+                "path is counted in the sign-off slack of the mode."))
         stream.write(paragraph("The hold side is given in the following table."))
         stream.write(rst_table(["Ports", "Model arc", "SS arc", "SS slack", "FF arc", "FF slack",
                                 "Worst port (FF)"], hold_rows))

@@ -322,9 +322,11 @@ run 26 at 382cc35.
   (run 40) failed the port buffer of `n_req_valid`, which run 41 gives
   back, and run 42 passed on run 41's layout (`runs/ime5_derivative.rst`,
   section 6), but no clean-checkout `make signoff` with the release bars has been run for
-  either configuration since release 1.1. The timing-model tables of
-  `ime5` (`make ime5-timing-model-table`) failed on run 42: its SS sign-off
-  table has no path at the `apb_*` inputs. The cause was not looked into.
+  either configuration since release 1.1.
+- In the timing-model table of `ime5` the flat hold slack of the `apb_*`
+  inputs reads n/a. The sign-off timing table keeps one worst path an
+  endpoint, and in run 42 every endpoint that these inputs reach has a worse
+  hold path from another start point, so their own slack is not in it.
 - The ring monitor of `ime5` never sees a finished block go round the ring
   at the top level (worst wait 1 cycle against 43), so its wait bound is
   shown only on its bad copy. The 32 outstanding reads are reached with no
