@@ -32,7 +32,7 @@ Release  Date              Change
 =======  ================  ============================================================================================
 1.0      2026-12-26        first release, at commit 382cc35
 1.1      2026-12-26        a write reserves its pad macro only in a cycle in which it issues (10.3), at commit a1c8db4
-2.0      2026-12-27        derivative ``ime5`` at five round units (16), not yet signed off with the release bars
+2.0      2026-12-27        derivative ``ime5`` at five round units (16), at commit 523186b
 =======  ================  ============================================================================================
 
 1.1 Context
@@ -1271,5 +1271,6 @@ queue entries and catches it.
 
 The first whole sign-off (run 40) passed every check but one electrical
 item, an input port without a buffer, which the ECO stage now mends (run
-41). Its main figures are given in the README and in
-``runs/ime5_derivative.rst``.
+41). The sign-off of release 2.0 (run 44) rebuilt that layout from a clean
+checkout and passed with the release bars, beside release 1.1. Its main
+figures are given in the README and in ``runs/ime5_derivative.rst``.

@@ -74,11 +74,13 @@ Run   Date (UTC)          Stage        RU    WNS (ps)           TNS (ps)      Ho
 38    2026-12-27 00:30    sign-off     5     n/a                n/a           n/a        n/a       n/a  n/a         ``ime5_derivative.rst``, section 5 (coverage, mutants)
 39    2026-12-27 00:33    ECO, final   5     func +17.3         0             +7.2 (FF)  not read  0    14,580      ``ime5_derivative.rst``, section 4
 40    2026-12-27 00:36    sign-off     5     func, bist +24.6,  0             +7.2       n/a       n/a  n/a         ``ime5_derivative.rst``, section 6
-                          (whole)                shift +446.8
+                          (whole)                shift +202.6
 41    2026-12-27 01:38    ECO, final   5     func +16.5         0             +7.2 (FF)  not read  0    not read    ``ime5_derivative.rst``, section 6 (port buffer)
 42    2026-12-27 02:56    sign-off     5     func, bist +16.8,  0             +7.2       n/a       n/a  n/a         ``ime5_derivative.rst``, section 6 (SIGNOFF PASS)
-                          (whole)                shift +446.8
+                          (whole)                shift +198.3
 43    2026-12-27 01:39    CI trial     2, 5  as runs 26 and 41  0             as 26, 41  n/a       0    n/a         ``ime5_derivative.rst``, section 7
+44    2026-12-27 04:49    make         2, 5  as runs 32 and 42  0             as 32, 42  n/a       0    11,685,     ``ime5_derivative.rst``, section 8 (release 2.0,
+                          signoff                                                                       14,581      SIGNOFF PASS with the release bars)
 ====  ==================  ===========  ====  =================  ============  =========  ========  ===  ==========  ==================================
 
 Runs 8 to 12 used the reworked floorplan of ``clock_route.rst``, and the
@@ -109,7 +111,12 @@ derivative ``ime5`` (``ime5_derivative.rst``): its synthesis, bench, four
 layouts, its coverage and mutants, its first whole sign-off (run 40), the
 ECO stage that gave a port its buffer again (run 41), the whole sign-off of
 that layout (run 42) and a CI trial from a fresh clone (run 43). Their
-figures are the flow's own unless the row is a sign-off run.
+figures are the flow's own unless the row is a sign-off run. Run 44 is ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 523186b,
+release 2.0, which rebuilt the layouts of runs 26, 30 and 41 byte for byte
+and passed for release 1.1 and ``ime5`` with every own check. The shift
+figures of sign-off rows are the worst check of the mode, which for ``ime5``
+is the recovery of ``rst_n``.
 
 ``signoff.csv`` holds the main figures of each configuration's final
 layout, which the sign-off record check compares each run with. The rows of

@@ -160,7 +160,7 @@ table.
 Figure                                Run 40
 ====================================  =============================
 setup, SS, func and bist              +24.6 ps
-setup, SS, shift                      +446.8 ps
+worst check, SS, shift                +202.6 ps (recovery of ``rst_n``)
 hold, FF and SS                       +7.2 ps, +19.9 ps
 port register skew, SS                7.8 ps (limit 34.7 ps)
 clock slew, TT                        35.6 ps (limit 60 ps)
@@ -229,3 +229,75 @@ added the description, the remaining steps (``make ime5-scan-sim``,
 ``ime5-early`` and ``ime5-eqcheck``) passed in the same clone in 7 min 46 s,
 so the test command takes about 48 minutes. The whole command has not been
 run again from a fresh clone since.
+
+8 Release 2.0 (run 44)
+======================
+
+Run 44 is ``make signoff SIGNOFF_WHOLE_JOBS=8 SIGNOFF_FLAGS=--release`` in a
+fresh clone of commit 523186b inside the project's parent folder, with an
+empty build folder and an empty HOME. It started at 04:49 and ended at
+08:28 (3 h 39 min), and its steps took the times in the following table.
+
+==========================================================  ===============  ==========
+Step                                                        Threads or jobs  Time
+==========================================================  ===============  ==========
+synthesis and layouts of release 1.0 and ``ime5``, the      8 and 7          13 min
+ECO stage of release 1.1 and both GDS, side by side
+sign-off of ``signoff/ime_eco.toml``                        ``-j 8``         65 min
+own checks of release 1.1                                   up to 8          32 min
+sign-off of ``signoff/ime5.toml``                           ``-j 8``         69 min
+own checks of ``ime5``                                      up to 8          36 min
+==========================================================  ===============  ==========
+
+The final DEFs of release 1.0, release 1.1 and ``ime5`` equal those of runs
+26, 30 and 41 byte for byte, and the GDS of ``ime5`` equals run 41's. Both
+sign-off runs compared their figures with ``runs/signoff.csv`` and ended as
+follows, with the notes left out:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 84 s
+   PASS  placement    4 of 4 items passed, 116 s
+   PASS  design       14 of 14 items passed, 123 s
+   PASS  structure    7 of 7 items passed, 140 s
+   PASS  equiv        6 of 6 items passed, 301 s
+   PASS  bench        16 of 16 items passed, 311 s
+   PASS  grid         7 of 7 items passed, 317 s
+   PASS  coverage     3 of 3 items passed, 376 s
+   PASS  crossings    9 of 9 items passed, 475 s
+   PASS  lvs          7 of 7 items passed, 931 s
+   PASS  rtl          6 of 6 items passed, 1231 s
+   PASS  parasitics   3 of 3 items passed, 1507 s
+   PASS  electrical   19 of 19 items passed, 1507 s
+   PASS  slack        63 of 63 items passed, 1515 s
+   PASS  corners      14 of 14 items passed, 1523 s
+   PASS  power        4 of 4 items passed, 1933 s
+   PASS  macros       15 of 15 items passed, 1960 s
+   PASS  gatesim      24 of 24 items passed, 2283 s
+   PASS  ir           2 of 2 items passed, 2400 s
+   PASS  exceptions   3 of 3 items passed, 3168 s
+   PASS  clocks       24 of 24 items passed, 3169 s
+   PASS  constrained  26 of 26 items passed, 3169 s
+   PASS  sdc          30 of 30 items passed, 3171 s
+   PASS  routing      6 of 6 items passed, 3380 s
+   PASS  mutants      2 of 2 items passed, 3923 s
+   PASS  drc          3 of 3 items passed, 4131 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS ime5: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   SIGNOFF PASS ime_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure of ``ime5``'s report equals run 42's but the simulator's run
+time. The worst setup check of the shift mode is the recovery of ``rst_n``
+at +198.3 ps, which the records of runs 40 and 42 had first given as the
+worst data setup (+446.8 ps). The mutant check again left the two survivors
+of run 38, the clock gate's test enable and the fill completion of
+``rtl/ime_req_out.sv``, line 87. The second is caught by ``make
+ime5-extra-bench``, which sign-off does not count. Every own check of both
+configurations passed: for release 1.1 the floorplan, final layout, clock,
+route gate, fast arcs, scan inputs, scan shift, four-state reset,
+equivalence, IR per pad macro group and the unit bench of the pad
+generator, and for ``ime5`` the same checks with the drop-in comparison, the
+unit bench at five units, the ring monitor and the fill-order bench.

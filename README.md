@@ -1,27 +1,5 @@
 # IME: inline memory encryption engine for one LPDDR5X channel
 
-**Release 1.1, SIGNOFF PASS**: release 1.1 is commit a1c8db4, the first
-functional ECO of the block, made on the routed layout of release 1.0. `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout of it (run 32)
-rebuilt the layout of release 1.0 byte for byte, ran the ECO stage on it,
-and ended in SIGNOFF PASS for the ECO's configuration
-(`signoff/ime_eco.toml`) in the func, shift and bist modes, with the frozen
-check passing and every own check passing. Release 1.0 (commit 382cc35, run
-26) still builds from the same checkout, and `make signoff-1.0` signs it off
-with `signoff/ime.toml`.
-
-**Derivative `ime5`, SIGNOFF PASS without the release bars**: `ime5` is the
-same block at five round units on an outline of its own (section
-"Derivative ime5"). Its whole sign-off of run 42 (`make ime5-signoff-run
-SIGNOFF_FLAGS=--record` on the layout of run 41) ended in SIGNOFF PASS for
-`signoff/ime5.toml` in the func, shift and bist modes, and every own check
-of `make signoff-ime5` passed on that layout. It is not released: no
-clean-checkout `make signoff SIGNOFF_FLAGS=--release` has been run for it,
-so release 2.0 is not declared and `ime5` is not signed off with the
-release bars. The layout scripts gained the derivative's settings after
-release 1.1. The layouts of releases 1.0 and 1.1 still rebuild byte for
-byte from them (run 43, a CI trial from a fresh clone).
-
 `ime` sits between the system fabric (north) and one x16 LPDDR5X-9600 channel
 controller (south) and XORs every 64-byte line with a pad. The pad of each
 16-byte block is AES-128, under one of six key slots, of a counter block
@@ -32,6 +10,27 @@ earlier needs no new AES pass. The block is implemented flat on ASAP7 at
 integration as a partition.
 
 ![Routed layout of release 1.0 (run 23, rebuilt by runs 26 and 32), on which release 1.1 adds one gate: pad macro rows north and south, the centre band between them, signal wires on M1 to M7 without the supply grid](doc/layout.png)
+
+**Release 2.0, SIGNOFF PASS**: release 2.0 adds the derivative `ime5`,
+the same block at five round units on an outline of its own (section
+"Derivative ime5"). It is commit 523186b, signed off by run 44: `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout rebuilt the layouts
+of releases 1.0 and 1.1 byte for byte and the layout of `ime5` byte for byte
+as run 41. It ended in SIGNOFF PASS with the release bars for both
+`signoff/ime_eco.toml` (release 1.1) and `signoff/ime5.toml`, in the func,
+shift and bist modes, and every own check of both passed. Later commits
+change only documents and the generator of the timing-model tables.
+
+**Release 1.1, SIGNOFF PASS**: release 1.1 is commit a1c8db4, the first
+functional ECO of the block, made on the routed layout of release 1.0. `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of it (run 32)
+rebuilt the layout of release 1.0 byte for byte, ran the ECO stage on it,
+and ended in SIGNOFF PASS for the ECO's configuration
+(`signoff/ime_eco.toml`) in the func, shift and bist modes, with the frozen
+check passing and every own check passing. Release 1.0 (commit 382cc35, run
+26) still builds from the same checkout, and `make signoff-1.0` signs it off
+with `signoff/ime.toml`. Run 44 signed off release 1.1 again beside
+`ime5`.
 
 ## Release 1.1
 
@@ -109,10 +108,13 @@ units. Each has a bad copy that must fail.
 The next table gives each target against the figure measured on `ime5`.
 Sign-off figures come from run 42, the whole sign-off of the layout of run
 41, which ended in SIGNOFF PASS (`runs/ime5_derivative.rst`, section 6).
+Run 44, the release run, rebuilt that layout byte for byte and gave the same
+figures, and every check passed again with the release bars (section 8 of
+that record).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 21 ps | 694 ps | +16.8 ps in func and bist, +446.8 ps in shift | run 42 sign-off slack |
+| Core clock, setup at SS, 5% OCV, 21 ps | 694 ps | +16.8 ps in func and bist, +198.3 ps in shift (recovery of `rst_n`; +446.8 ps on data) | run 42 sign-off slack |
 | Hold, 8 ps, every mode and corner | 0 ps slack | +7.2 ps at FF, +19.9 ps at SS | run 42 sign-off slack |
 | Port budgets, slew, capacitance, port buffers | every mode | met (run 40 missed the buffer of `n_req_valid`, given back in run 41) | run 42 sign-off constrained, electrical |
 | Write hit, read hit latency | 6, 3 cycles | 6, 3 | run 42 sign-off bench |
@@ -133,6 +135,8 @@ Sign-off figures come from run 42, the whole sign-off of the layout of run
 | Static IR drop per rail | 2.5% | VDD 1.40%, VSS 1.32%; every pad BIST pass and the worst four pad macros at most 1.45% | run 42 sign-off ir, `make ime5-ir-bist` |
 | Power at the workload | (none) | 85.7 mW, of which 45.5 mW SRAM | run 42 sign-off power |
 | LVS, DRC, equivalence, crossings, clocks, sdc, exceptions | pass | pass (LVS with the SRAMs as black boxes, DRC on 203 of 1,014 windows) | run 42 sign-off |
+
+![Routed layout of ime5 (run 41, rebuilt byte for byte by run 44): the pad macro rows of release 1.1 with the extra width at the east end, signal wires on M1 to M7 without the supply grid](doc/ime5_layout.png)
 
 ![Round units of ime5 at placement, one colour each, interleaved in one block at the west end of the centre band (run 39)](doc/ime5_ring.png)
 
@@ -205,8 +209,8 @@ the time each took on this machine at its pinned thread count.
 | Target | What it does | Threads | Time |
 |---|---|---|---|
 | `make ci` | the test command, which CI runs through `.ci/run` | 8 and 7 | about 48 min (run 43, a trial of commit 38a7189 from a fresh clone, with a sign-off run beside it) |
-| `make signoff` | the layouts of release 1.0 and `ime5` side by side from a clean checkout, the ECO stage, the whole sign-off of `signoff/ime_eco.toml` and then of `signoff/ime5.toml`, each followed by its own checks; fails unless both give SIGNOFF PASS and every check passes | 8 and 7 (layouts), `-j 4` (sign-off) | not run whole yet; about 2 h 10 min for release 1.1 (run 32) and 1 h 50 min for the sign-off of `ime5` (run 40) |
-| `make signoff-1.1`, `make signoff-ime5` | the same for one configuration alone | as above | as above |
+| `make signoff` | the layouts of release 1.0 and `ime5` side by side from a clean checkout, the ECO stage, the whole sign-off of `signoff/ime_eco.toml` and then of `signoff/ime5.toml`, each followed by its own checks; fails unless both give SIGNOFF PASS and every check passes | 8 and 7 (layouts), `-j 8` (sign-off, `SIGNOFF_WHOLE_JOBS=8`) | 3 h 39 min (run 44): layouts 13 min, release 1.1's sign-off 65 min and own checks 32 min, `ime5`'s sign-off 69 min and own checks 36 min |
+| `make signoff-1.1`, `make signoff-ime5` | the same for one configuration alone | as above | not run alone; the parts of run 44 above, plus that configuration's layout |
 | `make signoff-1.0` | the same for release 1.0 alone, with `signoff/ime.toml` | 8, `-j 6` | 1 h 51 min (run 26) |
 | `make eco-views` | hand-off views of both layouts (GDS, abstract LEF with its M7 read-back, Liberty and SPEF at SS and FF, netlist, SDC per mode, scan description), and the check that release 1.1's abstract equals release 1.0's | 4 | 5 min 19 s |
 | `make eco-bench-release` | the bench cases of release 1.1 on the RTL of release 1.0, which must fail | 4 | 1 min |
@@ -318,11 +322,6 @@ run 26 at 382cc35.
   the grid at squares of the strap width where sign-off feeds pin shapes.
 - Every figure that rests on the SRAM macros uses their abstract,
   typical-only views and is an estimate.
-- `ime5` is not signed off with the release bars. Its first whole sign-off
-  (run 40) failed the port buffer of `n_req_valid`, which run 41 gives
-  back, and run 42 passed on run 41's layout (`runs/ime5_derivative.rst`,
-  section 6), but no clean-checkout `make signoff` with the release bars has been run for
-  either configuration since release 1.1.
 - In the timing-model table of `ime5` the flat hold slack of the `apb_*`
   inputs reads n/a. The sign-off timing table keeps one worst path an
   endpoint, and in run 42 every endpoint that these inputs reach has a worse
