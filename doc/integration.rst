@@ -682,7 +682,10 @@ against 26.2%. With four pad macros of a BIST pass, or the worst four of any
 pad macros, at 3.5 mW each, the drop stays at most 1.45% on VDD and 1.35% on
 VSS (``make ime5-ir-bist`` on run 42). The hand-off views of the derivative are written by ``make
 ime5-views`` to ``build/ime5/views/``, with the same names and checks as
-release 1.1's (section 6).
+release 1.1's (section 6). On the layout of run 44 the abstract, the models,
+the constraints and the scan description came out equal to those written
+from run 41's layout, and the M7 read-back, the scan description check and
+the comparison of the bist and func models passed.
 
 The timing models of the derivative are set beside its flat sign-off timing
 in the following tables, which ``make ime5-timing-model-table`` writes in the

@@ -213,6 +213,7 @@ the time each took on this machine at its pinned thread count.
 | `make signoff-1.1`, `make signoff-ime5` | the same for one configuration alone | as above | not run alone; the parts of run 44 above, plus that configuration's layout |
 | `make signoff-1.0` | the same for release 1.0 alone, with `signoff/ime.toml` | 8, `-j 6` | 1 h 51 min (run 26) |
 | `make eco-views` | hand-off views of both layouts (GDS, abstract LEF with its M7 read-back, Liberty and SPEF at SS and FF, netlist, SDC per mode, scan description), and the check that release 1.1's abstract equals release 1.0's | 4 | 5 min 19 s |
+| `make ime5-views` | the same views of `ime5` in `build/ime5/views/`, with the M7 read-back and the comparison of the bist and func models | 4 | 2 min 49 s (after run 44) |
 | `make eco-bench-release` | the bench cases of release 1.1 on the RTL of release 1.0, which must fail | 4 | 1 min |
 | `make model` | reference model tests and the Murphi models, outside CI | 4 | 8 min |
 | `make picture`, `make eco-picture` | placed and routed pictures, and the ECO's region, in `doc/` | 1 | 1 min each |
