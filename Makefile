@@ -301,7 +301,9 @@ early: $(BUILD)/3_3_detail_place.odb
 # signs off every released configuration: release 1.1, the ECO on the
 # layout of release 1.0, and the five-unit derivative ime5. make
 # signoff-1.0, signoff-1.1 and signoff-ime5 sign off one alone.
-SIGNOFF_WHOLE_JOBS ?= 4
+# Eight jobs take about 20 GB, which the 47 GB of a 15-core host allows for
+# one sign-off at a time.
+SIGNOFF_WHOLE_JOBS ?= 8
 SIGNOFF_FLAGS      ?=
 SIGNOFF_ECO_CONFIG := signoff/ime_eco.toml
 OWN_CHECKS     := check-floorplan check-final check-clock check-route check-fast-arcs check-scan-inputs scan-sim x-check \

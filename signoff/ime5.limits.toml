@@ -138,6 +138,9 @@ max    = 6
 # Outline
 # ------------------------------------------------------------------------------
 
-# The outline is fixed by the first synthesis of the five-unit sources at 62%
-# starting utilization and 1.5:1. Its die area is a goal of the sign-off
-# configuration until it joins these limits.
+# Fixed by the first synthesis of the five-unit sources at 62% starting
+# utilization and 1.5:1, with release 1.1's pins and pad macro positions.
+# Die 385.290 x 257.580 um around a core of 383.130 x 255.420 um
+[[goal]]
+figure = "die_area_um2"
+max    = 99243

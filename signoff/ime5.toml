@@ -30,10 +30,14 @@ figure = "bench_miss_pad_blocks_per_cycle_during_write_hold"
 min    = 0.495
 
 # ------------------------------------------------------------------------------
-# Outline, fixed by the first synthesis: 62% starting utilization, 1.5:1
+# Power of revision 2.1
 # ------------------------------------------------------------------------------
 
-# Die 385.290 x 257.580 um around a core of 383.130 x 255.420 um
+# Release 2.0 drew 85.70 mW at the sustained workload, of which 45.52 mW are
+# the SRAM macros (39.60 mW of specified figures, the rest the kit's leakage
+# and output switching). The standard cells' 40.19 mW less 10% is 36.17 mW,
+# and 45.52 + 36.17 rounds down to 81.6 mW. Workload, activity, corner and
+# macro figures are those of release 2.0.
 [[goal]]
-figure = "die_area_um2"
-max    = 99243
+figure = "power_mw"
+max    = 81.6

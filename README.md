@@ -209,7 +209,7 @@ the time each took on this machine at its pinned thread count.
 | Target | What it does | Threads | Time |
 |---|---|---|---|
 | `make ci` | the test command, which CI runs through `.ci/run` | 8 and 7 | about 48 min (run 43, a trial of commit 38a7189 from a fresh clone, with a sign-off run beside it) |
-| `make signoff` | the layouts of release 1.0 and `ime5` side by side from a clean checkout, the ECO stage, the whole sign-off of `signoff/ime_eco.toml` and then of `signoff/ime5.toml`, each followed by its own checks; fails unless both give SIGNOFF PASS and every check passes | 8 and 7 (layouts), `-j 8` (sign-off, `SIGNOFF_WHOLE_JOBS=8`) | 3 h 39 min (run 44): layouts 13 min, release 1.1's sign-off 65 min and own checks 32 min, `ime5`'s sign-off 69 min and own checks 36 min |
+| `make signoff` | the layouts of release 1.0 and `ime5` side by side from a clean checkout, the ECO stage, the whole sign-off of `signoff/ime_eco.toml` and then of `signoff/ime5.toml`, each followed by its own checks; fails unless both give SIGNOFF PASS and every check passes | 8 and 7 (layouts), `-j 8` (sign-off, `SIGNOFF_WHOLE_JOBS`, default 8) | 3 h 39 min (run 44): layouts 13 min, release 1.1's sign-off 65 min and own checks 32 min, `ime5`'s sign-off 69 min and own checks 36 min |
 | `make signoff-1.1`, `make signoff-ime5` | the same for one configuration alone | as above | not run alone; the parts of run 44 above, plus that configuration's layout |
 | `make signoff-1.0` | the same for release 1.0 alone, with `signoff/ime.toml` | 8, `-j 6` | 1 h 51 min (run 26) |
 | `make eco-views` | hand-off views of both layouts (GDS, abstract LEF with its M7 read-back, Liberty and SPEF at SS and FF, netlist, SDC per mode, scan description), and the check that release 1.1's abstract equals release 1.0's | 4 | 5 min 19 s |
