@@ -204,6 +204,47 @@ block is built with ``ROUND_UNITS`` = 2, which gives 0.2 pad blocks per cycle
 on misses (0.5 at 5 units). A read miss sends its request south at once, and
 its data leaves north once both the data and its four pad blocks have arrived.
 
+2.6 South requests
+------------------
+
+Every request passes through the south request queue on its way from the
+lookup to the ``s_req`` output register. The queue has 8 entries (0 to 7),
+which are used in turn. The request accepted k-th on ``n_req`` since the core
+reset, counting from 0, is written into entry k mod 8 and stays there for at
+least one cycle. Only the core reset clears this count, and it runs on across
+BIST runs and key rotations. The entries are numbered here because a fault in
+one entry reaches the ports only through every eighth request. A read miss can
+wait in the queue while fills complete, its own included, and its data at the
+ports is still that of 3.2.
+
+The lookup issues no request while more than 4 requests wait in the queue.
+With ``s_req_ready`` held low, the engine therefore accepts and holds the
+requests given in the following table, after which ``n_req_ready`` stays low
+for as long as ``s_req_ready`` is low. The figures hold when the fabric offers
+enough requests and none of the waits of 2.2 stops the lookup first. Requests
+in the queue count towards the line limits of 2.2.
+
+==============================  ========  ==================================================
+Held with ``s_req_ready`` low   Requests  Note
+==============================  ========  ==================================================
+``s_req`` output register       1         presented with ``s_req_valid`` high
+south request queue             5 to 7    7 when the lookup takes a request in every cycle
+north request registers         4
+total accepted on ``n_req``     10 to 12
+==============================  ========  ==================================================
+
+For example, in an idle engine with ``s_req_ready`` low and a request offered
+at every edge that the lookup takes at once (plaintext reads or hits), the
+first request is accepted at edge 0 and ``s_req_valid`` is first high at edge
+5. Requests are accepted at edges 0 to 11, and ``n_req_ready`` is low from
+edge 12 on. With one request offered every second or third cycle, 11 or 10
+are accepted.
+
+A write's beats do not wait for its request to be taken on ``s_req`` (2.2), but
+they start only after its lookup. With ``s_req_ready`` low, beats can therefore
+be taken on ``s_wdata`` for at most the 8 write requests held in the output
+register and the queue, 32 beats in all.
+
 3 Encryption
 ============
 

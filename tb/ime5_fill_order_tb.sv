@@ -484,9 +484,10 @@ module ime5_fill_order_tb;
     end
   endtask
 
-  // The engine's south queue takes every request in order, so the request
-  // count since reset gives the queue entry of the next one. Plaintext reads
-  // move the held read to the wanted entry.
+  // Requests take the 8 entries of the south request queue in turn from the
+  // core reset (IME Inline Memory Encryption: Interface, section 2.6), so the
+  // request count gives the entry of the next one. Plaintext reads move the
+  // held read to the wanted entry.
   function automatic void align(int entry, int ahead);
     while ((issued + ahead) % QUEUE_DEPTH != entry) begin
       void'(issue_read(next_plaintext()));
