@@ -10,7 +10,7 @@ POWER_SOURCES ?= signoff/ime_power.toml
 POWER_LIMITS  ?= signoff/ime.limits.toml
 
 .PHONY: power-views power-views-bad power-ir bump-sources bump-sources-bad ir-map ir-bist ir-bist-table \
-        ir-bist-bad ir-bist-map
+        ir-bist-bad ir-bist-map power-table power-table-bad
 
 # -----------------------------------------------------------------------------
 # SRAM views for power
@@ -133,3 +133,49 @@ ir-bist-map:
 	    --sources $(POWER_SOURCES) --supply $(POWER_SUPPLY) --fill-macros --pixels 1000 \
 	    --caption "Worst group, pad macros $$macros at $(IR_BIST_ACTIVE_MW) mW each, layout of run $(LAYOUT_RUN) (make ir-bist-map)." \
 	    --output doc/ir_bist_map.png
+
+# -----------------------------------------------------------------------------
+# Power by component and by unit
+# -----------------------------------------------------------------------------
+
+# The table reads a finished sign-off folder and names its run:
+# make power-table POWER_TABLE_RUN="run NN".
+POWER_TABLE_SIGNOFF ?= build/signoff/ime5
+POWER_TABLE_LIMITS  ?= signoff/ime5.limits.toml
+POWER_TABLE_RUN     ?=
+POWER_TABLE_OUT     ?= doc/tables/ime5/power.rst
+POWER_TABLE_ARGS     = --limits $(POWER_TABLE_LIMITS) --run "$(POWER_TABLE_RUN)"
+
+power-table:
+	@test -n "$(POWER_TABLE_RUN)" || { echo "power-table: FAIL, give POWER_TABLE_RUN=\"run NN\""; exit 1; }
+	python3 scripts/power_table.py --signoff $(POWER_TABLE_SIGNOFF) $(POWER_TABLE_ARGS) --output $(POWER_TABLE_OUT)
+
+# Two damaged copies of the folder must be refused: one lacks the row of a
+# repair buffer, which is well under the 0.01 mW that the total allows, and
+# one has a total power that is not a number. The unchanged files are
+# links to the original.
+POWER_TABLE_BAD := $(POWER_BUILD)/power_table_bad
+
+power-table-bad: POWER_TABLE_RUN = bad copy
+power-table-bad:
+	@for file in report.json power/instances.tsv power/clocks.log layout/final.v; do \
+	    test -s $(POWER_TABLE_SIGNOFF)/$$file || { echo "$@: FAIL, $(POWER_TABLE_SIGNOFF)/$$file is missing"; exit 1; }; \
+	done
+	rm -rf $(POWER_TABLE_BAD)
+	for case in missing unread; do \
+	    mkdir -p $(POWER_TABLE_BAD)/$$case/power $(POWER_TABLE_BAD)/$$case/layout || exit 1; \
+	    for file in report.json power/clocks.log layout/final.v; do \
+	        ln -s $(abspath $(POWER_TABLE_SIGNOFF))/$$file $(POWER_TABLE_BAD)/$$case/$$file || exit 1; \
+	    done; \
+	done
+	awk -F'\t' '!done && $$1 ~ /^rebuffer/ { done = 1; next } 1' $(POWER_TABLE_SIGNOFF)/power/instances.tsv \
+	    > $(POWER_TABLE_BAD)/missing/power/instances.tsv
+	awk 'BEGIN { FS = OFS = "\t" } !done && $$1 ~ /^u_regs\./ { $$6 = "n/a"; done = 1 } 1' \
+	    $(POWER_TABLE_SIGNOFF)/power/instances.tsv > $(POWER_TABLE_BAD)/unread/power/instances.tsv
+	! python3 scripts/power_table.py --signoff $(POWER_TABLE_BAD)/missing $(POWER_TABLE_ARGS) \
+	    --output $(POWER_TABLE_BAD)/missing.rst > $(POWER_TABLE_BAD)/missing.log 2>&1
+	grep -q "have no row in instances.tsv, such as rebuffer" $(POWER_TABLE_BAD)/missing.log
+	! python3 scripts/power_table.py --signoff $(POWER_TABLE_BAD)/unread $(POWER_TABLE_ARGS) \
+	    --output $(POWER_TABLE_BAD)/unread.rst > $(POWER_TABLE_BAD)/unread.log 2>&1
+	grep -q "instances.tsv line [0-9]* is not read: u_regs\." $(POWER_TABLE_BAD)/unread.log
+	@echo "power-table-bad: PASS, the missing instance row and the value that is not a number were caught"
