@@ -38,6 +38,12 @@ set_keep_hierarchy -all -across
 # Design
 # ------------------------------------------------------------------------------
 
+# A derivative may add clock gating by a script of its own, which names the
+# banks that keep their multiplexers.
+if {[info exists env(SYNTH_GATING)] && $env(SYNTH_GATING) ne ""} {
+    source $env(SYNTH_GATING)
+}
+
 read_rtl -top ime $sources
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 

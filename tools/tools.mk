@@ -12,7 +12,10 @@ EQUIV_THREADS ?= 8
 
 # Words: output folder, then the sources. The libraries and the SDC come from
 # CELL_LIBS, MACRO_LIBS and SYNTH_SDC in the environment.
-SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
+SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_GATING=$(SYNTH_GATING) gatesyn tools/synth.tcl
+
+# Inferred clock gating, for the derivative that sets it
+SYNTH_GATING ?=
 
 # The flat word-level reference of the RTL for equivalence, without the
 # ports in EQUIV_DROPPED_PORTS.
