@@ -85,7 +85,7 @@ $(BUILD)/stamps/%.sha: $$(INPUTS_$$*) FORCE
 # Synthesis
 # ------------------------------------------------------------------------------
 
-INPUTS_synth = $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(CELL_LIBS)
+INPUTS_synth = $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(CELL_LIBS) $(SYNTH_GATING)
 
 $(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sha
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -180,6 +180,61 @@ $(BUILD)/reports/ring_hops.txt: $(BUILD)/3_3_detail_place.odb flow/ring_hops.tcl
 	cat $@
 
 ring-hops: $(BUILD)/reports/ring_hops.txt
+
+# The same after the tree and after routing, with propagated clocks
+$(BUILD)/reports/ring_hops_cts.txt: RING_STAGE_DB = $(BUILD)/4_2_cts_repair.odb
+$(BUILD)/reports/ring_hops_cts.txt: RING_STAGE = tree
+$(BUILD)/reports/ring_hops_routed.txt: RING_STAGE_DB = $(BUILD)/final.odb
+$(BUILD)/reports/ring_hops_routed.txt: RING_STAGE = routed
+
+$(BUILD)/reports/ring_hops_%.txt: $$(RING_STAGE_DB) flow/ring_hops.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	cd $(BUILD) && RING_DB=$(CURDIR)/$(RING_STAGE_DB) RING_STAGE=$(RING_STAGE) $(LAYOUT) $(CURDIR)/flow/ring_hops.tcl \
+	    > $(CURDIR)/$(BUILD)/logs/ring_hops_$*.log 2>&1 || { tail -20 $(CURDIR)/$(BUILD)/logs/ring_hops_$*.log; exit 1; }
+	grep "^ring_hops:" $(BUILD)/logs/ring_hops_$*.log > $@
+	cat $@
+
+ring-hops-clocked: $(BUILD)/reports/ring_hops_cts.txt $(BUILD)/reports/ring_hops_routed.txt
+
+# Buffers on the scan paths from flop to flop in the final layout, which hold
+# repair adds where gated and free branches of the tree differ
+$(BUILD)/reports/scan_hold_buffers.txt: $(BUILD)/final.odb flow/scan_hold_buffers.tcl
+	@mkdir -p $(@D)
+	cd $(BUILD) && SCAN_HOLD_DB=$(CURDIR)/$(BUILD)/final.odb $(LAYOUT) $(CURDIR)/flow/scan_hold_buffers.tcl \
+	    > $(CURDIR)/$(BUILD)/logs/scan_hold_buffers.log 2>&1 || { tail -20 $(CURDIR)/$(BUILD)/logs/scan_hold_buffers.log; exit 1; }
+	grep "^scan_hold_buffers:" $(BUILD)/logs/scan_hold_buffers.log > $@
+	cat $@
+
+scan-hold-buffers: $(BUILD)/reports/scan_hold_buffers.txt
+
+# Slack at each clock gate's enable, placed and after the tree, with the
+# worst slack of the north and south inputs. Fails if a gate that synthesis
+# inferred takes its enable from a port.
+$(BUILD)/reports/gate_enables_place.txt: GATE_DB = $(BUILD)/3_3_detail_place.odb
+$(BUILD)/reports/gate_enables_place.txt: GATE_TREE = 0
+$(BUILD)/reports/gate_enables_cts.txt: GATE_DB = $(BUILD)/4_2_cts_repair.odb
+$(BUILD)/reports/gate_enables_cts.txt: GATE_TREE = 1
+
+$(BUILD)/reports/gate_enables_%.txt: $$(GATE_DB) flow/gate_enables.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D) $(BUILD)/logs
+	cd $(BUILD) && GATE_DB=$(CURDIR)/$(GATE_DB) GATE_TREE_BUILT=$(GATE_TREE) $(LAYOUT) $(CURDIR)/flow/gate_enables.tcl \
+	    > $(CURDIR)/$(BUILD)/logs/gate_enables_$*.log 2>&1 || { tail -20 $(CURDIR)/$(BUILD)/logs/gate_enables_$*.log; exit 1; }
+	grep "^gate_enables:" $(BUILD)/logs/gate_enables_$*.log > $@
+	tail -4 $@
+
+gate-enables: $(BUILD)/reports/gate_enables_place.txt $(BUILD)/reports/gate_enables_cts.txt
+
+# The same check on a copy of the placed database in which one inferred
+# gate's enable is tied to n_req_valid: it must fail.
+gate-enables-bad: $(BUILD)/3_3_detail_place.odb flow/gate_enables.tcl flow/gate_enables_bad.tcl
+	@mkdir -p $(BUILD)/logs
+	cd $(BUILD) && BAD_DB=$(CURDIR)/$(BUILD)/3_3_detail_place.odb $(LAYOUT) $(CURDIR)/flow/gate_enables_bad.tcl \
+	    > $(CURDIR)/$(BUILD)/logs/gate_enables_bad_db.log 2>&1
+	cd $(BUILD) && if GATE_DB=$(CURDIR)/$(BUILD)/gate_enables_bad.odb GATE_TREE_BUILT=0 \
+	    $(LAYOUT) $(CURDIR)/flow/gate_enables.tcl > $(CURDIR)/$(BUILD)/logs/gate_enables_bad.log 2>&1; then \
+	    echo "gate-enables-bad: the check passed a gate fed from a port"; exit 1; fi
+	grep "inferred gates take their enable from a port" $(BUILD)/logs/gate_enables_bad.log
+	rm -f $(BUILD)/gate_enables_bad.odb
 
 LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
        $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -346,47 +401,41 @@ signoff-1.0:
 signoff-ime5:
 	$(call run_steps,signoff-ime5,ime5-gds ime5-signoff-run $(IME5_OWN_CHECKS))
 
-# The test command of the README: every step must pass, in this order. The
-# layouts of release 1.0 and ime5 are built side by side, at eight and seven
-# threads.
+# The test command of the README: every step must pass. The sources come
+# first, since several streams copy from them. The benches then run beside
+# the layouts of release 1.0 and ime5 (eight and seven threads), and once
+# both layouts are done the checks of the releases and of ime5 run side by
+# side. Within a stream the steps run in order.
+CI_BENCHES := bench eco-bench pad-gen-bench pad-gen-bench-bad
+CI_BENCHES_IME5 := ime5-bench ime5-pad-gen-bench ime5-pad-gen-bench-bad ime5-ring-check ime5-ring-check-bad \
+                   ime5-extra-bench ime5-extra-bench-bad
+CI_CHECKS := timing-place check-floorplan check-route check-final check-clock check-fast-arcs check-scan-inputs gds \
+             scan-sim x-check early eqcheck eco-layout eco-check-route eco-eqcheck
+CI_CHECKS_IME5 := ime5-timing-place ime5-ring-hops ime5-gate-enables ime5-gate-enables-bad ime5-check-floorplan \
+                  ime5-check-route ime5-check-final ime5-check-dropin ime5-check-dropin-bad ime5-scan-sim ime5-early \
+                  ime5-eqcheck
+
+.PHONY: ci-stream-benches ci-stream-benches-ime5 ci-stream-layouts ci-stream-checks ci-stream-checks-ime5
+
 ci:
-	$(MAKE) bench
-	$(MAKE) eco-bench
-	$(MAKE) ime5-bench
-	$(MAKE) pad-gen-bench
-	$(MAKE) pad-gen-bench-bad
-	$(MAKE) ime5-pad-gen-bench
-	$(MAKE) ime5-pad-gen-bench-bad
-	$(MAKE) ime5-ring-check
-	$(MAKE) ime5-ring-check-bad
-	$(MAKE) ime5-extra-bench
-	$(MAKE) ime5-extra-bench-bad
+	$(MAKE) eco-sources ime5-sources power-views
+	$(MAKE) -j 3 ci-stream-benches ci-stream-benches-ime5 ci-stream-layouts
+	$(MAKE) -j 2 ci-stream-checks ci-stream-checks-ime5
+
+ci-stream-benches:
+	set -e; for step in $(CI_BENCHES); do $(MAKE) $$step; done
+
+ci-stream-benches-ime5:
+	set -e; for step in $(CI_BENCHES_IME5); do $(MAKE) $$step; done
+
+ci-stream-layouts:
 	$(MAKE) -j 2 final ime5-final
-	$(MAKE) timing-place
-	$(MAKE) check-floorplan
-	$(MAKE) check-route
-	$(MAKE) check-final
-	$(MAKE) check-clock
-	$(MAKE) check-fast-arcs
-	$(MAKE) check-scan-inputs
-	$(MAKE) gds
-	$(MAKE) scan-sim
-	$(MAKE) x-check
-	$(MAKE) early
-	$(MAKE) eqcheck
-	$(MAKE) eco-layout
-	$(MAKE) eco-check-route
-	$(MAKE) eco-eqcheck
-	$(MAKE) ime5-timing-place
-	$(MAKE) ime5-ring-hops
-	$(MAKE) ime5-check-floorplan
-	$(MAKE) ime5-check-route
-	$(MAKE) ime5-check-final
-	$(MAKE) ime5-check-dropin
-	$(MAKE) ime5-check-dropin-bad
-	$(MAKE) ime5-scan-sim
-	$(MAKE) ime5-early
-	$(MAKE) ime5-eqcheck
+
+ci-stream-checks:
+	set -e; for step in $(CI_CHECKS); do $(MAKE) $$step; done
+
+ci-stream-checks-ime5:
+	set -e; for step in $(CI_CHECKS_IME5); do $(MAKE) $$step; done
 
 # ------------------------------------------------------------------------------
 # Models

@@ -129,6 +129,15 @@ if {$worst_miss > $max_skew} {
     error "cts: an SRAM clock pin is more than $max_skew ps off its planned offset"
 }
 
+# Largest register insertion of clk at the slow corner (mean of the early
+# and late arrival), which the specification holds to 400 ps. check-clock
+# judges the final layout.
+set insertion 0.0
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set insertion [expr {max($insertion, [clock_arrival $pin slow])}]
+}
+puts [format "cts: clk largest insertion at the slow corner %.1f ps" $insertion]
+
 report_clock_skew -digits 1
 report_clock_latency -digits 1
 

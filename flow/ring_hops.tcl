@@ -5,11 +5,25 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $::env(RING_DB)
+
+# After the tree the clocks are propagated, and a routed database is
+# extracted.
+set ring_stage placed
+if {[info exists ::env(RING_STAGE)]} {
+    set ring_stage $::env(RING_STAGE)
+}
+if {$ring_stage ne "placed"} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FUNC)
 source $platform_dir/setRC.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-estimate_parasitics -placement
+if {$ring_stage eq "routed"} {
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------------------
 # Registers of each unit
@@ -40,6 +54,6 @@ foreach unit $units {
         error "ring_hops: no path from unit $unit to unit $next"
     }
     set path [lindex $paths 0]
-    puts [format "ring_hops: unit %d to unit %d  slack %7.1f ps  end %s" $unit $next \
+    puts [format "ring_hops: %s unit %d to unit %d  slack %7.1f ps  end %s" $ring_stage $unit $next \
         [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 }

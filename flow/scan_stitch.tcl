@@ -118,6 +118,58 @@ dict for {clock insts} $flops {
 }
 
 # ------------------------------------------------------------------------------
+# Gate groups
+# ------------------------------------------------------------------------------
+
+# Where synthesis inferred clock gates (their test enable is still tied
+# low), the flops behind one gate follow each other in a chain, placed at
+# the mean height of the group within its strip. Neighbours on a chain then
+# share a branch of the tree, and fewer scan paths need hold buffers.
+proc gate_of {inst} {
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] getName]
+    }
+    return ""
+}
+
+proc group_by_gate {strip} {
+    set sum {}
+    set count {}
+    foreach entry $strip {
+        set gate [gate_of [lindex $entry 0]]
+        if {$gate ne ""} {
+            dict incr count $gate
+            dict incr sum $gate [lindex $entry 2]
+        }
+    }
+    set keyed {}
+    foreach entry $strip {
+        set gate [gate_of [lindex $entry 0]]
+        if {$gate eq ""} {
+            lappend keyed [list [lindex $entry 2] "" {*}$entry]
+        } else {
+            lappend keyed [list [expr {[dict get $sum $gate] / [dict get $count $gate]}] $gate {*}$entry]
+        }
+    }
+    set keyed [lsort -integer -index 4 $keyed]
+    set keyed [lsort -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    lmap entry $keyed { lrange $entry 2 end }
+}
+
+set gated_layout 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set driver [driver_of [[$inst findITerm SE] getNet]]
+        if {$driver ne "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+            set gated_layout 1
+            break
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Chains by location
 # ------------------------------------------------------------------------------
 
@@ -146,6 +198,9 @@ foreach clock $clocks {
         set first [expr {$s * $total / $strips}]
         set last  [expr {($s + 1) * $total / $strips - 1}]
         set strip [lsort -integer -index 2 [lrange $by_x $first $last]]
+        if {$gated_layout} {
+            set strip [group_by_gate $strip]
+        }
         if {$s & 1} { set strip [lreverse $strip] }
         set order [lmap entry $strip { lindex $entry 0 }]
 
@@ -193,16 +248,31 @@ proc buffered_root {net} {
     return $net
 }
 
+# Gates that synthesis inferred have their test enable tied low. They join
+# the RTL's scan enable, so that every gate is open during shift.
 set enable_nets {}
+set tied_gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
-        dict set enable_nets [buffered_root [[$inst findITerm SE] getNet]] 1
+        set test_pin [$inst findITerm SE]
+        set driver [driver_of [$test_pin getNet]]
+        if {$driver ne "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+            lappend tied_gates $test_pin
+            continue
+        }
+        dict set enable_nets [buffered_root [$test_pin getNet]] 1
     }
 }
 if {[dict size $enable_nets] != 1} {
     error "scan_stitch: the clock gates have [dict size $enable_nets] scan enable sources, not one"
 }
 set scan_enable [lindex [dict keys $enable_nets] 0]
+
+foreach test_pin $tied_gates {
+    $test_pin disconnect
+    $test_pin connect $scan_enable
+}
+puts "scan_stitch: [llength $tied_gates] inferred clock gates joined to the scan enable"
 
 # ------------------------------------------------------------------------------
 # Stitching

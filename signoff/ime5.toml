@@ -9,10 +9,14 @@ design  = "design_ime5.json"
 # Files of the flow
 # ------------------------------------------------------------------------------
 
+# A trial layout in another build folder is judged with -D layout=FOLDER.
+[vars]
+layout = "build/ime5/flow"
+
 [files]
-synth = "build/ime5/flow/1_synth.v"
-def   = "build/ime5/flow/final.def"
-gds   = "build/ime5/flow/final.gds"
+synth = "$layout/1_synth.v"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ------------------------------------------------------------------------------
 # Miss streams at five units
