@@ -67,4 +67,8 @@ foreach pattern $keep_plain {
     }
 }
 
+if {[dict exists $settings spare_cluster]} {
+    source [file join [file dirname [info script]] spare_cells.tcl]
+}
+
 write_db $build_dir/2_5_scan_swap.odb
