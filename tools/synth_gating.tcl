@@ -20,7 +20,21 @@ set port_fed_banks {
     u_apb_bridge/held_*
 }
 
+# Banks loaded from an SRAM's read data in the cycle of the read keep their
+# multiplexers too: the BIST fail flags and addresses of every wrapper, and
+# the pad response registers. The read leaves no time for a gate's enable
+# setup (run 47: -34.4 ps at a fail flag's gate, -7.6 ps at the pad
+# response).
+set sram_read_banks {
+    u_pad_store/g_macro*u_sram/bist_fail*
+    u_tag_store/g_macro*u_sram/bist_fail*
+    u_read_path/g_buffer*u_sram/bist_fail*
+    u_write_path/g_buffer*u_sram/bist_fail*
+    u_pad_store/p_rsp_pad*
+    u_pad_store/w_rsp_pad*
+}
+
 # Banks of fewer than 8 bits stay ungated, since a gate draws about as much
 # as the clock pins of a few flops. Up to 32 flops hang on one gate, the load
 # of a leaf buffer of the tree, so the gate takes a leaf buffer's place.
-set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8 -max_bits 32 -except $port_fed_banks
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8 -max_bits 32 -except [concat $port_fed_banks $sram_read_banks]
