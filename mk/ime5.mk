@@ -149,3 +149,19 @@ ime5-spare-cell-table:
 	  echo "#"; \
 	  cat $(IME5_SPARE_REPORT); } > $(IME5_SPARE_TABLE).new
 	mv $(IME5_SPARE_TABLE).new $(IME5_SPARE_TABLE)
+
+# -----------------------------------------------------------------------------
+# Clock gate table
+# -----------------------------------------------------------------------------
+
+# Banks behind the gates that synthesis inferred, with the registers their
+# enables come from, read from the final netlist: make ime5-clock-gate-table
+# LAYOUT_RUN=NN. It fails if an enable reads a port.
+IME5_CLOCK_GATE_TABLE := doc/tables/ime5/clock_gates.rst
+
+.PHONY: ime5-clock-gate-table
+
+ime5-clock-gate-table:
+	$(call need_run,LAYOUT_RUN)
+	python3 scripts/clock_gate_table.py --netlist $(IME5_FLOW)/final.v --run "layout run $(LAYOUT_RUN)" \
+	    --output $(IME5_CLOCK_GATE_TABLE)
