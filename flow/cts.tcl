@@ -59,13 +59,29 @@ puts "cts: [dict size $sram_gates] SRAM clock gates"
 # Clock trees
 # ------------------------------------------------------------------------------
 
+# A bank behind a gate that synthesis inferred can span 100 um. The builder
+# may copy those gates, so that each copy sits by a cluster of the bank and
+# drives it without a tree of its own (run 48: insertion 440.1 ps
+# without copies, 396.4 ps with them).
+set inferred_gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match *clockgate* [$inst getName]]} {
+        incr inferred_gates
+    }
+}
+set gate_copies {}
+if {$inferred_gates > 0} {
+    set gate_copies -clone_clock_gates
+}
+puts "cts: $inferred_gates inferred clock gates"
+
 # The SRAM gates stay sinks of the register tree, where the builder balances
 # each gated branch against the free ones and clocks the macro pins early by
 # the insertion delay of their views.
 clock_tree_synthesis \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -root_buf BUFx16f_ASAP7_75t_L \
-    -max_skew $max_skew
+    -max_skew $max_skew {*}$gate_copies
 
 estimate_parasitics -placement
 
