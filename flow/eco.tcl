@@ -64,6 +64,166 @@ proc record_nets {block} {
 # better than the sign-off extraction (run 17), so setup is repaired to 12 ps.
 set before [record_nets $block]
 
+# ------------------------------------------------------------------------------
+# Clock balance
+# ------------------------------------------------------------------------------
+
+# Behind the gates that synthesis inferred, the routed tree clocks its
+# registers over 46.5 ps at the slow corner and strays 25.4 ps from the 40 ps
+# SRAM offset (run 48), where the specification allows 40 ps and 20 ps. The
+# wires are left as routed, and the clock cells that drive the leaves take
+# another threshold voltage of the same footprint instead: a leaf whose
+# registers come too early gets a slower cell, one that comes too late a
+# faster one, and so does the gate of a macro clocked off its offset. Each
+# round is timed again on the extracted wires. Layouts without inferred gates
+# are left as they are.
+set balance_skew    36.0
+set balance_offset  40.0
+set balance_band    12.0
+set balance_rounds  6
+
+proc clock_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "eco: no rising clk arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# The next threshold voltage of a cell, slower or faster, or "" at the end
+proc threshold_step {master direction} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} {
+        return ""
+    }
+    set order {R L SL}
+    set index [expr {[lsearch $order $vt] + ($direction eq "faster" ? 1 : -1)}]
+    if {$index < 0 || $index >= [llength $order]} {
+        return ""
+    }
+    return $stem[lindex $order $index]
+}
+
+# The next size of a clock cell, smaller when slower, or "" at the end
+proc size_step {master direction} {
+    foreach sizes {{BUFx2 BUFx4 BUFx8 BUFx12} {ICGx2 ICGx2p67DC ICGx3 ICGx4DC ICGx4 ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC}} {
+        if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_.*)$} $master -> size suffix]} {
+            return ""
+        }
+        set index [lsearch $sizes $size]
+        if {$index < 0} continue
+        set index [expr {$index + ($direction eq "faster" ? 1 : -1)}]
+        if {$index < 0 || $index >= [llength $sizes]} {
+            return ""
+        }
+        return [lindex $sizes $index]$suffix
+    }
+    return ""
+}
+
+# A leaf's driver first takes the next threshold voltage, and the next size
+# once it has none left. A new size changes the footprint, so the detailed
+# placement and the router below take care of it. A driver with no step left
+# passes the step to the cell that drives it.
+proc step_driver {net direction {levels 2}} {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        return 0
+    }
+    set cell [$driver instance]
+    set master [get_property $cell ref_name]
+    set next [threshold_step $master $direction]
+    if {$next eq "" || [get_lib_cells */$next] eq ""} {
+        set next [size_step $master $direction]
+    }
+    if {$next ne "" && [get_lib_cells */$next] ne ""} {
+        replace_cell $cell $next
+        return 1
+    }
+    if {$levels <= 1} {
+        return 0
+    }
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $input name] in {A CLK}} {
+            return [step_driver [get_nets -of_objects $input] $direction [expr {$levels - 1}]]
+        }
+    }
+    return 0
+}
+
+set inferred_gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match *clockgate* [$inst getName]]} {
+        incr inferred_gates
+    }
+}
+
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            lappend sram_clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+}
+
+for {set round 1} {$inferred_gates > 0 && $round <= $balance_rounds} {incr round} {
+    set leaf_nets {}
+    set leaf_arrivals {}
+    set arrivals {}
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+        set master [get_property [$pin instance] ref_name]
+        if {[string match ICG* $master] || [string match fake* $master]} continue
+        set arrival [clock_arrival $pin]
+        set net [get_nets -of_objects $pin]
+        dict set leaf_nets [get_full_name $net] $net
+        dict lappend leaf_arrivals [get_full_name $net] $arrival
+        lappend arrivals $arrival
+    }
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest   [tcl::mathfunc::max {*}$arrivals]
+    set mean     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set offsets  [lmap pin $sram_clock_pins { expr {$mean - [clock_arrival $pin]} }]
+    puts [format "eco: balance round %d, clk registers %.1f to %.1f ps, SRAM offsets %.1f to %.1f ps" $round \
+        $earliest $latest [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+
+    # The window keeps the later end, so the largest insertion does not grow.
+    set high [expr {$latest - 3.0}]
+    set low  [expr {$high - $balance_skew}]
+    set slower 0
+    set faster 0
+    dict for {name times} $leaf_arrivals {
+        if {[tcl::mathfunc::max {*}$times] > $high} {
+            incr faster [step_driver [dict get $leaf_nets $name] faster]
+        } elseif {[tcl::mathfunc::min {*}$times] < $low} {
+            incr slower [step_driver [dict get $leaf_nets $name] slower]
+        }
+    }
+    foreach pin $sram_clock_pins offset $offsets {
+        if {$offset > $balance_offset + $balance_band} {
+            incr slower [step_driver [get_nets -of_objects $pin] slower]
+        } elseif {$offset < $balance_offset - $balance_band} {
+            incr faster [step_driver [get_nets -of_objects $pin] faster]
+        }
+    }
+    puts "eco: balance round $round, $slower clock cells made slower, $faster faster"
+    if {$slower + $faster == 0} break
+}
+
+# Leaves that are still early and have no step left get a buffer in front
+# of their registers, where even a slow buffer cannot make them the latest.
+if {$inferred_gates > 0} {
+    set buffered 0
+    dict for {name times} $leaf_arrivals {
+        if {[tcl::mathfunc::min {*}$times] < $low && [tcl::mathfunc::max {*}$times] + 30.0 < $latest} {
+            insert_buffer -net [dict get $leaf_nets $name] -buffer_cell BUFx2_ASAP7_75t_R \
+                -buffer_name clock_balance -net_name clock_balance_net
+            incr buffered
+        }
+    }
+    puts "eco: early leaves given a buffer $buffered"
+}
+
 global_route -start_incremental
 repair_design_test_inputs_free -slew_margin 2 -cap_margin 2
 repair_timing -setup -setup_margin 12
