@@ -155,7 +155,8 @@ ime5-spare-cell-table:
 # -----------------------------------------------------------------------------
 
 # Banks behind the gates that synthesis inferred, with the registers their
-# enables come from, read from the final netlist: make ime5-clock-gate-table
+# enables come from, read from the synthesized netlist, before the tree
+# builder copies gates: make ime5-clock-gate-table
 # LAYOUT_RUN=NN. It fails if an enable reads a port.
 IME5_CLOCK_GATE_TABLE := doc/tables/ime5/clock_gates.rst
 
@@ -163,5 +164,5 @@ IME5_CLOCK_GATE_TABLE := doc/tables/ime5/clock_gates.rst
 
 ime5-clock-gate-table:
 	$(call need_run,LAYOUT_RUN)
-	python3 scripts/clock_gate_table.py --netlist $(IME5_FLOW)/final.v --run "layout run $(LAYOUT_RUN)" \
+	python3 scripts/clock_gate_table.py --netlist $(IME5_FLOW)/1_synth.v --run "layout run $(LAYOUT_RUN)" \
 	    --output $(IME5_CLOCK_GATE_TABLE)
