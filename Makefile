@@ -403,14 +403,14 @@ signoff-ime5:
 
 # The test command of the README: every step must pass. The sources come
 # first, since several streams copy from them. The benches then run beside
-# the layouts of release 1.0 and ime5 (eight and seven threads), and once
-# both layouts are done the checks of the releases and of ime5 run side by
-# side. Within a stream the steps run in order.
+# the layouts of release 1.0 and ime5 (eight and seven threads) and the ECO
+# layout of release 1.1, and once these are done the checks of the releases
+# and of ime5 run side by side. Within a stream the steps run in order.
 CI_BENCHES := bench eco-bench pad-gen-bench pad-gen-bench-bad
 CI_BENCHES_IME5 := ime5-bench ime5-pad-gen-bench ime5-pad-gen-bench-bad ime5-ring-check ime5-ring-check-bad \
                    ime5-extra-bench ime5-extra-bench-bad
 CI_CHECKS := timing-place check-floorplan check-route check-final check-clock check-fast-arcs check-scan-inputs gds \
-             scan-sim x-check early eqcheck eco-layout eco-check-route eco-eqcheck
+             scan-sim x-check early eqcheck eco-check-route eco-eqcheck
 CI_CHECKS_IME5 := ime5-timing-place ime5-ring-hops ime5-gate-enables ime5-gate-enables-bad ime5-check-floorplan \
                   ime5-check-route ime5-check-final ime5-check-dropin ime5-check-dropin-bad ime5-scan-sim ime5-early \
                   ime5-eqcheck
@@ -428,8 +428,11 @@ ci-stream-benches:
 ci-stream-benches-ime5:
 	set -e; for step in $(CI_BENCHES_IME5); do $(MAKE) $$step; done
 
+# The drop-in check of ime5 reads release 1.1's layout, so the ECO layout
+# is done before the checks start.
 ci-stream-layouts:
 	$(MAKE) -j 2 final ime5-final
+	$(MAKE) eco-layout
 
 ci-stream-checks:
 	set -e; for step in $(CI_CHECKS); do $(MAKE) $$step; done
