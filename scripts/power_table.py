@@ -21,7 +21,7 @@ REGISTER = re.compile(r"(DFF|SDF|ASYNC|DHL|DLL)")
 CLOCK_GATE = re.compile(r"ICG")
 MACRO = re.compile(r"(fakeram|fakeregfile)")
 BUFFER = re.compile(r"(BUF|HB|INV|CKINV)")
-CLOCK_TREE = re.compile(r"(clkbuf_|clkload)")
+CLOCK_TREE = re.compile(r"(clkbuf_|clkload|clock_balance)")
 PHYSICAL = re.compile(r"(FILLER_|PHY_EDGE_ROW_|TAP_TAPCELL_ROW_)")
 ROUND_UNIT = re.compile(r"u_pad_gen\.g_unit\[(\d+)\]\.")
 FILL_FIFO = "u_pad_gen.u_fill_fifo."
@@ -33,6 +33,7 @@ TOP_ROWS = (
     ("scan", "Scan output gates", re.compile(r"scan_out_gate_\d+$")),
     ("tree", "Clock tree buffers", CLOCK_TREE),
     ("gates", "Clock gates outside units", None),
+    ("enables", "Buffers of gate enables", re.compile(r"clkgate_enable\d+$")),
     ("ports", "Port buffers", re.compile(r"(input\d+|output\d+|port_buffer_\w+|scan_out_buffer\d+)$")),
     ("repair", "Repair buffers", re.compile(r"(rebuffer\d+|load_slew\d+|wire\d+)$")),
     ("remap", "Repair logic (remapped)", re.compile(r"remap\d+$")),
@@ -40,7 +41,7 @@ TOP_ROWS = (
     ("spare", "Spare cells", re.compile(r"spare_")),
     ("fill", "Fill, decap and tap cells", PHYSICAL),
 )
-OPTIONAL_ROWS = ("gates", "spare")
+OPTIONAL_ROWS = ("gates", "enables", "spare")
 
 
 def fail(message):
@@ -172,8 +173,11 @@ def read_netlist(path):
         else:
             continue
         for input_pin, output_pin in role:
-            if input_pin not in connections or (output_pin and output_pin not in connections):
-                fail(f"{path}: {cell} {name} lacks pin {input_pin} or {output_pin}")
+            if input_pin not in connections:
+                fail(f"{path}: {cell} {name} lacks pin {input_pin}")
+            # A spare buffer's output is open, so it clocks nothing.
+            if output_pin and output_pin not in connections:
+                continue
             net = net_name(connections[input_pin])
             loads.setdefault(net, []).append((name, cell))
             if output_pin:
