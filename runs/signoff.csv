@@ -31,19 +31,19 @@ ime5,bench_read_hit_latency_cycles,3
 ime5,bench_write_hit_bytes_per_cycle,16
 ime5,bench_write_hit_latency_behind_miss_cycles,6
 ime5,bench_write_hit_latency_cycles,6
-ime5,cell_area_um2,14581.4
+ime5,cell_area_um2,14354.4
 ime5,core_area_um2,97859.1
 ime5,die_area_um2,99243
 ime5,excepted_endpoints,588
 ime5,exceptions,11
-ime5,hold_slack_ns,0.007194
+ime5,hold_slack_ns,0.008137
 ime5,max_delays_ns,0.694
 ime5,period_ns,0.694
-ime5,power_mw,85.7044
-ime5,setup_slack_ns,0.016808
-ime5,synth_cells,109354
-ime5,timed_endpoints,99494
-ime5,wire_length_um,1.48371e+06
+ime5,power_mw,76.6696
+ime5,setup_slack_ns,0.021713
+ime5,synth_cells,104703
+ime5,timed_endpoints,102284
+ime5,wire_length_um,1.49792e+06
 ime_eco,bench_bist_cycles,20484
 ime_eco,bench_cycles,17214
 ime_eco,bench_miss_pad_blocks_per_cycle,0.201
