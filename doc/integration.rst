@@ -694,6 +694,6 @@ south inputs are 15 to 51 ps smaller than release 1.1's and their hold arcs
 9 to 21 ps larger, because the clock reaches the registers about 33 ps later
 over the larger core.
 
-.. include:: tables/ime5/timing_model.rst
+.. include:: tables/ime5/timing_model_2_0.rst
 
-.. include:: tables/ime5/clock_insertion.rst
+.. include:: tables/ime5/clock_insertion_2_0.rst

@@ -237,7 +237,8 @@ m7-table: $(VIEWS)/ime.lef
 	$(VIEW_M7_CHECK) --lef $(VIEWS)/ime.lef --run $(LAYOUT_RUN) --table $(TABLES)/m7_channels.rst
 
 # The sign-off timing and the clock check must come from the layout that
-# the models were written from.
+# the models were written from. A failed clock check is taken only with
+# CLOCK_MISS naming its row in signoff/pending.
 timing-model-table: PNR_THREADS = 4
 timing-model-table: $(VIEWS)/ime_SS.lib $(VIEWS)/ime_FF.lib
 	$(call need_run,LAYOUT_RUN)
@@ -250,4 +251,5 @@ timing-model-table: $(VIEWS)/ime_SS.lib $(VIEWS)/ime_FF.lib
 	        --signoff $(corner)=$(SIGNOFF_TIMING)/func/$(corner)/sta.tsv) \
 	    --clock-summary $(VIEW_CLOCKS) --load $(OUTPUT_LOAD_FF) \
 	    --layout-run $(LAYOUT_RUN) --signoff-run $(SIGNOFF_RUN) \
-	    --ports $(TABLES)/timing_model.rst --clocks $(TABLES)/clock_insertion.rst
+	    --ports $(TABLES)/timing_model.rst --clocks $(TABLES)/clock_insertion.rst \
+	    $(if $(CLOCK_MISS),--clock-miss $(CLOCK_MISS))

@@ -253,15 +253,21 @@ def clock_figures(pins, templates, clock):
     return figures
 
 
-def read_clock_summary(path):
+def read_clock_summary(path, pending, key):
+    """The clock check's figures. A failed check is taken only where its miss is a pending row."""
     summary = {}
     for line in open(path):
         fields = line.split()
         if len(fields) == 2:
             summary[fields[0]] = fields[1]
-    if summary.get("result") != "pass":
+    if summary.get("result") == "pass":
+        return summary, None
+    if summary.get("result") != "fail" or not key:
         raise TableError(f"{path} does not end in a passed clock check")
-    return summary
+    for line in open(pending):
+        if line.split() and line.split()[0] == key:
+            return summary, key
+    raise TableError(f"{path} ends in a failed clock check, and {pending} has no row {key}")
 
 
 def main():
@@ -276,6 +282,8 @@ def main():
     parser.add_argument("--signoff-run", required=True)
     parser.add_argument("--ports", required=True, help="port group table to write")
     parser.add_argument("--clocks", required=True, help="clock table to write")
+    parser.add_argument("--pending", default="signoff/pending", help="pending list of the project")
+    parser.add_argument("--clock-miss", default="", help="pending row that lists a failed clock check")
     args = parser.parse_args()
 
     try:
@@ -287,7 +295,7 @@ def main():
             raise TableError("give a model and a sign-off table for SS and FF")
         libraries = {corner: read_liberty(models[corner]) for corner in CORNERS}
         slacks = {corner: read_slacks(reports[corner]) for corner in CORNERS}
-        summary = read_clock_summary(args.clock_summary)
+        summary, missed = read_clock_summary(args.clock_summary, args.pending, args.clock_miss)
 
         setup_rows = []
         hold_rows = []
@@ -393,6 +401,10 @@ def main():
             f"The {sram_pins} SRAM clock pins are clocked ahead of the mean register arrival by "
             f"{offsets['slow'][0]:.1f} to {offsets['slow'][1]:.1f} ps at SS and by {offsets['fast'][0]:.1f} to "
             f"{offsets['fast'][1]:.1f} ps at FF (estimate, because the SRAM views are typical only)."))
+        if missed:
+            stream.write(paragraph(
+                f"The clock check of this layout failed. Its miss is listed in signoff/pending under {missed}, "
+                f"and the figures above are those that it measured."))
     print(f"timing_model_table: {args.ports} and {args.clocks} written")
     return 0
 
