@@ -166,3 +166,9 @@ ime5-clock-gate-table:
 	$(call need_run,LAYOUT_RUN)
 	python3 scripts/clock_gate_table.py --netlist $(IME5_FLOW)/1_synth.v --run "layout run $(LAYOUT_RUN)" \
 	    --output $(IME5_CLOCK_GATE_TABLE)
+
+# Clock gates and spare cells of the final layout
+doc/ime5_gates.png: $(IME5_FLOW)/final.odb scripts/ring_picture.py
+	python3 scripts/ring_picture.py --def $(IME5_FLOW)/final.def --gates --width 800 --output $@
+
+ime5-picture: doc/ime5_gates.png

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# ring_picture.py: placement of the round units as a PNG
+# ring_picture.py: round units or clock gates as a PNG
 # ==============================================================================
 
 import argparse
@@ -19,6 +19,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_path", required=True, help="placed or routed DEF")
 parser.add_argument("--output", required=True)
 parser.add_argument("--width", type=int, default=640)
+parser.add_argument("--gates", action="store_true",
+                    help="colour the clock gates and spare cells in place of the round units")
 args = parser.parse_args()
 
 # ------------------------------------------------------------------------------
@@ -49,11 +51,26 @@ for line in components.group(1).splitlines():
     if master.startswith("fake"):
         macros.append((name, master, x, y))
         continue
+    if args.gates:
+        # 0: gates that synthesis inferred and the tree's copies, 1: the
+        # RTL's own gates, 2: spare cells
+        if master.startswith("ICG"):
+            group = 0 if ("clockgate" in name or name.startswith("clone_")) else 1
+        elif name.startswith("spare_"):
+            group = 2
+        else:
+            group = -1
+        cells.append((group, x, y))
+        continue
     unit = re.match(r"u_pad_gen\.g_unit\\?\[(\d+)\\?\]\.", name)
     cells.append((int(unit.group(1)) if unit else -1, x, y))
 
 units = sorted({unit for unit, _, _ in cells if unit >= 0})
-if len(units) < 2:
+if args.gates:
+    if units != [0, 1, 2]:
+        sys.exit(f"ring_picture: {args.def_path} lacks inferred gates, the RTL's gates or spare cells")
+    COLOURS = [(220, 40, 40), (240, 160, 20), (40, 90, 220)]
+elif len(units) < 2:
     sys.exit(f"ring_picture: found {len(units)} round units in {args.def_path}")
 
 # ------------------------------------------------------------------------------
@@ -112,5 +129,6 @@ with open(args.output, "wb") as png:
     png.write(chunk(b"IDAT", zlib.compress(raw, 9)))
     png.write(chunk(b"IEND", b""))
 
-counts = ", ".join(f"unit {unit} {sum(1 for cell in cells if cell[0] == unit)}" for unit in units)
+label = ("inferred gates", "RTL gates", "spare cells") if args.gates else tuple(f"unit {unit}" for unit in units)
+counts = ", ".join(f"{label[index]} {sum(1 for cell in cells if cell[0] == unit)}" for index, unit in enumerate(units))
 print(f"ring_picture: {args.output} written, {width} x {height}, cells of {counts}")
