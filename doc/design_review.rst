@@ -501,7 +501,92 @@ given in the following table, in the form of section 1.
      - Run 43: the test command took about 48 minutes from a fresh clone,
        with a sign-off run beside it, and rebuilt both layouts byte for byte.
 
-4 Budgets found consistent
+4 Revision 2.1 of ime5
+======================
+
+Revision 2.1 gates the clocks of ``ime5``'s register banks and places spare
+cells (specification, section 17). Its plan was reviewed from the
+requirements, the plan and the released RTL, specification, records and
+flow, and the review recomputed the budgets from the kit's Liberty and the
+run records. Findings P1 to P4 are given in the following table, in the form
+of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 24 16 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - P1
+     - Gating the request entries on their load enable puts
+       ``n_req_valid & n_req_ready`` on a gate's enable, on release 2.0's
+       worst path (+16.8 ps). The gate needs 64 to 71 ps of enable setup at
+       SS and its clock pin sits about 90 ps before the entries', so the
+       path ends near -35 ps. The south inputs are at risk the same way.
+     - high
+     - Banks loaded from a port keep their accept multiplexers and get no
+       gate: the request entries, the south request register, the write
+       data stages, the north read data, the tracker entries and the APB
+       holding registers. Banks loaded from an SRAM's read data in the read
+       cycle keep them too.
+     - ``make ime5-gate-enables`` (placed and after the tree) and its bad
+       copy ``ime5-gate-enables-bad``, ``make ime5-clock-gate-table``
+     - Run 49: 289 gates, none with an enable from a port, placed and
+       after the tree. Worst north and south input slack +1.8 and +27.7 ps
+       placed, -36.3 and -17.3 ps after the tree before repair (run 41:
+       +14.7 and +22.5, +14.8 and +6.0 ps), met at sign-off. The bad copy
+       (a gate enabled from ``n_req_valid``) fails.
+   * - P2
+     - A gate per round unit cannot sit near its bank, because the five
+       units are interleaved in one block. Hops between neighbouring flops
+       would launch and capture on subtrees that split above the gates,
+       and chains stitched by location would alternate between gated and
+       free flops, so Q-to-SI hold at FF gets worse.
+     - medium
+     - The round units stay ungated (section 17.3). Chains are stitched by
+       gate group within each strip, and the tree builder copies each
+       inferred gate next to the clusters of its bank.
+     - ``make ime5-ring-hops-clocked`` (after the tree and routed),
+       ``make ime5-scan-hold-buffers`` against run 41
+     - Run 49: ring hops +21.3 to +28.7 ps routed (+17.2 to +29.6 ps
+       placed in run 39), 2,377 buffers on scan paths against 3,359 in run
+       41. The routed tree misses the register skew limit by 1.5 ps
+       (``signoff/pending``).
+   * - P3
+     - A gate built from one load enable misses second writers: a tracker
+       entry's ``resident`` bit is set by its fill as well as by its push,
+       and the key slots are cleared by the core reset.
+     - medium
+     - The gates are inferred by synthesis, which builds each enable from
+       every condition that writes a register behind it, the core reset
+       included. The RTL is release 2.0's.
+     - ``make ime5-eqcheck`` of the routed netlist against the RTL with the
+       scan enable at 0, the bench's workload, reset and key rotation runs
+       on the netlist in sign-off
+     - Run 49: ``make ime5-eqcheck`` proved the routed netlist equal to
+       the RTL with the scan enable at 0, once the tree's gate copies were
+       merged into their originals (before that it ended undecided after
+       its 30 minutes, with 1,096 registers without a partner). Sign-off
+       equiv and rtl passed, and the twelve bench runs passed on the RTL
+       and on both netlists.
+   * - P4
+     - Coverage and mutants of ``ime5`` run only in ``make signoff``, so
+       new enable logic from an RTL patch would land unchecked by mutants.
+     - low
+     - No RTL patch: the gates are inferred by synthesis, so the RTL is
+       release 2.0's and its mutants stand. Coverage and mutants stay in
+       ``make signoff``.
+     - a timed CI trial from a fresh clone
+     - Run 51: ``.ci/run`` from a fresh clone passed in 27 min 53 s, with
+       the benches beside the layouts and the two check streams side by
+       side. Releases 1.0 and 1.1 and ``ime5`` came out byte for byte as
+       runs 26, 30 and 49.
+
+5 Budgets found consistent
 ==========================
 
 The review recomputed the following and found them sound: the write hit in 6

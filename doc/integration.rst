@@ -697,3 +697,92 @@ over the larger core.
 .. include:: tables/ime5/timing_model_2_0.rst
 
 .. include:: tables/ime5/clock_insertion_2_0.rst
+
+11 ime5 revision 2.1
+====================
+
+Revision 2.1 of ``ime5`` gates the clocks of its register banks and carries
+spare cells (IME Inline Memory Encryption: Specification, section 17). Its
+ports, pins, pad macros, M7 channels, M8 and M9 straps, modes and port
+budgets are those of release 2.0, and ``make ime5-check-dropin`` passes on
+it. The figures that concern the top differ from release 2.0's as the
+following table gives, from the layout and whole sign-off of run 49.
+
+=======================================  =====================  =====================
+Figure                                   Release 2.0 (run 42)   Revision 2.1 (run 49)
+=======================================  =====================  =====================
+power at the workload, TT                85.70 mW               76.67 mW
+of which SRAMs                           45.52 mW               45.54 mW
+static IR drop, VDD                      1.40% (9.8 mV)         1.10% (7.7 mV)
+static IR drop, VSS                      1.32% (9.2 mV)         1.08% (7.6 mV)
+largest clk insertion, SS                394.9 ps               398.6 ps
+clk register skew, SS (limit 40)         20.7 ps                41.5 ps
+pclk insertion, SS                       185.7 to 188.0 ps      109.9 to 112.6 ps
+setup slack, SS, func and bist           +16.8 ps               +21.7 ps
+hold slack, FF                           +7.2 ps                +8.1 ps
+=======================================  =====================  =====================
+
+11.1 Power and IR drop
+----------------------
+
+The power by component and unit is given in section 17.6 of the
+specification (``doc/tables/ime5/power_2_1.rst``). The block draws 9.0 mW
+less at the same workload, all of it in the standard cells, so the top's
+budget for the partition can drop by that much. The drop is lower than in
+release 2.0, and its worst point is still at the write-data buffer macro 0
+in the centre band. With four pad macros of a BIST pass, or the worst four
+of any pad macros, at 3.5 mW each, the drop stays at most 1.16% on either rail
+(``make ime5-ir-bist`` on run 49).
+
+11.2 Clocks and timing models
+-----------------------------
+
+The clk tree now reaches the registers over 357.1 to 398.6 ps at SS, so its
+largest insertion is 3.7 ps later than release 2.0's and its spread 20.8 ps
+wider. The register skew misses the specification's 40 ps by 1.5 ps and is
+listed in ``signoff/pending`` (``ime5_clock_skew``). The top sees the
+difference in the models' clock tree paths and in the clock-to-output arcs:
+the latest north output arc is 48.7 ps later than in release 2.0 and the
+earliest 30.3 ps later, while the south outputs change by -8.4 and +31.2
+ps. The pclk tree is 76 ps shorter. The tables below replace release 2.0's
+(``timing_model_2_0.rst`` and ``clock_insertion_2_0.rst``, section 10) and
+are written by ``make ime5-timing-model-table LAYOUT_RUN=49 SIGNOFF_RUN=49
+CLOCK_MISS=ime5_clock_skew``. The views came out of ``make ime5-views`` on
+the layout of run 49 with their checks passing.
+
+.. include:: tables/ime5/timing_model.rst
+
+.. include:: tables/ime5/clock_insertion.rst
+
+11.3 Spare cells and metal-only changes
+---------------------------------------
+
+Revision 2.1 holds 77 clusters of spare cells (IME Inline Memory
+Encryption: Specification, section 17.5), listed with their type and
+location in the following table.
+
+.. include:: tables/ime5/spare_cells.txt
+   :literal:
+   :end-line: 12
+
+The full list, 1,386 cells, is ``doc/tables/ime5/spare_cells.txt``. A fix
+that keeps the base layers uses them as follows.
+
+1. Pick the cluster nearest to the logic to be changed. No point of the
+   logic area is more than about 16 um from a cluster, except under the pad
+   macros, where only the pin channels hold clusters.
+2. Clear the ``dont_touch`` mark of the spare and of its tie nets,
+   disconnect the inputs to be used from the cluster's TIEHI or TIELO, and
+   connect them and the output to the nets of the fix. The other inputs stay
+   tied, so a NAND2 with one input tied high works as an inverter.
+3. A spare flop is a plain flop on no scan chain. Its clock input is tied
+   low and must be moved to the nearest leaf net of the ``clk`` tree, after
+   which ``make ime5-check-clock`` judges the tree again. The flop is not
+   reached by scan, so the fix's register is not tested by the scan
+   patterns.
+4. Route again only the nets that the fix touched (incremental global
+   route, the touched nets' wires removed, detailed route), as the ECO stage
+   does, and write the GDS.
+5. Judge the fix with a configuration that has a ``[frozen]`` table with
+   ``keep = ["base_layers"]`` against revision 2.1's final DEF, which passes
+   only if every cell, fill cell included, keeps its type and place.

@@ -33,6 +33,7 @@ Release  Date              Change
 1.0      2026-12-26        first release, at commit 382cc35
 1.1      2026-12-26        a write reserves its pad macro only in a cycle in which it issues (10.3), at commit a1c8db4
 2.0      2026-12-27        derivative ``ime5`` at five round units (16), at commit 523186b
+2.1      2026-12-27        ``ime5`` revision 2.1, clock gating and spare cells (17), signed off by run 49, not yet released
 =======  ================  ============================================================================================
 
 1.1 Context
@@ -1274,3 +1275,181 @@ item, an input port without a buffer, which the ECO stage now mends (run
 41). The sign-off of release 2.0 (run 44) rebuilt that layout from a clean
 checkout and passed with the release bars, beside release 1.1. Its main
 figures are given in the README and in ``runs/ime5_derivative.rst``.
+
+17 Revision 2.1 of ime5: clock gating and spare cells
+======================================================
+
+Revision 2.1 lays ``ime5``'s base layers anew at lower power and places
+spare cells, so that a later fix can be made in metal alone. Its RTL,
+ports, pins, outline, pad macro and M7 channel positions, modes, workload
+and targets are those of release 2.0. The changes lie in synthesis, the
+scan stitch, the clock tree, the ECO stage and the scan swap stage.
+
+17.1 Power of release 2.0
+-------------------------
+
+Release 2.0 drew 85.70 mW at the sustained workload (run 44, equal to run
+42). Its power by component and by unit is given in the following tables,
+which ``make power-table`` writes from the sign-off folder.
+
+.. include:: tables/ime5/power_2_0.rst
+
+The SRAM macros take 45.52 mW, of which the limits fix 39.60 mW and the
+kit's leakage and output switching add 5.92 mW, so the standard cells' 40.19
+mW are what the design can change. Registers draw 20.78 mW, nearly all of it
+internal power at their clock pins, because only 2,816 of the 13,845 flops
+sit behind a clock gate (the pseudo-LRU groups and the read skid entries)
+and the others are clocked in every cycle and hold their value through a
+multiplexer. The clock tree draws another 9.22 mW. The goal of revision 2.1
+is a tenth less for the standard cells at the same workload, corner,
+activity and macro figures: 36.17 mW, or ``power_mw`` of at most 81.6 mW
+(``signoff/ime5.toml``).
+
+17.2 Clock gating
+-----------------
+
+The gates are inferred by synthesis on the kit's ``ICGx2_ASAP7_75t_L``
+(``tools/synth_gating.tcl``). Synthesis builds each gate's enable from every
+condition that writes a register behind it, so second writers, the core
+reset, the key clear, the forced clear and the BIST passes open the gate by
+construction, and the RTL stays that of release 2.0. A bank of fewer than 8
+bits keeps its multiplexer, and one gate drives at most 32 flops, the load
+of a leaf buffer of the tree. The banks in the following table keep their
+multiplexers too.
+
+===========================================  ==========================================
+Banks without a gate                         Reason
+===========================================  ==========================================
+request entries, south request register,     loaded from a port. The gate's enable
+write data stages, north read data, tracker  setup (64 to 71 ps at SS) and its earlier
+entries, APB holding registers               clock cost more than the multiplexer
+                                             gives back on the port paths.
+BIST fail flags and addresses of every SRAM  loaded from the SRAM's read data in the
+wrapper, pad response registers              cycle of the read (run 47: -34.4 ps at a
+                                             fail flag's gate enable)
+round unit state and key                     no enable (17.3)
+===========================================  ==========================================
+
+Synthesis inferred 289 gates on 6,401 flops (run 49), so with the RTL's own
+gates 9,217 of the 13,845 flops (66.6%) are gated. The banks behind the
+inferred gates are listed with the registers their enables come from in the
+following table (``make ime5-clock-gate-table``).
+
+.. include:: tables/ime5/clock_gates.rst
+
+The gates leave synthesis with their test enable tied low. The scan stitch
+joins it to the RTL's qualified scan enable, so every gate is open during
+shift, and the forced clear of 9.2 reaches every gated register. Within each
+strip the stitch keeps the flops behind one gate together, at the mean
+height of the group, so that neighbours on a chain share a branch of the
+tree. That took the scan inputs that miss hold before repair at the fast
+corner from 502 (stitched by location alone, run 46) to 79 (run 47).
+
+17.3 Round units
+----------------
+
+The round units' state and key registers load in every cycle: a unit that
+holds no block loads zero, so that a unit that has emptied holds no key
+material. Their registers have no enable for synthesis to infer, and a gate
+would need an RTL change whose terms the ports cannot observe, since a stale
+state in an empty unit never reaches an output. The units stay ungated in
+revision 2.1. They draw 7.83 mW, of which 3.09 mW are their registers (run
+47), and each unit holds a block about 30% of the cycles of the workload.
+
+17.4 Clock tree
+---------------
+
+A bank behind an inferred gate can span 100 um, and the tree builder then
+builds a tree behind the gate and balances the rest of the tree against it.
+In run 48 that gave 1,579 tree buffers and a largest insertion of 440.1 ps
+at the tree stage. The builder now copies each inferred gate next to the
+clusters of its bank (641 copies), which gives 883 buffers against release
+2.0's 863 and an insertion of 396.4 ps at the tree stage. The copies share
+their original's enable and test enable.
+
+After routing, the register clocks of the gated tree spread over 46.5 ps at
+the slow corner where the tree stage's estimate showed 16 ps, with an
+error of about 10 ps per branch, and three SRAM clocks strayed up to 25.4
+ps from their 40 ps offset. The ECO stage therefore balances the routed
+tree: a leaf whose registers come too early gets a slower threshold voltage
+or a smaller cell, one that comes too late a faster one, and the step passes
+to the leaf's parent where the leaf has none left. The wires stay as routed
+where the footprint stays, and each round is timed again on the extracted
+wires. The gates of the SRAMs get the same steps against the offset. The
+largest insertion is reported at every tree run, and ``make
+ime5-check-clock`` judges the final layout against 12.4.
+
+17.5 Spare cells
+----------------
+
+Spare cells are placed in clusters of 18 cells on a grid over the core, by
+the scan swap stage after the swap, so that their flops stay plain flops on
+no scan chain (``flow/spare_cells.tcl``, settings in ``flow/ime5.tcl``). A
+cluster holds the cells in the following table.
+
+==========================================  =====
+Cells of a cluster (LVT)                    Count
+==========================================  =====
+INVx2, INVx4                                2
+NAND2x1, NAND2x2, NOR2x1, NOR2x2            4
+AOI21x1, AOI22x1, OAI21x1, OAI22x1          4
+XOR2x1, AO22x1 (the kit has no 2:1 mux)     2
+BUFx2, BUFx4                                2
+DFFHQNx1                                    2
+TIEHIx1, TIELOx1                            2
+==========================================  =====
+
+The first input of each gate is tied low and the others to the level that
+passes it, so each spare is an inverter or a buffer of its first input until
+a fix rewires it. The flops' clock and data inputs are tied low, and every
+output is open. The cells are placed fixed, are marked so that no repair
+touches them, and are on no clock tree. On a 40 um grid only 25 of the 60
+points lie outside the macros and their halos, which gives 0.36% of the
+cells, so the grid pitch is 22.5 by 23.2 um: 77 clusters and 1,386 cells,
+1.1% of the cells, over the band, the pin channels and the east end. A grid
+point in a macro or its halo gets no cluster. The generated table
+``doc/tables/ime5/spare_cells.txt`` lists each cell with its type and
+location (``make ime5-spare-cell-table``).
+
+17.6 Results
+------------
+
+The layout of run 49 and its whole sign-off ended in SIGNOFF PASS (28
+checks passed, goals 11 of 11), and its power by component and by unit is
+given in the following tables.
+
+.. include:: tables/ime5/power_2_1.rst
+
+The standard cells draw 31.13 mW against 40.19 mW, 22.5% less, so the total
+is 76.67 mW against the goal of 81.6 mW. The registers account for most of
+the gain (20.78 to 10.12 mW). The clock network draws 2.32 mW more than in
+release 2.0, because the tree now reaches 641 gate copies across the banks
+and the balance steps of 17.4 added delay cells, so gating the banks at
+their leaves pays for the tree as well. The round units, which stay
+ungated, are now the largest single row (7.64 mW). The figures of release
+2.0 and revision 2.1 are set side by side in the following table.
+
+===================================  ====================  =====================
+Figure                               Release 2.0 (run 42)  Revision 2.1 (run 49)
+===================================  ====================  =====================
+power at the workload, TT            85.70 mW              76.67 mW
+of which standard cells              40.19 mW              31.13 mW
+synthesized cells                    109,354               104,703
+placed cells                         128,767               125,924
+flops behind a clock gate            2,816                 9,217
+setup slack, SS, func and bist       +16.8 ps              +21.7 ps
+setup slack, SS, shift               +198.3 ps             +248.3 ps
+hold slack, FF                       +7.2 ps               +8.1 ps
+static IR drop, VDD and VSS          1.40%, 1.32%          1.10%, 1.08%
+SLVT share                           25.0%                 24.7%
+largest clk insertion, SS            394.9 ps              398.6 ps
+clk register skew, SS (limit 40 ps)  20.7 ps               41.5 ps
+SRAM offset, furthest from 40 ps     11.7 ps               17.2 ps
+buffers on scan paths                3,359                 2,377
+ring hops, routed                    not run               +21.3 to +28.7 ps
+===================================  ====================  =====================
+
+Every target of release 2.0 holds except the register skew of 12.4, which
+misses its 40 ps by 1.5 ps and is listed in ``signoff/pending`` with the
+attempts of ``runs/ime5_power.rst``. The power figures rest on the SRAM
+views and the fixed SRAM figures, as in release 2.0, and are estimates.
