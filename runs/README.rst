@@ -81,6 +81,18 @@ Run   Date (UTC)          Stage        RU    WNS (ps)           TNS (ps)      Ho
 43    2026-12-27 01:39    CI trial     2, 5  as runs 26 and 41  0             as 26, 41  n/a       0    n/a         ``ime5_derivative.rst``, section 7
 44    2026-12-27 04:49    make         2, 5  as runs 32 and 42  0             as 32, 42  n/a       0    11,685,     ``ime5_derivative.rst``, section 8 (release 2.0,
                           signoff                                                                       14,581      SIGNOFF PASS with the release bars)
+45    2026-12-27 09:46    make         2     as run 32          0             as run 32  n/a       0    11,685      ``ime5_power.rst``, section 2 (signoff-1.1 alone,
+                          signoff-1.1                                                                               1 h 51 min)
+46    2026-12-27 09:50    global rt.   5     func +13.1         0             +7.8 (FF)  not read  n/a  not read    ``ime5_power.rst``, section 3 (gates, stitch
+                                                                                                                    by location)
+47    2026-12-27 10:17    ECO, final   5     func -34.4         -45.0         +8.0 (FF)  not read  0    not read    ``ime5_power.rst``, section 3 (stitch by gate;
+                                                                                                                    power 72.19 mW)
+48    2026-12-27 10:49    ECO, final   5     func +12.5         0             +8.1 (FF)  not read  0    not read    ``ime5_power.rst``, section 4 (gate copies;
+                                                                                                                    skew 46.5 ps)
+49    2026-12-27 11:56    sign-off     5     func, bist +21.7,  0             +8.1       n/a       0    14,354      ``ime5_power.rst``, sections 4, 5 (SIGNOFF
+                                             shift +248.3                                                           PASS, 76.67 mW, skew 41.5 ps)
+50    2026-12-27 12:34    CI trial     2, 5  n/a                n/a           n/a        n/a       n/a  n/a         ``ime5_power.rst``, section 6 (failed: order)
+51    2026-12-27 13:09    CI trial     2, 5  as runs 26 and 49  0             as 26, 49  n/a       0    n/a         ``ime5_power.rst``, section 6
 ====  ==================  ===========  ====  =================  ============  =========  ========  ===  ==========  ==================================
 
 Runs 8 to 12 used the reworked floorplan of ``clock_route.rst``, and the

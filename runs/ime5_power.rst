@@ -1,0 +1,222 @@
+.. =============================================================================
+.. ime5_power.rst: runs of ime5 revision 2.1
+.. =============================================================================
+
+=================================================
+Runs 45 to 50: power recovery of ime5 (rev. 2.1)
+=================================================
+
+Revision 2.1 gates the clocks of ``ime5``'s register banks and places spare
+cells (specification, section 17). Its layouts run in ``build/ime5/`` from
+the committed scripts, at seven threads. Trial layouts ran in other build
+folders from the same scripts at the state of their time.
+
+1 Release 2.0's power (run 44)
+==============================
+
+``make power-table`` read the sign-off folder of run 44 (release 2.0, equal
+to run 42) and wrote ``doc/tables/ime5/power_2_0.rst``. Its rows add up to
+the report's 85.70 mW. The main rows are given in the following table.
+
+===========================  ========  ==========================================
+Row                          mW        Note
+===========================  ========  ==========================================
+registers                    20.78     13,845 flops, 2,816 behind a gate
+clock network                9.22      887 tree buffers and 74 gates
+combinational cells          10.19     of which 3.43 in repair buffers
+SRAM macros                  45.52     39.60 fixed by the limits
+total                        85.70
+===========================  ========  ==========================================
+
+2 make signoff-1.1 alone (run 45)
+=================================
+
+``make signoff-1.1 SIGNOFF_WHOLE_JOBS=8`` ran in a fresh clone of commit
+b15ccb2 with an empty HOME, from 09:46 to 11:37. It ended in "make
+signoff-1.1: SIGNOFF PASS and every own check passed" (``SIGNOFF PASS
+ime_eco: 30 passed``). It took 1 h 51 min: 18 min for the layouts of
+releases 1.0 and 1.1, 63 min of sign-off and 29 min of own checks. The
+machine was shared with the layout trials below for the whole run, so the
+time is an upper bound.
+
+3 Inferred gates and the scan stitch (runs 46 and 47)
+=====================================================
+
+Run 46 synthesized the five-unit RTL with gates inferred on banks of 8 to 32
+bits and every port-fed bank excluded: 341 gates on 7,049 flops. No gate
+enable read a port (``make ime5-gate-enables``). A first synthesis without
+the exclusions had 68 such gates, on the request entries, the tracker, the
+write data stages, the north read data and the APB holding registers, and
+``scripts/clock_gate_table.py`` failed on it (16 banks).
+
+The tree of run 46 had 1,910 buffers against 863 in run 41, and 829 of them
+sat behind 156 gates whose banks span up to 100 um. The chains were still
+stitched by location alone, so neighbours on a chain hung on different
+branches: before repair, 502 scan inputs missed hold at the fast corner
+against 118 in run 41, and the tree and global-route stages added about
+3,700 and 5,164 hold buffers (656 and 2,850 in run 41).
+
+Run 47 stitched the flops of each gate together within their strip. The
+scan inputs that miss hold before repair fell to 79, and the two stages
+added 395 and 1,653 hold buffers. Its largest insertion at the tree was
+369.2 ps. The routed layout missed setup by 34.4 ps from a pad macro's read
+data to the gate of a BIST fail flag, and by 7.6 ps at the pad response
+registers, whose gates need their enables before the read data settles.
+
+=============================  ========  ========  ========
+Figure                         Run 41    Run 46    Run 47
+=============================  ========  ========  ========
+inferred gates                 0         341       341
+tree buffers                   863       1,910     1,717
+hold buffers, tree stage       656       ~3,700    395
+hold buffers, global route     2,850     5,164     1,653
+setup at global route, SS      +16.9     +13.1     +2.6
+final setup, SS (flow)         +16.5     not run   -34.4
+=============================  ========  ========  ========
+
+``signoff run signoff/ime5.toml -D layout=build/ime5h/flow --only power``
+on run 47 read 72.19 mW against 85.70 mW: registers 8.99 mW (20.78), clock
+network 8.08 mW (9.22) and combinational cells 9.54 mW (10.19), by unit in
+``runs/power_run47.rst`` (``make power-table``). The fail
+flags, their addresses and the pad responses then lost their gates
+(``tools/synth_gating.tcl``), which leaves 289 gates on 6,401 flops.
+
+4 Layout of revision 2.1 (runs 48 and 49)
+=========================================
+
+Run 48 was the first layout with the final gating and the spare cells. Its
+tree reached 440.1 ps of insertion at the tree stage, two levels deeper than
+run 47's, and after the tree the port paths of the write stream missed setup
+by 35.1 ps (``n_wdata_valid`` to ``no_data_ahead``). Its gated banks with a
+tree behind their gate spanned 78 um (width plus height) on average, against
+24 um for the gates that drove their flops directly. With the builder
+allowed to copy the inferred gates (641 copies), the same placement gave 883
+tree buffers and 396.4 ps at the tree stage, and the routed layout met setup
+with +12.5 ps and hold with +8.1 ps at FF.
+
+``make ime5-check-clock`` on that layout then missed two limits of section
+12.4 of the specification:
+
+::
+
+    MISS   clk register skew at slow               46.5 ps (limit 40.0 ps)
+    ok     clk largest insertion at slow          396.3 ps (limit 400.0 ps)
+    MISS   SRAM offset from 40 ps at slow          25.4 ps (limit 20.0 ps) at u_pad_store.g_macro[15].u_sram.u_macro/clk
+
+The tree stage's estimate spread the registers over 16 ps (380.0 to 396.4
+ps). After routing every branch came out 20 ps earlier on average, with an
+error of about 10 ps per branch, for the leaves behind gates and behind
+buffers alike. Four fixes were tried in the ECO stage on the routed tree,
+each from the same routed database.
+
+==========================================================  ==========  ==========  ==========  ==========
+ECO on the routed tree                                      Skew        Insertion   SRAM miss   Setup, SS
+==========================================================  ==========  ==========  ==========  ==========
+none (run 48)                                               46.5        396.3       25.4        +12.5
+a buffer on 780 early leaves and 25 SRAM clocks             45.8        412.1       27.5        -31.1
+threshold steps of the leaf drivers and SRAM gates          41.8        394.3       24.4        +11.9
+threshold, then size steps of buffers and gates             43.2        395.7       24.1        +11.9
+as above with the gates' DC sizes, and the parent's step    41.5        398.6       17.2        +1.4
+where a leaf has none left, and a buffer on one early leaf
+(run 49)
+==========================================================  ==========  ==========  ==========  ==========
+
+Buffers on routed leaves added more delay than the 18 ps that the pre-route
+estimate gave them, and pushed registers past the latest. Steps of
+threshold voltage keep the wires as routed and are timed on the extracted
+wires each round, but the earliest leaves hang on copies of the pseudo-LRU
+groups' gates and on the slowest cells already, and size steps change the
+load of the parent, so the earliest register moved back and forth between
+rounds. Run 49 keeps the last fix: the SRAM offsets hold, the largest
+insertion is 398.6 ps, and the register skew misses the limit by 1.5 ps. It
+is listed in ``signoff/pending`` (``ime5_clock_skew``).
+
+5 Sign-off of revision 2.1 (run 49)
+===================================
+
+``make ime5-signoff-run SIGNOFF_FLAGS=--record`` on the layout of run 49
+(commit ea47884) ran from 11:56 to 13:11 at ``-j 8`` and renewed
+``runs/signoff.csv``. The machine ran the own checks, the views and a CI
+trial beside it. The report ended as follows.
+
+::
+
+    PASS  slack        63 of 63 items passed, 1106 s
+    PASS  power        4 of 4 items passed, 3034 s
+    PASS  ir           2 of 2 items passed, 3522 s
+    PASS  mutants      2 of 2 items passed, 4150 s
+    figures: ... power_mw=76.67 ...
+    SIGNOFF PASS ime5: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its main figures against release 2.0's are given in the following table.
+
+=================================  ===============  ===============
+Figure                             Run 42 (2.0)     Run 49 (2.1)
+=================================  ===============  ===============
+``power_mw``                       85.70            76.67
+``clock_power_mw``                 9.22             11.54
+``sequential_power_mw``            20.78            10.12
+``combinational_power_mw``         10.19            9.46
+``macro_power_mw``                 45.52            45.54
+setup, SS, func and bist           +16.8 ps         +21.7 ps
+setup, SS, shift                   +198.3 ps        +248.3 ps
+hold, FF                           +7.2 ps          +8.1 ps
+IR drop, VDD and VSS               1.40%, 1.32%     1.10%, 1.08%
+synthesized cells                  109,354          104,703
+placed cells                       128,767          125,924
+mutants, control                   28/30, 20/20     28/30, 20/20
+coverage, lines and branches       99.4%, 99.0%     99.4%, 99.0%
+=================================  ===============  ===============
+
+The own checks on the same layout gave the results in the following table.
+Two of them failed first and passed once their cause was mended.
+
+=====================================  ======================================================
+Check                                  Result
+=====================================  ======================================================
+floorplan, final, route, fast arcs,    pass (utilization 61.6% at the floorplan, SLVT 24.7%,
+scan inputs, drop-in                   longest chain 598)
+scan-sim                               failed on release 2.0's committed scan description;
+                                       pass once ``make ime5-scan-description LAYOUT_RUN=49``
+                                       wrote the new chains
+eqcheck                                undecided after 1,551 s (1,096 registers without a
+                                       partner: the tree's gate copies and the spare flops);
+                                       proved in 114 s once the copies were merged into their
+                                       originals and the spare cells left out of the netlist
+x-check                                pass
+gate enables, and its bad copy         pass: 289 gates, none fed from a port; the copy with a
+                                       gate enabled from ``n_req_valid`` fails
+ring hops after the tree and routed    routed +21.3 to +28.7 ps
+scan-path buffers                      2,377 (3,359 in run 41)
+views                                  pass (4 min 14 s)
+clock                                  **fail**: register skew 41.5 ps (``signoff/pending``)
+ir-bist                                pass: every pad BIST group and the worst four pad
+                                       macros within 1.16% (32 min)
+unit bench, ring monitor, fill order   pass; they run on the RTL, which is release 2.0's
+=====================================  ======================================================
+
+6 CI trials (runs 50 and 51)
+============================
+
+``make ci`` was rearranged so that the benches run beside the layouts and
+the checks of the releases beside those of ``ime5``, because the serial
+order of run 43 kept the machine about a quarter busy (183 CPU minutes in 48
+minutes on 15 cores). Run 50, ``.ci/run`` in a fresh clone of commit
+9618fd8 with an empty HOME, failed after 34.6 minutes, with the sign-off of
+run 49 and the views beside it:
+
+::
+
+    ime5-check-dropin: FAIL, no release DEF build/eco/flow/final.def
+
+The drop-in check reads release 1.1's layout, which the release stream had
+not yet built. The ECO layout of release 1.1 now closes the layout stream.
+Run 51, the same trial of commit e470525, passed in 1,673 s (27 min 53 s)
+with only an IR check of 2 threads beside it. Its final DEFs of releases 1.0
+and 1.1 are byte-identical to those of runs 26 and 30, and that of ``ime5``
+to run 49's.
+
+CI still leaves out the whole sign-off of both configurations, the coverage
+and mutants of ``ime5`` (its RTL is release 2.0's, since the gates are
+inferred), the clock tree check of ``ime5`` and the IR checks per pad macro
+group. ``make signoff`` runs them.
