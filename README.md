@@ -19,7 +19,17 @@ of releases 1.0 and 1.1 byte for byte and the layout of `ime5` byte for byte
 as run 41. It ended in SIGNOFF PASS with the release bars for both
 `signoff/ime_eco.toml` (release 1.1) and `signoff/ime5.toml`, in the func,
 shift and bist modes, and every own check of both passed. Later commits
-change only documents and the generator of the timing-model tables.
+add revision 2.1 of `ime5` and leave releases 1.0 and 1.1 as they were.
+
+**ime5 revision 2.1, signed off, not yet released**: revision 2.1 gates the
+clocks of `ime5`'s register banks and places spare cells (section "ime5
+revision 2.1"). Its layout of run 49 gave SIGNOFF PASS for
+`signoff/ime5.toml` (28 checks passed, goals 11 of 11) and draws 76.67 mW
+against 85.70 mW, within the goal of 81.6 mW. One own check misses: the clk
+register skew is 41.5 ps against the 40 ps of the specification, section
+12.4, listed in `signoff/pending`. Release 2.1, a clean-checkout `make
+signoff SIGNOFF_FLAGS=--release`, has not been run. Release 2.0 builds from
+its release commit 523186b (`git checkout 523186b && make signoff`).
 
 **Release 1.1, SIGNOFF PASS**: release 1.1 is commit a1c8db4, the first
 functional ECO of the block, made on the routed layout of release 1.0. `make
@@ -136,9 +146,62 @@ that record).
 | Power at the workload | (none) | 85.7 mW, of which 45.5 mW SRAM | run 42 sign-off power |
 | LVS, DRC, equivalence, crossings, clocks, sdc, exceptions | pass | pass (LVS with the SRAMs as black boxes, DRC on 203 of 1,014 windows) | run 42 sign-off |
 
-![Routed layout of ime5 (run 41, rebuilt byte for byte by run 44): the pad macro rows of release 1.1 with the extra width at the east end, signal wires on M1 to M7 without the supply grid](doc/ime5_layout.png)
-
 ![Round units of ime5 at placement, one colour each, interleaved in one block at the west end of the centre band (run 39)](doc/ime5_ring.png)
+
+## ime5 revision 2.1
+
+Release 2.0's `ime5` drew 85.70 mW at the sustained workload, of which the
+standard cells drew 40.19 mW and their registers 20.78 mW, because only
+2,816 of the 13,845 flops sat behind a clock gate (`doc/tables/ime5/power_2_0.rst`).
+Revision 2.1 keeps the RTL, ports, pins, outline, pad macros, M7 channels
+and targets of release 2.0 and changes the layout's base layers
+(`doc/spec.rst`, section 17; records in `runs/ime5_power.rst`):
+
+- Synthesis infers clock gates on the kit's ICGx2 for banks of 8 to 32
+  bits, each enable built from every writer of the bank
+  (`tools/synth_gating.tcl`): 289 gates on 6,401 flops, so 9,217 flops
+  (66.6%) are gated. Banks loaded from a port or from an SRAM's read data
+  in the read cycle keep their multiplexers, and `make ime5-gate-enables`
+  shows that no gate's enable reads a port. The round units stay ungated,
+  because their registers load in every cycle and have no enable.
+- The scan stitch joins the gates' test enables to the scan enable and keeps
+  the flops of each gate together on a chain, which cut the buffers on scan
+  paths from 3,359 to 2,377.
+- The tree builder copies each inferred gate next to the clusters of its
+  bank (641 copies), and the ECO stage balances the routed tree by
+  threshold and size steps of its leaf cells.
+- 77 clusters of 18 spare cells (1,386 cells, 1.1%) are placed on a grid of
+  22.5 by 23.2 um, listed in `doc/tables/ime5/spare_cells.txt`. The
+  integration notes, section 11.3, say how a metal-only fix uses them.
+
+The next table gives each target against the figure measured on revision
+2.1. Sign-off figures come from run 49, the whole sign-off of its layout
+(`make ime5-signoff-run SIGNOFF_FLAGS=--record`, SIGNOFF PASS, which renewed
+`runs/signoff.csv`), and the own checks ran on the same layout.
+
+| Target | Limit | Revision 2.1 (run 49) | Release 2.0 (run 42) |
+|---|---|---|---|
+| Power at the workload | at most 81.6 mW (standard cells 10% below release 2.0) | 76.67 mW, standard cells 31.13 mW | 85.70 mW, 40.19 mW |
+| Setup at SS, 5% OCV, 21 ps | 694 ps | +21.7 ps in func and bist, +248.3 ps in shift | +16.8 ps, +198.3 ps |
+| Hold, 8 ps, every mode and corner | 0 ps slack | +8.1 ps at FF, +22.8 ps at SS | +7.2 ps, +19.9 ps |
+| Port budgets, slew, capacitance | every mode | met | met |
+| Write hit, read hit latency | 6, 3 cycles | 6, 3 | 6, 3 |
+| Hit throughput, each direction | 16 B/cycle | 16, 16 | 16, 16 |
+| Miss throughput at five units | 0.495 blocks/cycle | 0.499; 0.498 and 0.503 around the write holds | the same |
+| Memory BIST over 44 macros | < 40,000 cycles | 20,484 | 20,484 |
+| Gate-level simulation, mutants, coverage | pass; 85%, 70%; 90% | 24 of 24; 28 of 30, 20 of 20; 99.4% lines, 99.0% branches | the same counts |
+| SLVT share | at most 28% | 24.7% | 25.0% |
+| Scan | 24 chains, at most 600 flops | 24, longest 598, every chain flushed, no key bit on `scan_out` | 24, 598 |
+| Clock tree, spec 12.4: insertion | 400 ps | 398.6 ps | 394.9 ps |
+| Clock tree, spec 12.4: register skew | 40 ps | **41.5 ps, missed** (`signoff/pending`) | 20.7 ps |
+| Clock tree, spec 12.4: SRAM offset | 40 ± 20 ps | within 17.2 ps | within 11.7 ps |
+| Static IR drop per rail | 2.5% | VDD 1.10%, VSS 1.08%; BIST groups at most 1.16% | 1.40%, 1.32%; 1.45% |
+| Drop-in: outline, pins, pad macros, M7, M8 and M9 | as release 1.1 | as release 1.1 (`make ime5-check-dropin`) | the same |
+| Router violations, DRC, LVS, equivalence, crossings | pass | pass; `make ime5-eqcheck` proved | pass |
+
+![Routed layout of ime5 revision 2.1 (run 49): the pad macro rows of release 1.1 with the extra width at the east end, signal wires on M1 to M7 without the supply grid](doc/ime5_layout.png)
+
+![Clock gates and spare cells of ime5 revision 2.1 (run 49): inferred gates and their copies in red, the RTL's own gates in orange, spare cell clusters in blue](doc/ime5_gates.png)
 
 ## Targets and measured results
 
@@ -197,7 +260,10 @@ coverage check runs in CI.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off: only SIGNOFF PASS signs the block off, and an open item stands in
-`signoff/pending` with its reason (the list is empty). The synthesis, layout,
+`signoff/pending` with its reason. The list holds one row,
+`ime5_clock_skew`, the register skew of `ime5` revision 2.1, which
+`make ime5-check-clock` judges and which fails `make signoff` until it is
+met. The synthesis, layout,
 simulation and equivalence tools, their versions and the step each runs are
 listed in `tools/README.rst`. `build/` may be a link to a cache folder. The
 block is a single level, so flat timing across a hierarchy does not apply to
@@ -208,12 +274,16 @@ the time each took on this machine at its pinned thread count.
 
 | Target | What it does | Threads | Time |
 |---|---|---|---|
-| `make ci` | the test command, which CI runs through `.ci/run` | 8 and 7 | about 48 min (run 43, a trial of commit 38a7189 from a fresh clone, with a sign-off run beside it) |
+| `make ci` | the test command, which CI runs through `.ci/run` | 8 and 7 (layouts), `-j 8` (benches) | 27 min 53 s (run 51, `.ci/run` in a fresh clone of commit e470525 with an empty HOME; an IR check of 2 threads ran beside it) |
 | `make signoff` | the layouts of release 1.0 and `ime5` side by side from a clean checkout, the ECO stage, the whole sign-off of `signoff/ime_eco.toml` and then of `signoff/ime5.toml`, each followed by its own checks; fails unless both give SIGNOFF PASS and every check passes | 8 and 7 (layouts), `-j 8` (sign-off, `SIGNOFF_WHOLE_JOBS`, default 8) | 3 h 39 min (run 44): layouts 13 min, release 1.1's sign-off 65 min and own checks 32 min, `ime5`'s sign-off 69 min and own checks 36 min |
-| `make signoff-1.1`, `make signoff-ime5` | the same for one configuration alone | as above | not run alone; the parts of run 44 above, plus that configuration's layout |
+| `make signoff-1.1` | the same for release 1.1 alone | as above | 1 h 51 min (run 45, from a fresh clone on a machine shared with layout trials): layouts 18 min, sign-off 63 min, own checks 29 min |
+| `make signoff-ime5` | the same for `ime5` alone | as above | not run as one command; in run 49 its sign-off took 75 min (`make ime5-signoff-run`) and its own checks about 45 min, each beside other runs, on a layout built in about 20 min |
+| `make power-table` | power by component and by unit from a sign-off folder (`POWER_TABLE_SIGNOFF`, `POWER_TABLE_RUN`, `POWER_TABLE_OUT`), checked against the report's total | 1 | 10 s |
+| `make ime5-gate-enables`, `ime5-ring-hops-clocked`, `ime5-scan-hold-buffers` | gate enable slacks and port input slacks placed and after the tree, ring hops after the tree and routed, buffers on scan paths | 7 | under 1 min each |
+| `make ime5-clock-gate-table`, `ime5-spare-cell-table` | the generated tables of the gating plan and the spare cells (`LAYOUT_RUN=NN`) | 1 | seconds |
 | `make signoff-1.0` | the same for release 1.0 alone, with `signoff/ime.toml` | 8, `-j 6` | 1 h 51 min (run 26) |
 | `make eco-views` | hand-off views of both layouts (GDS, abstract LEF with its M7 read-back, Liberty and SPEF at SS and FF, netlist, SDC per mode, scan description), and the check that release 1.1's abstract equals release 1.0's | 4 | 5 min 19 s |
-| `make ime5-views` | the same views of `ime5` in `build/ime5/views/`, with the M7 read-back and the comparison of the bist and func models | 4 | 2 min 49 s (after run 44) |
+| `make ime5-views` | the same views of `ime5` in `build/ime5/views/`, with the M7 read-back and the comparison of the bist and func models | 4 | 4 min 14 s (run 49, beside other runs) |
 | `make eco-bench-release` | the bench cases of release 1.1 on the RTL of release 1.0, which must fail | 4 | 1 min |
 | `make model` | reference model tests and the Murphi models, outside CI | 4 | 8 min |
 | `make picture`, `make eco-picture` | placed and routed pictures, and the ECO's region, in `doc/` | 1 | 1 min each |
@@ -222,28 +292,33 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off checks of lock, design, bench, coverage and mutants of
-release 1.0, and of lock, design and bench of release 1.1 on the patched
-copy. It runs the pad generator's unit bench and its bad copy. It builds
-release 1.0 by synthesis and the layout at full size through detailed
-routing, its repair stage on the routed layout and the GDS, and checks placed timing in every
-mode, the floorplan and scan targets on the placed and the final layout, the
-route gate, the clock tree, the fast arcs, the scan inputs, the scan shift
-against the committed scan description, the four-state reset, the early
-constraints on the placed DEF and equivalence of the routed netlist with the
-RTL. Last, it runs the ECO stage of release 1.1 through detailed routing,
-its route gate and the equivalence of its netlist with the patched RTL.
-It then runs, for `ime5`, the lock, design and bench checks, the unit bench
-at five units, the ring monitor and the fill-order bench with their bad
-copies, and builds its layout through detailed routing beside the release's,
-at seven threads against eight. On it CI checks placed timing, the ring
-hops, the floorplan and scan targets on the placed and final layouts, the
-route gate (pending keys `ime5_route_drc` and `ime5_route_slack`), the
-drop-in comparison with release 1.1 and its bad copies, the scan shift, the
-early constraints and equivalence. Coverage and mutants of `ime5`, whose RTL
-differs from release 1.1's by one parameter, run in `make signoff`. `make
-signoff` adds the whole sign-off of both configurations and the IR check per
-pad macro group (`make eco-ir-bist`, `make ime5-ir-bist`).
+It first copies the patched sources. Three streams then run side by side:
+the benches of releases 1.0 and 1.1 (the sign-off checks of lock, design,
+bench, coverage and mutants of release 1.0, lock, design and bench of
+release 1.1, the pad generator's unit bench and its bad copy), the benches
+of `ime5` (lock, design and bench, the unit bench at five units, the ring
+monitor and the fill-order bench, each with its bad copy), and the layouts:
+release 1.0 and `ime5` by synthesis through detailed routing, their repair
+stages on the routed layouts, at eight and seven threads, then the ECO
+stage of release 1.1. Two check streams follow side by side. For the
+releases they check placed timing in every mode, the floorplan and scan
+targets on the placed and final layouts, the route gate, the clock tree,
+the fast arcs, the scan inputs, the GDS, the scan shift against the
+committed scan description, the four-state reset, the early constraints on
+the placed DEF, equivalence of the routed netlist with the RTL, and the
+ECO's route gate and equivalence. For `ime5` they check placed timing, the
+ring hops, the gate enables and their bad copy, the floorplan and scan
+targets, the route gate (pending keys `ime5_route_drc` and
+`ime5_route_slack`), the drop-in comparison with its bad copies, the scan
+shift, the early constraints and equivalence.
+
+CI leaves to `make signoff` the whole sign-off of both configurations (an
+hour each at eight jobs), the coverage and mutants of `ime5`, the clock
+tree check of `ime5`, and the IR check per pad macro group (`make
+eco-ir-bist`, `make ime5-ir-bist`), because each needs the whole sign-off
+or its timing and would take CI far past its aim. The coverage and mutants
+of `ime5` stay out of CI because its RTL differs from release 1.1's by one
+parameter only: the gates of revision 2.1 are inferred by synthesis.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the run, and
 `SIGNOFF_FLAGS=--release` runs the release bars.
 
@@ -333,11 +408,32 @@ run 26 at 382cc35.
   margin, now watched by that monitor at five units.
 - The mutant of `rtl/ime_req_out.sv` that survived the release bench at five
   units is caught only by `make ime5-extra-bench`, an own bench that
-  sign-off does not count. That bench relies on the south queue's depth of
-  8, which the interface does not state, and its failing windows sit about
-  6 cycles inside its sweep.
-- The largest clock insertion of `ime5` is 394.9 ps against the
-  specification's 400 ps.
+  sign-off does not count. The depth of 8 on which that bench relies is now
+  stated in `doc/interface.rst`, section 2.6, but no bench checks the
+  figures of that section (10 to 12 requests held, 32 write beats ahead of
+  their requests), and the bench's failing windows sit about 6 cycles
+  inside its sweep.
+- `ime5` revision 2.1:
+  - The clk register skew is 41.5 ps against 40 ps (`signoff/pending`,
+    `ime5_clock_skew`), so `make ime5-check-clock` and with it `make
+    signoff` fail. The routed tree spreads the registers over about 30 ps
+    more than the tree stage estimates, and four fixes on the routed tree
+    came within 1.5 ps (`runs/ime5_power.rst`, section 4). The largest
+    insertion, 398.6 ps, has 1.4 ps of margin.
+  - The round units are not gated (`doc/spec.rst`, section 17.3), and they
+    now draw the most of any unit (7.64 mW).
+  - The clock network draws 2.32 mW more than in release 2.0, because the
+    tree reaches 641 gate copies.
+  - The spare cells sit on grid points outside the macros and halos, so the
+    pad rows west of the centre have none in their pin channels
+    (`doc/ime5_gates.png`).
+  - `make ime5-eqcheck` proves the netlist after a script has merged the
+    tree's gate copies into their originals and left out the spare cells.
+    The script checks that each copy shares its original's enable, test
+    enable and clock through buffers, but the merge itself is not proved.
+  - Release 2.1 (`make signoff SIGNOFF_FLAGS=--release` from a clean
+    checkout) has not been run, and `make signoff-ime5` has not been run as
+    one command.
 
 ## Contents
 
