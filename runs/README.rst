@@ -93,6 +93,8 @@ Run   Date (UTC)          Stage        RU    WNS (ps)           TNS (ps)      Ho
                                              shift +248.3                                                           PASS, 76.67 mW, skew 41.5 ps)
 50    2026-12-27 12:34    CI trial     2, 5  n/a                n/a           n/a        n/a       n/a  n/a         ``ime5_power.rst``, section 6 (failed: order)
 51    2026-12-27 13:09    CI trial     2, 5  as runs 26 and 49  0             as 26, 49  n/a       0    n/a         ``ime5_power.rst``, section 6
+52    2026-12-27 13:58    final        5     func -9.7          -9.7          +5.9 (FF)  n/a       0    not read    ``ime5_power.rst``, section 7 (second balance,
+                                                                                                                    skew 31.2 ps, scratch)
 ====  ==================  ===========  ====  =================  ============  =========  ========  ===  ==========  ==================================
 
 Runs 8 to 12 used the reworked floorplan of ``clock_route.rst``, and the

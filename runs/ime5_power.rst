@@ -220,3 +220,25 @@ CI still leaves out the whole sign-off of both configurations, the coverage
 and mutants of ``ime5`` (its RTL is release 2.0's, since the gates are
 inferred), the clock tree check of ``ime5`` and the IR checks per pad macro
 group. ``make signoff`` runs them.
+
+7 A second balance pass (run 52)
+================================
+
+Run 52 took the routed database of run 49's ECO stage, whose repair and
+routing had moved the register clocks again, and ran the balance rounds of
+the ECO stage once more with threshold steps alone, so that no footprint and
+no wire changed, then the final stage and ``make ime5-check-clock``'s script
+on the result, in a scratch folder outside the flow. The rounds went from
+357.0 to 398.6 ps down to 360.3 to 391.5 ps.
+
+::
+
+    ok     clk register skew at slow               31.2 ps (limit 40.0 ps)
+    ok     clk largest insertion at slow          391.6 ps (limit 400.0 ps)
+    ok     SRAM offset from 40 ps at slow          15.7 ps (limit 20.0 ps) at u_pad_store.g_macro[15].u_sram.u_macro/clk
+
+The final stage then read -9.7 ps of setup slack at SS on one endpoint and
++5.9 ps of hold at FF, because no timing repair followed the pass. The pass
+is not in the flow, and run 49 stays the layout of revision 2.1. A second
+pass after the ECO's routing, followed by a repair that keeps the wires, is
+the next step for the skew miss.

@@ -419,7 +419,10 @@ run 26 at 382cc35.
     signoff` fail. The routed tree spreads the registers over about 30 ps
     more than the tree stage estimates, and four fixes on the routed tree
     came within 1.5 ps (`runs/ime5_power.rst`, section 4). The largest
-    insertion, 398.6 ps, has 1.4 ps of margin.
+    insertion, 398.6 ps, has 1.4 ps of margin. A second pass of threshold
+    steps on the ECO's routed database met all three tree limits (skew 31.2
+    ps, run 52) but left setup 9.7 ps short without a repair, and is not in
+    the flow yet.
   - The round units are not gated (`doc/spec.rst`, section 17.3), and they
     now draw the most of any unit (7.64 mW).
   - The clock network draws 2.32 mW more than in release 2.0, because the
