@@ -121,10 +121,10 @@ proc size_step {master direction} {
 }
 
 # A leaf's driver first takes the next threshold voltage, and the next size
-# once it has none left. A new size changes the footprint, so the detailed
-# placement and the router below take care of it. A driver with no step left
-# passes the step to the cell that drives it.
-proc step_driver {net direction {levels 2}} {
+# once it has none left, where sizes are allowed. A new size changes the
+# footprint, so the detailed placement and the router below take care of it.
+# A driver with no step left passes the step to the cell that drives it.
+proc step_driver {net direction sizes {levels 2}} {
     set driver [get_pins -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} {
         return 0
@@ -132,7 +132,7 @@ proc step_driver {net direction {levels 2}} {
     set cell [$driver instance]
     set master [get_property $cell ref_name]
     set next [threshold_step $master $direction]
-    if {$next eq "" || [get_lib_cells */$next] eq ""} {
+    if {$sizes && ($next eq "" || [get_lib_cells */$next] eq "")} {
         set next [size_step $master $direction]
     }
     if {$next ne "" && [get_lib_cells */$next] ne ""} {
@@ -144,7 +144,7 @@ proc step_driver {net direction {levels 2}} {
     }
     foreach input [get_pins -of_objects $cell -filter "direction == input"] {
         if {[get_property $input name] in {A CLK}} {
-            return [step_driver [get_nets -of_objects $input] $direction [expr {$levels - 1}]]
+            return [step_driver [get_nets -of_objects $input] $direction $sizes [expr {$levels - 1}]]
         }
     }
     return 0
@@ -167,56 +167,64 @@ foreach inst [$block getInsts] {
     }
 }
 
-for {set round 1} {$inferred_gates > 0 && $round <= $balance_rounds} {incr round} {
-    set leaf_nets {}
-    set leaf_arrivals {}
-    set arrivals {}
-    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-        set master [get_property [$pin instance] ref_name]
-        if {[string match ICG* $master] || [string match fake* $master]} continue
-        set arrival [clock_arrival $pin]
-        set net [get_nets -of_objects $pin]
-        dict set leaf_nets [get_full_name $net] $net
-        dict lappend leaf_arrivals [get_full_name $net] $arrival
-        lappend arrivals $arrival
-    }
-    set earliest [tcl::mathfunc::min {*}$arrivals]
-    set latest   [tcl::mathfunc::max {*}$arrivals]
-    set mean     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set offsets  [lmap pin $sram_clock_pins { expr {$mean - [clock_arrival $pin]} }]
-    puts [format "eco: balance round %d, clk registers %.1f to %.1f ps, SRAM offsets %.1f to %.1f ps" $round \
-        $earliest $latest [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+# Rounds of steps until none is left. The last round's leaves and window
+# are returned for the buffers below.
+proc balance_clock {pass sram_clock_pins sizes} {
+    global balance_skew balance_offset balance_band balance_rounds
+    for {set round 1} {$round <= $balance_rounds} {incr round} {
+        set leaf_nets {}
+        set leaf_arrivals {}
+        set arrivals {}
+        foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+            set master [get_property [$pin instance] ref_name]
+            if {[string match ICG* $master] || [string match fake* $master]} continue
+            set arrival [clock_arrival $pin]
+            set net [get_nets -of_objects $pin]
+            dict set leaf_nets [get_full_name $net] $net
+            dict lappend leaf_arrivals [get_full_name $net] $arrival
+            lappend arrivals $arrival
+        }
+        set earliest [tcl::mathfunc::min {*}$arrivals]
+        set latest   [tcl::mathfunc::max {*}$arrivals]
+        set mean     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set offsets  [lmap pin $sram_clock_pins { expr {$mean - [clock_arrival $pin]} }]
+        puts [format "eco: %s round %d, clk registers %.1f to %.1f ps, SRAM offsets %.1f to %.1f ps" $pass $round \
+            $earliest $latest [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
-    # The window keeps the later end, so the largest insertion does not grow.
-    set high [expr {$latest - 3.0}]
-    set low  [expr {$high - $balance_skew}]
-    set slower 0
-    set faster 0
-    dict for {name times} $leaf_arrivals {
-        if {[tcl::mathfunc::max {*}$times] > $high} {
-            incr faster [step_driver [dict get $leaf_nets $name] faster]
-        } elseif {[tcl::mathfunc::min {*}$times] < $low} {
-            incr slower [step_driver [dict get $leaf_nets $name] slower]
+        # The window keeps the later end, so the largest insertion does not grow.
+        set high [expr {$latest - 3.0}]
+        set low  [expr {$high - $balance_skew}]
+        set slower 0
+        set faster 0
+        dict for {name times} $leaf_arrivals {
+            if {[tcl::mathfunc::max {*}$times] > $high} {
+                incr faster [step_driver [dict get $leaf_nets $name] faster $sizes]
+            } elseif {[tcl::mathfunc::min {*}$times] < $low} {
+                incr slower [step_driver [dict get $leaf_nets $name] slower $sizes]
+            }
         }
-    }
-    foreach pin $sram_clock_pins offset $offsets {
-        if {$offset > $balance_offset + $balance_band} {
-            incr slower [step_driver [get_nets -of_objects $pin] slower]
-        } elseif {$offset < $balance_offset - $balance_band} {
-            incr faster [step_driver [get_nets -of_objects $pin] faster]
+        foreach pin $sram_clock_pins offset $offsets {
+            if {$offset > $balance_offset + $balance_band} {
+                incr slower [step_driver [get_nets -of_objects $pin] slower $sizes]
+            } elseif {$offset < $balance_offset - $balance_band} {
+                incr faster [step_driver [get_nets -of_objects $pin] faster $sizes]
+            }
         }
+        puts "eco: $pass round $round, $slower clock cells made slower, $faster faster"
+        if {$slower + $faster == 0} break
     }
-    puts "eco: balance round $round, $slower clock cells made slower, $faster faster"
-    if {$slower + $faster == 0} break
+    return [dict create nets $leaf_nets arrivals $leaf_arrivals low $low latest $latest]
 }
 
-# Leaves that are still early and have no step left get a buffer in front
-# of their registers, where even a slow buffer cannot make them the latest.
+# A first pass before the repair. Leaves that are still early and have no
+# step left get a buffer in front of their registers, where even a slow
+# buffer cannot make them the latest.
 if {$inferred_gates > 0} {
+    set leaves [balance_clock balance $sram_clock_pins 1]
     set buffered 0
-    dict for {name times} $leaf_arrivals {
-        if {[tcl::mathfunc::min {*}$times] < $low && [tcl::mathfunc::max {*}$times] + 30.0 < $latest} {
-            insert_buffer -net [dict get $leaf_nets $name] -buffer_cell BUFx2_ASAP7_75t_R \
+    dict for {name times} [dict get $leaves arrivals] {
+        if {[tcl::mathfunc::min {*}$times] < [dict get $leaves low] && [tcl::mathfunc::max {*}$times] + 30.0 < [dict get $leaves latest]} {
+            insert_buffer -net [dict get $leaves nets $name] -buffer_cell BUFx2_ASAP7_75t_R \
                 -buffer_name clock_balance -net_name clock_balance_net
             incr buffered
         }
@@ -336,5 +344,31 @@ foreach pin_block $pin_blocks {
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_scenes $scenes
 report_check_types -max_slew -max_capacitance -violators
+
+# ------------------------------------------------------------------------------
+# Clock balance on the new routes
+# ------------------------------------------------------------------------------
+
+# The repair and the routes above move the register clocks again, and after
+# the first pass alone they spread over 41.5 ps (run 49). A second pass runs
+# on the final wires with threshold steps only, and setup is then repaired by
+# threshold swaps only, so that no footprint and no wire changes. The repair
+# leaves out its last steps, which may change the tree.
+proc cell_footprints {block} {
+    lmap inst [$block getInsts] {
+        list [$inst getName] [[$inst getMaster] getWidth] [[$inst getMaster] getHeight]
+    }
+}
+
+if {$inferred_gates > 0} {
+    set footprints [cell_footprints $block]
+    balance_clock "routed balance" $sram_clock_pins 0
+    repair_timing -setup -sequence vt_swap -skip_last_gasp -setup_margin 12
+    if {[cell_footprints $block] ne $footprints} {
+        error "eco: a cell changed its footprint after detailed routing"
+    }
+    report_scenes $scenes
+    report_check_types -max_slew -max_capacitance -violators
+}
 
 write_db $build_dir/5_3_eco.odb
