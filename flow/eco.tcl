@@ -353,7 +353,9 @@ report_check_types -max_slew -max_capacitance -violators
 # the first pass alone they spread over 41.5 ps (run 49). A second pass runs
 # on the final wires with threshold steps only, and setup is then repaired by
 # threshold swaps only, so that no footprint and no wire changes. The repair
-# leaves out its last steps, which may change the tree.
+# leaves out its last steps, which may change the tree. It aims at 20 ps,
+# because at 12 ps the sign-off's worst setup path kept 16.5 ps, under
+# release 2.0's 16.8 ps (run 54).
 proc cell_footprints {block} {
     lmap inst [$block getInsts] {
         list [$inst getName] [[$inst getMaster] getWidth] [[$inst getMaster] getHeight]
@@ -363,7 +365,7 @@ proc cell_footprints {block} {
 if {$inferred_gates > 0} {
     set footprints [cell_footprints $block]
     balance_clock "routed balance" $sram_clock_pins 0
-    repair_timing -setup -sequence vt_swap -skip_last_gasp -setup_margin 12
+    repair_timing -setup -sequence vt_swap -skip_last_gasp -setup_margin 20
     if {[cell_footprints $block] ne $footprints} {
         error "eco: a cell changed its footprint after detailed routing"
     }
