@@ -1375,9 +1375,16 @@ tree: a leaf whose registers come too early gets a slower threshold voltage
 or a smaller cell, one that comes too late a faster one, and the step passes
 to the leaf's parent where the leaf has none left. The wires stay as routed
 where the footprint stays, and each round is timed again on the extracted
-wires. The gates of the SRAMs get the same steps against the offset. The
-largest insertion is reported at every tree run, and ``make
-ime5-check-clock`` judges the final layout against 12.4.
+wires. The gates of the SRAMs get the same steps against the offset.
+
+The repair and the routes that follow the balance move the register clocks
+again, and after that first pass alone they spread over 41.5 ps (run 49).
+The ECO stage therefore balances once more on the final routes, with
+threshold steps only, and then repairs setup by threshold swaps only, so
+that neither changes a footprint or a wire. With both passes the register
+skew is 32.2 ps, the largest insertion 391.6 ps and the SRAM offsets within
+16.3 ps of 40 ps (run 55). The largest insertion is reported at every tree
+run, and ``make ime5-check-clock`` judges the final layout against 12.4.
 
 17.5 Spare cells
 ----------------

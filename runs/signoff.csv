@@ -36,11 +36,11 @@ ime5,core_area_um2,97859.1
 ime5,die_area_um2,99243
 ime5,excepted_endpoints,588
 ime5,exceptions,11
-ime5,hold_slack_ns,0.008137
+ime5,hold_slack_ns,0.008035
 ime5,max_delays_ns,0.694
 ime5,period_ns,0.694
 ime5,power_mw,76.6696
-ime5,setup_slack_ns,0.021713
+ime5,setup_slack_ns,0.021663
 ime5,synth_cells,104703
 ime5,timed_endpoints,102284
 ime5,wire_length_um,1.49792e+06
