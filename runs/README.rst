@@ -95,6 +95,14 @@ Run   Date (UTC)          Stage        RU    WNS (ps)           TNS (ps)      Ho
 51    2026-12-27 13:09    CI trial     2, 5  as runs 26 and 49  0             as 26, 49  n/a       0    n/a         ``ime5_power.rst``, section 6
 52    2026-12-27 13:58    final        5     func -9.7          -9.7          +5.9 (FF)  n/a       0    not read    ``ime5_power.rst``, section 7 (second balance,
                                                                                                                     skew 31.2 ps, scratch)
+53    2026-12-27 14:54    final        5     func +12.2         0             +8.1 (FF)  n/a       0    not read    ``ime5_power.rst``, section 8 (second balance
+                                                                                                                    in the flow, skew 32.2 ps)
+54    2026-12-27 15:13    sign-off     5     func, bist +16.5   0             +8.0 (FF)  n/a       n/a  n/a         ``ime5_power.rst``, section 8 (slack, clocks,
+                          (part)                                                                                    electrical on run 53; stopped)
+55    2026-12-27 15:45    final        5     func +20.3         0             +8.1 (FF)  n/a       0    not read    ``ime5_power.rst``, section 8 (repair aim 20
+                                                                                                                    ps, skew 32.2 ps)
+56    2026-12-27 15:47    sign-off     5     func, bist +21.7,  0             +8.0 (FF)  n/a       n/a  n/a         ``ime5_power.rst``, section 8 (slack with
+                          (part)             shift +247.5                                                           --record on run 55)
 ====  ==================  ===========  ====  =================  ============  =========  ========  ===  ==========  ==================================
 
 Runs 8 to 12 used the reworked floorplan of ``clock_route.rst``, and the

@@ -3,7 +3,7 @@
 .. =============================================================================
 
 =================================================
-Runs 45 to 50: power recovery of ime5 (rev. 2.1)
+Runs 45 to 57: power recovery of ime5 (rev. 2.1)
 =================================================
 
 Revision 2.1 gates the clocks of ``ime5``'s register banks and places spare
@@ -242,3 +242,68 @@ The final stage then read -9.7 ps of setup slack at SS on one endpoint and
 is not in the flow, and run 49 stays the layout of revision 2.1. A second
 pass after the ECO's routing, followed by a repair that keeps the wires, is
 the next step for the skew miss.
+
+8 Second balance pass in the flow (runs 53 to 56)
+=================================================
+
+The ECO stage now runs the balance rounds a second time after its detailed
+route and extraction, with threshold steps only, and then repairs setup with
+threshold swaps only (``repair_timing -sequence vt_swap`` without its last
+steps). No footprint or wire changes, which the stage checks before it
+writes the database. Run 53 (commit c6337f5) rebuilt the ECO stage, the
+final stage and the GDS of ``ime5`` from run 49's detailed route. The first
+pass gave the same database as in run 49, and the second pass went as
+follows.
+
+::
+
+    eco: routed balance round 1, clk registers 357.0 to 398.5 ps, SRAM offsets 22.8 to 52.6 ps
+    eco: routed balance round 1, 108 clock cells made slower, 5 faster
+    eco: routed balance round 3, clk registers 359.3 to 391.5 ps, SRAM offsets 24.0 to 51.5 ps
+    eco: routed balance round 5, 0 clock cells made slower, 0 faster
+    [INFO RSZ-0051] Resized 9 instances: 0 up, 0 up match, 0 down, 9 VT
+
+``make ime5-check-clock`` then passed:
+
+::
+
+    ok     clk register skew at slow               32.2 ps (limit 40.0 ps)
+    ok     clk largest insertion at slow          391.6 ps (limit 400.0 ps)
+    ok     SRAM offset from 40 ps at slow          16.3 ps (limit 20.0 ps) at u_pad_store.g_macro[15].u_sram.u_macro/clk
+
+Run 54 ran the slack, clocks and electrical groups of sign-off on that
+layout with an ``--out`` of their own. Slack and electrical passed, but the
+worst setup path in func and bist kept +16.5 ps, under release 2.0's +16.8
+ps. It runs from ``u_pad_store.w_pending_index[0]`` to
+``u_pad_store.w_rsp_pad[54]``, and its launch leaf (``clkbuf_leaf_337_clk``,
+BUFx8 RVT) was one that the second pass had made slower. The repair had
+aimed at 12 ps as the first one does, which the flow's extraction read as
++12.2 ps. The run was stopped before its clocks group ended, because the
+layout was replaced.
+
+Run 55 (commit 07f0aa3) set the second repair's aim to 20 ps, which took 36
+threshold swaps instead of 9 and left the tree's figures as in run 53. Run
+56, ``signoff run signoff/ime5.toml --only slack --record`` on run 55,
+passed 63 of 63 slack items in 981 s and renewed the setup and hold figures
+of ``runs/signoff.csv``. The figures of the three layouts are compared in
+the following table.
+
+=================================  ==========  ==========  ==========
+Figure                             Run 49      Run 53      Run 55
+=================================  ==========  ==========  ==========
+clk register skew, SS              41.5 ps     32.2 ps     32.2 ps
+largest clk insertion, SS          398.6 ps    391.6 ps    391.6 ps
+SRAM offset, furthest from 40 ps   17.2 ps     16.3 ps     16.3 ps
+setup, SS, flow's extraction       +1.4 ps     +12.2 ps    +20.3 ps
+setup, SS, sign-off                +21.7 ps    +16.5 ps    +21.7 ps
+hold, FF, sign-off                 +8.1 ps     +8.0 ps     +8.0 ps
+SLVT share                         24.7%       24.8%       24.8%
+=================================  ==========  ==========  ==========
+
+Every own check of ``ime5`` that needs no whole sign-off passed on runs 53
+and 55: final (longest chain 598), route, fast arcs, drop-in, eqcheck,
+scan-sim, x-check, scan inputs, gate enables, ring hops (routed +21.3 to
++28.7 ps) and scan-path buffers (2,377). The ``ime5_clock_skew`` row was
+removed from ``signoff/pending``. The release 1.0 layout's ECO stage
+gave the same database as before, since it has no inferred gates. Power,
+IR and the IR check per pad macro group were not run on runs 53 to 56.
