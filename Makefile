@@ -412,8 +412,8 @@ CI_BENCHES_IME5 := ime5-bench ime5-pad-gen-bench ime5-pad-gen-bench-bad ime5-rin
 CI_CHECKS := timing-place check-floorplan check-route check-final check-clock check-fast-arcs check-scan-inputs gds \
              scan-sim x-check early eqcheck eco-check-route eco-eqcheck
 CI_CHECKS_IME5 := ime5-timing-place ime5-ring-hops ime5-gate-enables ime5-gate-enables-bad ime5-check-floorplan \
-                  ime5-check-route ime5-check-final ime5-check-dropin ime5-check-dropin-bad ime5-scan-sim ime5-early \
-                  ime5-eqcheck
+                  ime5-check-route ime5-check-final ime5-check-clock ime5-check-dropin ime5-check-dropin-bad \
+                  ime5-scan-sim ime5-early ime5-eqcheck
 
 .PHONY: ci-stream-benches ci-stream-benches-ime5 ci-stream-layouts ci-stream-checks ci-stream-checks-ime5
 

@@ -309,14 +309,14 @@ the placed DEF, equivalence of the routed netlist with the RTL, and the
 ECO's route gate and equivalence. For `ime5` they check placed timing, the
 ring hops, the gate enables and their bad copy, the floorplan and scan
 targets, the route gate (pending keys `ime5_route_drc` and
-`ime5_route_slack`), the drop-in comparison with its bad copies, the scan
-shift, the early constraints and equivalence.
+`ime5_route_slack`), the clock tree, the drop-in comparison with its bad
+copies, the scan shift, the early constraints and equivalence.
 
 CI leaves to `make signoff` the whole sign-off of both configurations (an
-hour each at eight jobs), the coverage and mutants of `ime5`, the clock
-tree check of `ime5`, and the IR check per pad macro group (`make
-eco-ir-bist`, `make ime5-ir-bist`), because each needs the whole sign-off
-or its timing and would take CI far past its aim. The coverage and mutants
+hour each at eight jobs), the coverage and mutants of `ime5`, and the IR
+check per pad macro group (`make eco-ir-bist`, `make ime5-ir-bist`),
+because each needs the whole sign-off or its timing and would take CI far
+past its aim. The coverage and mutants
 of `ime5` stay out of CI because its RTL differs from release 1.1's by one
 parameter only: the gates of revision 2.1 are inferred by synthesis.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the run, and
