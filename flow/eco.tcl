@@ -352,22 +352,54 @@ report_check_types -max_slew -max_capacitance -violators
 # The repair and the routes above move the register clocks again, and after
 # the first pass alone they spread over 41.5 ps (run 49). A second pass runs
 # on the final wires with threshold steps only, and setup is then repaired by
-# threshold swaps only, so that no footprint and no wire changes. The repair
+# threshold swaps only, so that no cell and no wire changes shape. The repair
 # leaves out its last steps, which may change the tree. It aims at 20 ps,
 # because at 12 ps the sign-off's worst setup path kept 16.5 ps, under
 # release 2.0's 16.8 ps (run 54).
-proc cell_footprints {block} {
-    lmap inst [$block getInsts] {
-        list [$inst getName] [[$inst getMaster] getWidth] [[$inst getMaster] getHeight]
+proc cell_masters {block} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
     }
+    return $masters
+}
+
+proc threshold_stem {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {}
 }
 
 if {$inferred_gates > 0} {
-    set footprints [cell_footprints $block]
+    set masters [cell_masters $block]
     balance_clock "routed balance" $sram_clock_pins 0
     repair_timing -setup -sequence vt_swap -skip_last_gasp -setup_margin 20
-    if {[cell_footprints $block] ne $footprints} {
-        error "eco: a cell changed its footprint after detailed routing"
+
+    # The threshold swaps of the repair can also take another drive strength
+    # of the same width, whose pins lie elsewhere, so a routed wire ends
+    # beside its pin (run 57: OAI22xp33 to OAI22xp5 left one net open). Such
+    # a cell keeps its new threshold voltage at its old strength.
+    set restored 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set before [dict get $masters $name]
+        set after [[$inst getMaster] getName]
+        if {[threshold_stem $after] eq [threshold_stem $before]} continue
+        regexp {_ASAP7_75t_(R|L|SL)$} $after -> vt
+        set keep [threshold_stem $before]_ASAP7_75t_$vt
+        if {[get_lib_cells -quiet */$keep] eq ""} {
+            set keep $before
+        }
+        replace_cell [get_cells $name] $keep
+        incr restored
+    }
+    puts "eco: cells given their old strength again $restored"
+
+    if {[dict size [cell_masters $block]] != [dict size $masters]} {
+        error "eco: the threshold repair added or removed cells after detailed routing"
+    }
+    foreach inst [$block getInsts] {
+        if {[threshold_stem [[$inst getMaster] getName]] ne [threshold_stem [dict get $masters [$inst getName]]]} {
+            error "eco: [$inst getName] changed more than its threshold voltage after detailed routing"
+        }
     }
     report_scenes $scenes
     report_check_types -max_slew -max_capacitance -violators
