@@ -398,8 +398,11 @@ signoff-1.1:
 signoff-1.0:
 	$(call run_steps,signoff-1.0,gds signoff-run $(OWN_CHECKS))
 
+# The drop-in check of ime5 reads release 1.1's layout, so both layouts are
+# built here too.
 signoff-ime5:
-	$(call run_steps,signoff-ime5,ime5-gds ime5-signoff-run $(IME5_OWN_CHECKS))
+	$(MAKE) -j 2 eco-gds ime5-gds || true
+	$(call run_steps,signoff-ime5,eco-gds ime5-gds ime5-signoff-run $(IME5_OWN_CHECKS))
 
 # The test command of the README: every step must pass. The sources come
 # first, since several streams copy from them. The benches then run beside
