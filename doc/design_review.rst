@@ -554,8 +554,9 @@ of section 1.
        ``make ime5-scan-hold-buffers`` against run 41
      - Run 49: ring hops +21.3 to +28.7 ps routed (+17.2 to +29.6 ps
        placed in run 39), 2,377 buffers on scan paths against 3,359 in run
-       41. The routed tree misses the register skew limit by 1.5 ps
-       (``signoff/pending``).
+       41. After the first balance pass the routed tree missed the
+       register skew limit by 1.5 ps. With the second pass the skew is
+       32.2 ps and the hops are unchanged (run 55).
    * - P3
      - A gate built from one load enable misses second writers: a tracker
        entry's ``resident`` bit is set by its fill as well as by its push,

@@ -33,7 +33,7 @@ Release  Date              Change
 1.0      2026-12-26        first release, at commit 382cc35
 1.1      2026-12-26        a write reserves its pad macro only in a cycle in which it issues (10.3), at commit a1c8db4
 2.0      2026-12-27        derivative ``ime5`` at five round units (16), at commit 523186b
-2.1      2026-12-27        ``ime5`` revision 2.1, clock gating and spare cells (17), signed off by run 49, not yet released
+2.1      2026-12-27        ``ime5`` revision 2.1, clock gating and spare cells (17), signed off with the release bars by run 59, not yet released
 =======  ================  ============================================================================================
 
 1.1 Context
@@ -1381,9 +1381,11 @@ The repair and the routes that follow the balance move the register clocks
 again, and after that first pass alone they spread over 41.5 ps (run 49).
 The ECO stage therefore balances once more on the final routes, with
 threshold steps only, and then repairs setup by threshold swaps only, so
-that neither changes a footprint or a wire. With both passes the register
-skew is 32.2 ps, the largest insertion 391.6 ps and the SRAM offsets within
-16.3 ps of 40 ps (run 55). The largest insertion is reported at every tree
+that neither changes a footprint or a wire. A cell to which the repair gave
+another drive strength of the same width gets its old strength back, since
+that strength's pins lie elsewhere under the routed wires. With both passes
+the register skew is 32.2 ps, the largest insertion 391.6 ps and the SRAM
+offsets within 16.3 ps of 40 ps (run 58). The largest insertion is reported at every tree
 run, and ``make ime5-check-clock`` judges the final layout against 12.4.
 
 17.5 Spare cells
@@ -1421,15 +1423,16 @@ location (``make ime5-spare-cell-table``).
 17.6 Results
 ------------
 
-The layout of run 49 and its whole sign-off ended in SIGNOFF PASS (28
-checks passed, goals 11 of 11), and its power by component and by unit is
-given in the following tables.
+The layout of run 58, built from a clean checkout, and its whole sign-off
+with the release bars in run 59 ended in SIGNOFF PASS (29 checks passed,
+goals 11 of 11), and its power by component and by unit is given in the
+following tables.
 
 .. include:: tables/ime5/power_2_1.rst
 
-The standard cells draw 31.13 mW against 40.19 mW, 22.5% less, so the total
-is 76.67 mW against the goal of 81.6 mW. The registers account for most of
-the gain (20.78 to 10.12 mW). The clock network draws 2.32 mW more than in
+The standard cells draw 31.21 mW against 40.19 mW, 22.3% less, so the total
+is 76.75 mW against the goal of 81.6 mW. The registers account for most of
+the gain (20.78 to 10.12 mW). The clock network draws 2.40 mW more than in
 release 2.0, because the tree now reaches 641 gate copies across the banks
 and the balance steps of 17.4 added delay cells, so gating the banks at
 their leaves pays for the tree as well. The round units, which stay
@@ -1437,26 +1440,26 @@ ungated, are now the largest single row (7.64 mW). The figures of release
 2.0 and revision 2.1 are set side by side in the following table.
 
 ===================================  ====================  =====================
-Figure                               Release 2.0 (run 42)  Revision 2.1 (run 49)
+Figure                               Release 2.0 (run 42)  Revision 2.1 (run 59)
 ===================================  ====================  =====================
-power at the workload, TT            85.70 mW              76.67 mW
-of which standard cells              40.19 mW              31.13 mW
+power at the workload, TT            85.70 mW              76.75 mW
+of which standard cells              40.19 mW              31.21 mW
 synthesized cells                    109,354               104,703
 placed cells                         128,767               125,924
 flops behind a clock gate            2,816                 9,217
-setup slack, SS, func and bist       +16.8 ps              +21.7 ps
-setup slack, SS, shift               +198.3 ps             +248.3 ps
-hold slack, FF                       +7.2 ps               +8.1 ps
+setup slack, SS, func and bist       +16.8 ps              +16.7 ps
+setup slack, SS, shift               +198.3 ps             +247.5 ps
+hold slack, FF                       +7.2 ps               +8.0 ps
 static IR drop, VDD and VSS          1.40%, 1.32%          1.10%, 1.08%
-SLVT share                           25.0%                 24.7%
-largest clk insertion, SS            394.9 ps              398.6 ps
-clk register skew, SS (limit 40 ps)  20.7 ps               41.5 ps
-SRAM offset, furthest from 40 ps     11.7 ps               17.2 ps
+SLVT share                           25.0%                 24.8%
+largest clk insertion, SS            394.9 ps              391.6 ps
+clk register skew, SS (limit 40 ps)  20.7 ps               32.2 ps
+SRAM offset, furthest from 40 ps     11.7 ps               16.3 ps
 buffers on scan paths                3,359                 2,377
 ring hops, routed                    not run               +21.3 to +28.7 ps
 ===================================  ====================  =====================
 
-Every target of release 2.0 holds except the register skew of 12.4, which
-misses its 40 ps by 1.5 ps and is listed in ``signoff/pending`` with the
-attempts of ``runs/ime5_power.rst``. The power figures rest on the SRAM
-views and the fixed SRAM figures, as in release 2.0, and are estimates.
+Every target of release 2.0 holds. The setup slack in func and bist is 0.1
+ps below release 2.0's, on a pad store path that launches from a late leaf
+of the balanced tree. The power figures rest on the SRAM views and the fixed
+SRAM figures, as in release 2.0, and are estimates.

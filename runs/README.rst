@@ -103,6 +103,12 @@ Run   Date (UTC)          Stage        RU    WNS (ps)           TNS (ps)      Ho
                                                                                                                     ps, skew 32.2 ps)
 56    2026-12-27 15:47    sign-off     5     func, bist +21.7,  0             +8.0 (FF)  n/a       n/a  n/a         ``ime5_power.rst``, section 8 (slack with
                           (part)             shift +247.5                                                           --record on run 55)
+57    2026-12-27 16:05    make         2, 5  as runs 32 and 55  0             as 32, 55  n/a       0    11,685,     ``ime5_power.rst``, section 9 (release bars:
+                          signoff                                                                       14,354      1.1 PASS, ime5 open net, stopped)
+58    2026-12-27 18:20    layouts      2, 5  flow func +16.5    0             +8.1 (FF)  n/a       0    n/a         ``ime5_power.rst``, section 9 (signoff-ime5,
+                                                                                                                    clean clone; disk full)
+59    2026-12-27 18:51    sign-off     5     func, bist +16.7,  0             +8.0       n/a       0    14,354      ``ime5_power.rst``, section 9 (SIGNOFF PASS
+                                             shift +247.5                                                           with the release bars, 76.75 mW)
 ====  ==================  ===========  ====  =================  ============  =========  ========  ===  ==========  ==================================
 
 Runs 8 to 12 used the reworked floorplan of ``clock_route.rst``, and the
