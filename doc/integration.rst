@@ -706,49 +706,49 @@ spare cells (IME Inline Memory Encryption: Specification, section 17). Its
 ports, pins, pad macros, M7 channels, M8 and M9 straps, modes and port
 budgets are those of release 2.0, and ``make ime5-check-dropin`` passes on
 it. The figures that concern the top differ from release 2.0's as the
-following table gives, from the layout and whole sign-off of run 49.
+following table gives, from the layout of run 58, built from a clean
+checkout, and the whole sign-off of run 59 on it.
 
 =======================================  =====================  =====================
-Figure                                   Release 2.0 (run 42)   Revision 2.1 (run 49)
+Figure                                   Release 2.0 (run 42)   Revision 2.1 (run 59)
 =======================================  =====================  =====================
-power at the workload, TT                85.70 mW               76.67 mW
+power at the workload, TT                85.70 mW               76.75 mW
 of which SRAMs                           45.52 mW               45.54 mW
 static IR drop, VDD                      1.40% (9.8 mV)         1.10% (7.7 mV)
 static IR drop, VSS                      1.32% (9.2 mV)         1.08% (7.6 mV)
-largest clk insertion, SS                394.9 ps               398.6 ps
-clk register skew, SS (limit 40)         20.7 ps                41.5 ps
+largest clk insertion, SS                394.9 ps               391.6 ps
+clk register skew, SS (limit 40)         20.7 ps                32.2 ps
 pclk insertion, SS                       185.7 to 188.0 ps      109.9 to 112.6 ps
-setup slack, SS, func and bist           +16.8 ps               +21.7 ps
-hold slack, FF                           +7.2 ps                +8.1 ps
+setup slack, SS, func and bist           +16.8 ps               +16.7 ps
+hold slack, FF                           +7.2 ps                +8.0 ps
 =======================================  =====================  =====================
 
 11.1 Power and IR drop
 ----------------------
 
 The power by component and unit is given in section 17.6 of the
-specification (``doc/tables/ime5/power_2_1.rst``). The block draws 9.0 mW
+specification (``doc/tables/ime5/power_2_1.rst``). The block draws 8.9 mW
 less at the same workload, all of it in the standard cells, so the top's
 budget for the partition can drop by that much. The drop is lower than in
 release 2.0, and its worst point is still at the write-data buffer macro 0
 in the centre band. With four pad macros of a BIST pass, or the worst four
-of any pad macros, at 3.5 mW each, the drop stays at most 1.16% on either rail
-(``make ime5-ir-bist`` on run 49).
+of any pad macros, at 3.5 mW each, the drop stays at most 1.17% on either rail
+(``make ime5-ir-bist`` in run 59).
 
 11.2 Clocks and timing models
 -----------------------------
 
-The clk tree now reaches the registers over 357.1 to 398.6 ps at SS, so its
-largest insertion is 3.7 ps later than release 2.0's and its spread 20.8 ps
-wider. The register skew misses the specification's 40 ps by 1.5 ps and is
-listed in ``signoff/pending`` (``ime5_clock_skew``). The top sees the
-difference in the models' clock tree paths and in the clock-to-output arcs:
-the latest north output arc is 48.7 ps later than in release 2.0 and the
-earliest 30.3 ps later, while the south outputs change by -8.4 and +31.2
-ps. The pclk tree is 76 ps shorter. The tables below replace release 2.0's
+The clk tree now reaches the registers over 359.4 to 391.6 ps at SS, so its
+largest insertion is 3.3 ps earlier than release 2.0's and its spread 11.5
+ps wider, within the specification's 40 ps. The top sees the difference in
+the models' clock tree paths and in the clock-to-output arcs: the latest
+north output arc is 48.7 ps later than in release 2.0 and the earliest 30.3
+ps later, while the south outputs change by -8.4 and +31.5 ps. The pclk
+tree is 76 ps shorter. The tables below replace release 2.0's
 (``timing_model_2_0.rst`` and ``clock_insertion_2_0.rst``, section 10) and
-are written by ``make ime5-timing-model-table LAYOUT_RUN=49 SIGNOFF_RUN=49
-CLOCK_MISS=ime5_clock_skew``. The views came out of ``make ime5-views`` on
-the layout of run 49 with their checks passing.
+are written by ``make ime5-timing-model-table LAYOUT_RUN=58
+SIGNOFF_RUN=59``. The views came out of ``make ime5-views`` on the layout of
+run 58 with their checks passing.
 
 .. include:: tables/ime5/timing_model.rst
 

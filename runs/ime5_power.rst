@@ -275,8 +275,9 @@ Run 54 ran the slack, clocks and electrical groups of sign-off on that
 layout with an ``--out`` of their own. Slack and electrical passed, but the
 worst setup path in func and bist kept +16.5 ps, under release 2.0's +16.8
 ps. It runs from ``u_pad_store.w_pending_index[0]`` to
-``u_pad_store.w_rsp_pad[54]``, and its launch leaf (``clkbuf_leaf_337_clk``,
-BUFx8 RVT) was one that the second pass had made slower. The repair had
+``u_pad_store.w_rsp_pad[54]`` and launches from an RVT leaf buffer
+(``clkbuf_leaf_337_clk``, BUFx8) at 391 ps, near the latest register
+arrival, while it captures on an SLVT leaf. The repair had
 aimed at 12 ps as the first one does, which the flow's extraction read as
 +12.2 ps. The run was stopped before its clocks group ended, because the
 layout was replaced.
@@ -307,3 +308,96 @@ scan-sim, x-check, scan inputs, gate enables, ring hops (routed +21.3 to
 removed from ``signoff/pending``. The release 1.0 layout's ECO stage
 gave the same database as before, since it has no inferred gates. Power,
 IR and the IR check per pad macro group were not run on runs 53 to 56.
+
+9 Release runs (runs 57 and 58)
+===============================
+
+Run 57 was ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
+commit 473ab1b with an empty HOME, from 16:05. The layouts of releases 1.0
+and 1.1 came out byte for byte as runs 26 and 30, and that of ``ime5`` byte
+for byte as run 55, at 16:20. The sign-off of ``signoff/ime_eco.toml`` ended
+at 17:20 in SIGNOFF PASS with the release bars (30 passed; not applicable:
+antenna, rebuilt, levels, faults), and every own check of release 1.1
+passed by 17:43: floorplan, final, clock, route, fast arcs, scan inputs,
+scan-sim, x-check, eqcheck, ir-bist and the pad generator's unit bench.
+
+The sign-off of ``signoff/ime5.toml`` then failed two checks on one net:
+
+::
+
+    FAIL  lvs          6 of 7 items passed, 912 s
+            fail opens: 1 of 129709 nets open: _0313_ (u_pad_store.g_macro[11].u_sram._417_/B2 on M1 at 121.095 78.718 um does not reach u_regs._1491_/A2)
+    FAIL  parasitics   0 of 3 items passed, 1464 s
+            fail SS: 1 of 129695 loaded nets have no or partial parasitics (unrouted or open?): _0313_
+
+The threshold repair after the second balance pass had changed
+``u_pad_store.g_macro[11].u_sram._417_`` from OAI22xp33 LVT to OAI22xp5
+SLVT. Both cells have the same width, so the footprint test of the stage
+passed, but their B2 pins lie apart, and the routed wire ended beside the
+new pin. The router's own checks do not compare a wire with a pin that
+moved under it, so the route gate of the flow passed. The run was stopped at
+18:15, once the cause was known. Its figures before the stop (slack 63 of
+63, electrical 19 of 19, macros 15 of 15) were not recorded.
+
+The ECO stage now gives every cell whose drive strength the repair changed
+its old strength at the new threshold voltage, and stops if any cell
+changed more than its threshold voltage (commit 2ce1142). It restored 6 of
+the 36 cells that the repair had swapped, and the flow's setup slack became
++16.5 ps at SS. The tree figures did not change. ``make signoff-ime5`` from
+a clean checkout would also have failed the drop-in check, which reads
+release 1.1's layout, so that target now builds both layouts side by side
+first, as ``make signoff`` does (commit 5267330).
+
+Run 58 was ``make signoff-ime5 SIGNOFF_FLAGS=--release`` in a fresh clone
+of commit 5267330 with an empty HOME, from 18:20. The layouts of releases
+1.0 and 1.1 came out byte for byte as runs 26 and 30 again, and that of
+``ime5`` byte for byte as the layout built in the working folder from the
+same commit, on which ``signoff run --only lvs,parasitics`` passed LVS (7
+of 7). At 18:41 the disk ran full, because earlier trial folders filled it,
+and the sign-off stopped with an error in its bench compile (``No space
+left on device``), as did the parasitics group of that partial run. The trial folders were removed. Run 59 ran the same
+command again in the same clone from 18:51, which rebuilt nothing, so its
+sign-off and own checks read the layouts that run 58 had built from the
+clean checkout. Its sign-off took 74 minutes at ``-j 8`` and ended as
+follows.
+
+::
+
+    PASS  lvs          7 of 7 items passed, 1247 s
+    PASS  power        4 of 4 items passed, 1692 s
+    PASS  parasitics   3 of 3 items passed, 1886 s
+    PASS  slack        63 of 63 items passed, 1894 s
+    PASS  ir           2 of 2 items passed, 2101 s
+    PASS  clocks       24 of 24 items passed, 3534 s
+    PASS  mutants      2 of 2 items passed, 4088 s
+    PASS  drc          3 of 3 items passed, 4416 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS ime5: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures against run 49's are given in the following table.
+
+=================================  ===============  ===============
+Figure                             Run 49           Run 59
+=================================  ===============  ===============
+``power_mw``                       76.67            76.75
+``clock_power_mw``                 11.54            11.62
+setup, SS, func and bist           +21.7 ps         +16.7 ps
+setup, SS, shift                   +248.3 ps        +247.5 ps
+hold, FF                           +8.1 ps          +8.0 ps
+IR drop, VDD and VSS               1.10%, 1.08%     1.10%, 1.08%
+mutants, control                   28/30, 20/20     28/30, 20/20
+coverage, lines and branches       99.4%, 99.0%     99.4%, 99.0%
+=================================  ===============  ===============
+
+The worst setup path is the one of run 54, 0.1 ps short of release 2.0's
++16.8 ps. Restoring the six drive strengths took back 5 ps of what the
+repair at 20 ps had gained. The own checks of ``ime5`` then passed in the
+same run: floorplan, final (SLVT 24.8%, longest chain 598), clock (skew 32.2
+ps, insertion 391.6 ps, SRAM offset within 16.3 ps), route, fast arcs, scan
+inputs, scan-sim, x-check, eqcheck, ir-bist (every pad BIST group and the
+worst four pad macros within 1.17%), drop-in, the unit bench at five
+units, the ring monitor and the fill-order bench. ``make ime5-views`` on
+the same layout passed in 2 min 51 s beside them, and ``make
+ime5-timing-model-table`` and ``make power-table`` wrote the tables of
+revision 2.1 from runs 58 and 59.

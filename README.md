@@ -11,6 +11,22 @@ integration as a partition.
 
 ![Routed layout of release 1.0 (run 23, rebuilt by runs 26 and 32), on which release 1.1 adds one gate: pad macro rows north and south, the centre band between them, signal wires on M1 to M7 without the supply grid](doc/layout.png)
 
+**ime5 revision 2.1, SIGNOFF PASS with the release bars, not yet
+released**: revision 2.1 gates the clocks of `ime5`'s register banks and
+places spare cells (section "ime5 revision 2.1"). `make signoff-ime5
+SIGNOFF_FLAGS=--release` in a fresh clone of commit 5267330 built the
+layouts (run 58) and, run again in the same clone after a full disk had
+stopped its first sign-off, ended in SIGNOFF PASS for `signoff/ime5.toml`
+in the func, shift and bist modes with every own check of `ime5` passing
+(run 59). `ime5` draws 76.75 mW against release 2.0's 85.70 mW, within the
+goal of 81.6 mW. Run 57, `make signoff SIGNOFF_FLAGS=--release` in a fresh
+clone of commit 473ab1b, signed off release 1.1 again with every own check
+passing, but failed on `ime5` (one net left open by the ECO stage, mended
+in commit 2ce1142). The layouts of releases 1.0 and 1.1 are byte for byte
+the same at both commits. Release 2.1, one `make signoff` run of both
+configurations at one commit, has not been run yet. Release 2.0 builds
+from its release commit 523186b (`git checkout 523186b && make signoff`).
+
 **Release 2.0, SIGNOFF PASS**: release 2.0 adds the derivative `ime5`,
 the same block at five round units on an outline of its own (section
 "Derivative ime5"). It is commit 523186b, signed off by run 44: `make
@@ -20,16 +36,6 @@ as run 41. It ended in SIGNOFF PASS with the release bars for both
 `signoff/ime_eco.toml` (release 1.1) and `signoff/ime5.toml`, in the func,
 shift and bist modes, and every own check of both passed. Later commits
 add revision 2.1 of `ime5` and leave releases 1.0 and 1.1 as they were.
-
-**ime5 revision 2.1, signed off, not yet released**: revision 2.1 gates the
-clocks of `ime5`'s register banks and places spare cells (section "ime5
-revision 2.1"). Its layout of run 49 gave SIGNOFF PASS for
-`signoff/ime5.toml` (28 checks passed, goals 11 of 11) and draws 76.67 mW
-against 85.70 mW, within the goal of 81.6 mW. One own check misses: the clk
-register skew is 41.5 ps against the 40 ps of the specification, section
-12.4, listed in `signoff/pending`. Release 2.1, a clean-checkout `make
-signoff SIGNOFF_FLAGS=--release`, has not been run. Release 2.0 builds from
-its release commit 523186b (`git checkout 523186b && make signoff`).
 
 **Release 1.1, SIGNOFF PASS**: release 1.1 is commit a1c8db4, the first
 functional ECO of the block, made on the routed layout of release 1.0. `make
@@ -168,40 +174,43 @@ and targets of release 2.0 and changes the layout's base layers
   the flops of each gate together on a chain, which cut the buffers on scan
   paths from 3,359 to 2,377.
 - The tree builder copies each inferred gate next to the clusters of its
-  bank (641 copies), and the ECO stage balances the routed tree by
-  threshold and size steps of its leaf cells.
+  bank (641 copies). The ECO stage balances the routed tree by threshold
+  and size steps of its leaf cells before its repair, and once more by
+  threshold steps alone on the final routes, followed by a setup repair
+  that only changes threshold voltages.
 - 77 clusters of 18 spare cells (1,386 cells, 1.1%) are placed on a grid of
   22.5 by 23.2 um, listed in `doc/tables/ime5/spare_cells.txt`. The
   integration notes, section 11.3, say how a metal-only fix uses them.
 
 The next table gives each target against the figure measured on revision
-2.1. Sign-off figures come from run 49, the whole sign-off of its layout
-(`make ime5-signoff-run SIGNOFF_FLAGS=--record`, SIGNOFF PASS, which renewed
-`runs/signoff.csv`), and the own checks ran on the same layout.
+2.1. Sign-off figures come from run 59, the whole sign-off with the release
+bars of the layout that run 58 built from a clean checkout (SIGNOFF PASS,
+29 checks passed, with the record of run 56), and the own checks ran on the
+same layout in the same run.
 
-| Target | Limit | Revision 2.1 (run 49) | Release 2.0 (run 42) |
+| Target | Limit | Revision 2.1 (run 59) | Release 2.0 (run 42) |
 |---|---|---|---|
-| Power at the workload | at most 81.6 mW (standard cells 10% below release 2.0) | 76.67 mW, standard cells 31.13 mW | 85.70 mW, 40.19 mW |
-| Setup at SS, 5% OCV, 21 ps | 694 ps | +21.7 ps in func and bist, +248.3 ps in shift | +16.8 ps, +198.3 ps |
-| Hold, 8 ps, every mode and corner | 0 ps slack | +8.1 ps at FF, +22.8 ps at SS | +7.2 ps, +19.9 ps |
+| Power at the workload | at most 81.6 mW (standard cells 10% below release 2.0) | 76.75 mW, standard cells 31.21 mW | 85.70 mW, 40.19 mW |
+| Setup at SS, 5% OCV, 21 ps | 694 ps | +16.7 ps in func and bist, +247.5 ps in shift | +16.8 ps, +198.3 ps |
+| Hold, 8 ps, every mode and corner | 0 ps slack | +8.0 ps at FF, +22.8 ps at SS | +7.2 ps, +19.9 ps |
 | Port budgets, slew, capacitance | every mode | met | met |
 | Write hit, read hit latency | 6, 3 cycles | 6, 3 | 6, 3 |
 | Hit throughput, each direction | 16 B/cycle | 16, 16 | 16, 16 |
 | Miss throughput at five units | 0.495 blocks/cycle | 0.499; 0.498 and 0.503 around the write holds | the same |
 | Memory BIST over 44 macros | < 40,000 cycles | 20,484 | 20,484 |
 | Gate-level simulation, mutants, coverage | pass; 85%, 70%; 90% | 24 of 24; 28 of 30, 20 of 20; 99.4% lines, 99.0% branches | the same counts |
-| SLVT share | at most 28% | 24.7% | 25.0% |
+| SLVT share | at most 28% | 24.8% | 25.0% |
 | Scan | 24 chains, at most 600 flops | 24, longest 598, every chain flushed, no key bit on `scan_out` | 24, 598 |
-| Clock tree, spec 12.4: insertion | 400 ps | 398.6 ps | 394.9 ps |
-| Clock tree, spec 12.4: register skew | 40 ps | **41.5 ps, missed** (`signoff/pending`) | 20.7 ps |
-| Clock tree, spec 12.4: SRAM offset | 40 ± 20 ps | within 17.2 ps | within 11.7 ps |
-| Static IR drop per rail | 2.5% | VDD 1.10%, VSS 1.08%; BIST groups at most 1.16% | 1.40%, 1.32%; 1.45% |
+| Clock tree, spec 12.4: insertion | 400 ps | 391.6 ps | 394.9 ps |
+| Clock tree, spec 12.4: register skew | 40 ps | 32.2 ps | 20.7 ps |
+| Clock tree, spec 12.4: SRAM offset | 40 ± 20 ps | within 16.3 ps | within 11.7 ps |
+| Static IR drop per rail | 2.5% | VDD 1.10%, VSS 1.08%; BIST groups at most 1.17% | 1.40%, 1.32%; 1.45% |
 | Drop-in: outline, pins, pad macros, M7, M8 and M9 | as release 1.1 | as release 1.1 (`make ime5-check-dropin`) | the same |
 | Router violations, DRC, LVS, equivalence, crossings | pass | pass; `make ime5-eqcheck` proved | pass |
 
-![Routed layout of ime5 revision 2.1 (run 49): the pad macro rows of release 1.1 with the extra width at the east end, signal wires on M1 to M7 without the supply grid](doc/ime5_layout.png)
+![Routed layout of ime5 revision 2.1 (run 58): the pad macro rows of release 1.1 with the extra width at the east end, signal wires on M1 to M7 without the supply grid](doc/ime5_layout.png)
 
-![Clock gates and spare cells of ime5 revision 2.1 (run 49): inferred gates and their copies in red, the RTL's own gates in orange, spare cell clusters in blue](doc/ime5_gates.png)
+![Clock gates and spare cells of ime5 revision 2.1 (run 58): inferred gates and their copies in red, the RTL's own gates in orange, spare cell clusters in blue](doc/ime5_gates.png)
 
 ## Targets and measured results
 
@@ -260,10 +269,7 @@ coverage check runs in CI.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off: only SIGNOFF PASS signs the block off, and an open item stands in
-`signoff/pending` with its reason. The list holds one row,
-`ime5_clock_skew`, the register skew of `ime5` revision 2.1, which
-`make ime5-check-clock` judges and which fails `make signoff` until it is
-met. The synthesis, layout,
+`signoff/pending` with its reason (the list is empty). The synthesis, layout,
 simulation and equivalence tools, their versions and the step each runs are
 listed in `tools/README.rst`. `build/` may be a link to a cache folder. The
 block is a single level, so flat timing across a hierarchy does not apply to
@@ -275,15 +281,15 @@ the time each took on this machine at its pinned thread count.
 | Target | What it does | Threads | Time |
 |---|---|---|---|
 | `make ci` | the test command, which CI runs through `.ci/run` | 8 and 7 (layouts), `-j 8` (benches) | 27 min 53 s (run 51, `.ci/run` in a fresh clone of commit e470525 with an empty HOME; an IR check of 2 threads ran beside it) |
-| `make signoff` | the layouts of release 1.0 and `ime5` side by side from a clean checkout, the ECO stage, the whole sign-off of `signoff/ime_eco.toml` and then of `signoff/ime5.toml`, each followed by its own checks; fails unless both give SIGNOFF PASS and every check passes | 8 and 7 (layouts), `-j 8` (sign-off, `SIGNOFF_WHOLE_JOBS`, default 8) | 3 h 39 min (run 44): layouts 13 min, release 1.1's sign-off 65 min and own checks 32 min, `ime5`'s sign-off 69 min and own checks 36 min |
+| `make signoff` | the layouts of release 1.0 and `ime5` side by side from a clean checkout, the ECO stage, the whole sign-off of `signoff/ime_eco.toml` and then of `signoff/ime5.toml`, each followed by its own checks; fails unless both give SIGNOFF PASS and every check passes | 8 and 7 (layouts), `-j 8` (sign-off, `SIGNOFF_WHOLE_JOBS`, default 8) | 3 h 39 min (run 44): layouts 13 min, release 1.1's sign-off 65 min and own checks 32 min, `ime5`'s sign-off 69 min and own checks 36 min; in run 57 the layouts took 16 min, release 1.1's sign-off 60 min and its own checks 23 min |
 | `make signoff-1.1` | the same for release 1.1 alone | as above | 1 h 51 min (run 45, from a fresh clone on a machine shared with layout trials): layouts 18 min, sign-off 63 min, own checks 29 min |
-| `make signoff-ime5` | the same for `ime5` alone | as above | not run as one command; in run 49 its sign-off took 75 min (`make ime5-signoff-run`) and its own checks about 45 min, each beside other runs, on a layout built in about 20 min |
+| `make signoff-ime5` | the same for `ime5` alone, with release 1.1's layout for the drop-in check | as above | 2 h 7 min (runs 58 and 59, from a fresh clone): layouts 19 min, then 1 h 48 min for the sign-off (74 min) and the own checks (33 min); run 58 stopped on a full disk after its layouts, and run 59 repeated the command in the same clone |
 | `make power-table` | power by component and by unit from a sign-off folder (`POWER_TABLE_SIGNOFF`, `POWER_TABLE_RUN`, `POWER_TABLE_OUT`), checked against the report's total | 1 | 10 s |
 | `make ime5-gate-enables`, `ime5-ring-hops-clocked`, `ime5-scan-hold-buffers` | gate enable slacks and port input slacks placed and after the tree, ring hops after the tree and routed, buffers on scan paths | 7 | under 1 min each |
 | `make ime5-clock-gate-table`, `ime5-spare-cell-table` | the generated tables of the gating plan and the spare cells (`LAYOUT_RUN=NN`) | 1 | seconds |
 | `make signoff-1.0` | the same for release 1.0 alone, with `signoff/ime.toml` | 8, `-j 6` | 1 h 51 min (run 26) |
 | `make eco-views` | hand-off views of both layouts (GDS, abstract LEF with its M7 read-back, Liberty and SPEF at SS and FF, netlist, SDC per mode, scan description), and the check that release 1.1's abstract equals release 1.0's | 4 | 5 min 19 s |
-| `make ime5-views` | the same views of `ime5` in `build/ime5/views/`, with the M7 read-back and the comparison of the bist and func models | 4 | 4 min 14 s (run 49, beside other runs) |
+| `make ime5-views` | the same views of `ime5` in `build/ime5/views/`, with the M7 read-back and the comparison of the bist and func models | 4 | 2 min 51 s (on the layout of run 58, beside run 59's own checks) |
 | `make eco-bench-release` | the bench cases of release 1.1 on the RTL of release 1.0, which must fail | 4 | 1 min |
 | `make model` | reference model tests and the Murphi models, outside CI | 4 | 8 min |
 | `make picture`, `make eco-picture` | placed and routed pictures, and the ECO's region, in `doc/` | 1 | 1 min each |
@@ -414,18 +420,23 @@ run 26 at 382cc35.
   their requests), and the bench's failing windows sit about 6 cycles
   inside its sweep.
 - `ime5` revision 2.1:
-  - The clk register skew is 41.5 ps against 40 ps (`signoff/pending`,
-    `ime5_clock_skew`), so `make ime5-check-clock` and with it `make
-    signoff` fail. The routed tree spreads the registers over about 30 ps
-    more than the tree stage estimates, and four fixes on the routed tree
-    came within 1.5 ps (`runs/ime5_power.rst`, section 4). The largest
-    insertion, 398.6 ps, has 1.4 ps of margin. A second pass of threshold
-    steps on the ECO's routed database met all three tree limits (skew 31.2
-    ps, run 52) but left setup 9.7 ps short without a repair, and is not in
-    the flow yet.
+  - Release 2.1 has not been run as one `make signoff` of both
+    configurations at one commit. Release 1.1 passed with the release bars
+    in run 57 (commit 473ab1b) and `ime5` in runs 58 and 59 (commit
+    5267330), whose layouts of releases 1.0 and 1.1 are the same byte for
+    byte. Run 59's sign-off and own checks ran in the clone of run 58 after
+    a full disk had stopped its first sign-off.
+  - Setup slack in func and bist is +16.7 ps, 0.1 ps less than release
+    2.0's +16.8 ps, on a pad store path that launches from a late RVT leaf
+    buffer (`runs/ime5_power.rst`, section 9). The target of 694 ps is
+    met.
+  - The flow's route gate passed the open net of run 57, because the
+    router's checks do not compare a routed wire with a pin that moved
+    under it. Sign-off LVS found it, and the ECO stage now stops on any
+    cell that changes more than its threshold voltage after routing.
   - The round units are not gated (`doc/spec.rst`, section 17.3), and they
     now draw the most of any unit (7.64 mW).
-  - The clock network draws 2.32 mW more than in release 2.0, because the
+  - The clock network draws 2.40 mW more than in release 2.0, because the
     tree reaches 641 gate copies.
   - The spare cells sit on grid points outside the macros and halos, so the
     pad rows west of the centre have none in their pin channels
@@ -434,9 +445,6 @@ run 26 at 382cc35.
     tree's gate copies into their originals and left out the spare cells.
     The script checks that each copy shares its original's enable, test
     enable and clock through buffers, but the merge itself is not proved.
-  - Release 2.1 (`make signoff SIGNOFF_FLAGS=--release` from a clean
-    checkout) has not been run, and `make signoff-ime5` has not been run as
-    one command.
 
 ## Contents
 
