@@ -48,6 +48,7 @@ module ime_core_ctrl (
     ROTATE_WAIT,
     ROTATE_WALK,
     BIST_DRAIN,
+    BIST_CLOSING,
     BIST_CLOSED,
     BIST_RUN
   } state_t;
@@ -58,22 +59,32 @@ module ime_core_ctrl (
   logic [2:0] pending_slot;
 
   logic       idle_now;
-  logic       closed_settled;
+  logic       drain_settled;
 
   assign idle_now = lookup_idle & miss_empty & ~pad_gen_busy & south_empty &
                     requests_empty & write_empty & read_idle;
 
   // Idle terms from every unit
-  // The terms come from across the centre band, so idle is registered. A
-  // request taken on the edge into BIST_CLOSED shows in idle only one cycle
-  // later, so the start of BIST also waits for closed_settled.
+  // The terms come from across the centre band, so idle is registered.
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      idle           <= 1'b1;
-      closed_settled <= 1'b0;
+      idle <= 1'b1;
     end else begin
-      idle           <= idle_now;
-      closed_settled <= state == BIST_CLOSED;
+      idle <= idle_now;
+    end
+  end
+
+  // Drain settle flag
+  // Each port ready is a flop loaded from the previous state, so a port can
+  // still take one transfer on the edge after the state that closes it. The
+  // flag holds the no_data_ahead and idle decisions off until that transfer
+  // shows in the registered status. It is 1 from the second cycle of
+  // BIST_DRAIN and of BIST_CLOSED, because each is entered from one state only.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      drain_settled <= 1'b0;
+    end else begin
+      drain_settled <= state == BIST_DRAIN || state == BIST_CLOSED;
     end
   end
 
@@ -150,7 +161,15 @@ module ime_core_ctrl (
         BIST_DRAIN: begin
           if (!bist_select) begin
             state <= RUN;
-          end else if (no_data_ahead) begin
+          end else if (no_data_ahead && drain_settled) begin
+            state <= BIST_CLOSING;
+          end
+        end
+
+        BIST_CLOSING: begin
+          if (!bist_select) begin
+            state <= RUN;
+          end else begin
             state <= BIST_CLOSED;
           end
         end
@@ -158,7 +177,7 @@ module ime_core_ctrl (
         BIST_CLOSED: begin
           if (!bist_select) begin
             state <= RUN;
-          end else if (idle && closed_settled) begin
+          end else if (idle && drain_settled) begin
             state <= BIST_RUN;
           end
         end
@@ -183,7 +202,7 @@ module ime_core_ctrl (
   assign req_open    = state == RUN || state == ROTATE_WAIT || state == ROTATE_WALK ||
                        state == BIST_DRAIN;
   assign wdata_open  = state == RUN || state == ROTATE_WAIT || state == ROTATE_WALK;
-  assign wdata_drain = state == BIST_DRAIN || state == BIST_CLOSED;
+  assign wdata_drain = state == BIST_DRAIN || state == BIST_CLOSING || state == BIST_CLOSED;
   assign rdata_open  = state != WALK && state != BIST_RUN;
   assign lookup_hold   = state == WALK || state == BIST_RUN;
   assign rotate_active = state == ROTATE_WAIT || state == ROTATE_WALK;
