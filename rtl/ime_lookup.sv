@@ -93,8 +93,8 @@ module ime_lookup (
   logic        l1_write;
   logic [2:0]  l1_region;
   logic [7:0]  l1_id;
-  logic [7:0]  l1_range;
-  logic        l1_enable;
+  logic [2:0]  l1_slot;
+  logic        l1_bypass;
   logic [7:0]  l1_line_match;
 
   logic        l2_valid;
@@ -155,6 +155,26 @@ module ime_lookup (
     end
   end
 
+  // Lowest matching entry gives the slot. The choice is registered with the
+  // range match, because a choice made in stage 1 would take SLOT from an ATTR
+  // write that landed on the issue edge while EN came from the value before it.
+  logic [7:0] range_first;
+  logic       range_any;
+  logic [2:0] issue_slot;
+  logic       issue_bypass;
+
+  always_comb begin
+    range_any  = 1'b0;
+    issue_slot = 3'd0;
+    for (int n = 0; n < 8; n++) begin
+      range_first[n] = range_hit[n] & ~range_any;
+      range_any      = range_any | range_hit[n];
+      issue_slot     = issue_slot | ({3{range_first[n]}} & region_slot[3*n +: 3]);
+    end
+  end
+
+  assign issue_bypass = ~enable | ~range_any | (issue_slot > 3'd5);
+
   // ===========================================================================
   // Stage 1
   // ===========================================================================
@@ -173,30 +193,11 @@ module ime_lookup (
       l1_write      <= issue_write;
       l1_region     <= issue_region;
       l1_id         <= issue_id;
-      l1_range      <= range_hit;
-      l1_enable     <= enable;
+      l1_slot       <= issue_slot;
+      l1_bypass     <= issue_bypass;
       l1_line_match <= line_hit;
     end
   end
-
-  // Lowest enabled region gives the slot
-  logic [2:0] l1_first;
-  logic       l1_any;
-  logic [2:0] l1_slot;
-  logic       l1_bypass;
-
-  always_comb begin
-    l1_first = 3'd0;
-    for (int n = 7; n >= 0; n--) begin
-      if (l1_range[n]) begin
-        l1_first = 3'(n);
-      end
-    end
-  end
-
-  assign l1_any    = |l1_range;
-  assign l1_slot   = region_slot[3*l1_first +: 3];
-  assign l1_bypass = ~l1_enable | ~l1_any | (l1_slot > 3'd5);
 
   // A request of a rotating slot is sent back to issue, and every younger one
   // with it, until the rotation ends.
