@@ -68,24 +68,45 @@ module ime #(
   // ===========================================================================
 
   logic core_reset;
+  logic core_reset_async;
   logic apb_reset;
+  logic apb_reset_async;
   logic bridge_reset;
+  logic bridge_reset_async;
   logic key_clear;
   logic scan_enable;
   logic clear_start;
   logic unused_clear_done;
   logic zero_fill_done;
 
+  // The synchronizer outputs rise at any point of a cycle and reach their loads
+  // at different times. Every flop therefore decides from a clocked copy that
+  // asserts at an edge of its own clock, and the asynchronous outputs drive
+  // only these copies and the port gates.
   ime_reset_sync u_core_reset_sync (
     .clk        (clk),
     .reset_in_n (rst_n),
-    .reset_out  (core_reset)
+    .reset_out  (core_reset_async)
+  );
+
+  ime_sync u_core_reset_clocked (
+    .clk   (clk),
+    .reset (1'b0),
+    .d     (core_reset_async),
+    .q     (core_reset)
   );
 
   // Copies of the core reset for the port gates keep the fanout of each small
-  // at the edges. They release at the same edge as the core reset.
+  // at the edges. They release two edges before core_reset, while every gated
+  // ready and valid is still a flop held at 0 by core_reset.
   logic north_reset;
   logic south_reset;
+  logic n_req_valid_gated;
+  logic n_wdata_valid_gated;
+  logic n_rdata_ready_gated;
+  logic s_req_ready_gated;
+  logic s_wdata_ready_gated;
+  logic s_rdata_valid_gated;
 
   ime_reset_sync u_north_reset_sync (
     .clk        (clk),
@@ -99,16 +120,31 @@ module ime #(
     .reset_out  (south_reset)
   );
 
+  // APB reset, one clocked copy in each half of the bridge
   ime_reset_sync u_apb_reset_sync (
     .clk        (pclk),
     .reset_in_n (presetn),
-    .reset_out  (apb_reset)
+    .reset_out  (apb_reset_async)
+  );
+
+  ime_sync u_apb_reset_clocked (
+    .clk   (pclk),
+    .reset (1'b0),
+    .d     (apb_reset_async),
+    .q     (apb_reset)
   );
 
   ime_reset_sync u_bridge_reset_sync (
     .clk        (clk),
     .reset_in_n (presetn),
-    .reset_out  (bridge_reset)
+    .reset_out  (bridge_reset_async)
+  );
+
+  ime_sync u_bridge_reset_clocked (
+    .clk   (clk),
+    .reset (1'b0),
+    .d     (bridge_reset_async),
+    .q     (bridge_reset)
   );
 
   ime_test_ctrl u_test_ctrl (
@@ -140,6 +176,8 @@ module ime #(
   logic [31:0]  reg_rdata;
   logic         reg_error;
   logic         reg_ack;
+  logic         bridge_pready;
+  logic         bridge_pslverr;
 
   logic         enable;
   logic [767:0] key_flat;
@@ -170,8 +208,8 @@ module ime #(
     .apb_paddr    (apb_paddr),
     .apb_pwdata   (apb_pwdata),
     .apb_prdata   (apb_prdata),
-    .apb_pready   (apb_pready),
-    .apb_pslverr  (apb_pslverr),
+    .apb_pready   (bridge_pready),
+    .apb_pslverr  (bridge_pslverr),
     .clk          (clk),
     .bridge_reset (bridge_reset),
     .core_reset   (core_reset),
@@ -347,7 +385,7 @@ module ime #(
   ime_req_in u_req_in (
     .clk            (clk),
     .core_reset     (core_reset),
-    .n_req_valid    (n_req_valid),
+    .n_req_valid    (n_req_valid_gated),
     .n_req_ready    (req_ready),
     .n_req_line     (n_req_addr[39:6]),
     .n_req_write    (n_req_write),
@@ -690,7 +728,7 @@ module ime #(
     .fill_done_entry  (fill_done_entry),
     .room             (south_room),
     .s_req_valid      (req_valid_south),
-    .s_req_ready      (s_req_ready),
+    .s_req_ready      (s_req_ready_gated),
     .s_req_addr       (s_req_addr),
     .s_req_write      (s_req_write),
     .s_req_region     (s_req_region),
@@ -717,7 +755,7 @@ module ime #(
     .core_reset       (core_reset),
     .key_clear        (key_clear),
     .scan_enable      (scan_enable),
-    .n_wdata_valid    (n_wdata_valid),
+    .n_wdata_valid    (n_wdata_valid_gated),
     .n_wdata_ready    (wdata_ready),
     .n_wdata          (n_wdata),
     .wdata_open       (wdata_open),
@@ -742,7 +780,7 @@ module ime #(
     .w_block          (w_block),
     .w_rsp_pad        (w_rsp_pad),
     .s_wdata_valid    (wdata_valid_south),
-    .s_wdata_ready    (s_wdata_ready),
+    .s_wdata_ready    (s_wdata_ready_gated),
     .s_wdata          (s_wdata),
     .pin_set          (pin_set),
     .write_pins       (write_pins),
@@ -775,9 +813,9 @@ module ime #(
     .key_clear           (key_clear),
     .scan_enable         (scan_enable),
     .n_rdata_valid       (rdata_valid_north),
-    .n_rdata_ready       (n_rdata_ready),
+    .n_rdata_ready       (n_rdata_ready_gated),
     .n_rdata             (n_rdata),
-    .s_rdata_valid       (s_rdata_valid & rdata_open),
+    .s_rdata_valid       (s_rdata_valid_gated),
     .s_rdata_ready       (rdata_ready_south),
     .s_rdata             (s_rdata),
     .rd_push             (rd_push),
@@ -818,13 +856,28 @@ module ime #(
   // Port gating
   // ===========================================================================
 
-  // The synchronized core reset asserts without a clock, so these gates stop
-  // every channel handshake in the cycle the reset arrives.
+  // These gates take the asynchronous reset outputs, so every handshake stops
+  // in the cycle in which the reset arrives, before the clocked copies clear
+  // the logic behind the port.
   assign n_req_ready   = req_ready & ~north_reset;
   assign n_wdata_ready = wdata_ready & ~north_reset;
   assign n_rdata_valid = rdata_valid_north & ~north_reset;
   assign s_req_valid   = req_valid_south & ~south_reset;
   assign s_wdata_valid = wdata_valid_south & ~south_reset;
   assign s_rdata_ready = rdata_ready_south & rdata_open & ~south_reset;
+
+  assign apb_pready    = bridge_pready & ~apb_reset_async;
+  assign apb_pslverr   = bridge_pslverr & ~apb_reset_async;
+
+  // The logic sees the incoming half of each handshake through the same gate,
+  // so it takes no transfer that the port refused in the cycles before the
+  // clocked core reset lands. A transfer cut at that edge leaves state that
+  // core_reset clears within three edges.
+  assign n_req_valid_gated   = n_req_valid & ~north_reset;
+  assign n_wdata_valid_gated = n_wdata_valid & ~north_reset;
+  assign n_rdata_ready_gated = n_rdata_ready & ~north_reset;
+  assign s_req_ready_gated   = s_req_ready & ~south_reset;
+  assign s_wdata_ready_gated = s_wdata_ready & ~south_reset;
+  assign s_rdata_valid_gated = s_rdata_valid & rdata_open & ~south_reset;
 
 endmodule

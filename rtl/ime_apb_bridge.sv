@@ -133,9 +133,9 @@ module ime_apb_bridge (
     .q     (ack_sync)
   );
 
-  // Low at once while presetn is asserted
-  assign apb_pready  = response_ready && !apb_reset;
-  assign apb_pslverr = response_error && !apb_reset;
+  // The top level gates both with the asynchronous APB reset
+  assign apb_pready  = response_ready;
+  assign apb_pslverr = response_error;
 
   // ===========================================================================
   // Core side (clk)
@@ -164,6 +164,8 @@ module ime_apb_bridge (
           end
         end
 
+        // core_reset must be the clocked copy that also clears reg_ack, so
+        // this state and the register block decide at the same edge.
         CORE_ACCESS: begin
           reg_request <= 1'b0;
           if (core_reset) begin

@@ -175,7 +175,8 @@ module ime_read_prefetch (
   // Assertions
   // ---------------------------------------------------------------------------
 
-  a_response : assert property (@(posedge clk) disable iff (core_reset) granted_2 == p_rsp_valid);
+  // The clocked reset is unknown for its first two edges after power-up
+  a_response : assert property (@(posedge clk) disable iff (core_reset !== 1'b0) granted_2 == p_rsp_valid);
   a_consume  : assert property (@(posedge clk) disable iff (core_reset) consume |-> pad_ready);
 
 endmodule

@@ -13,6 +13,8 @@ module ime_reset_sync (
 
   // These two flops are the only ones with an asynchronous reset, so the
   // synchronized reset asserts without a clock and releases on the second edge.
+  // Its rise can land anywhere in a cycle, so it may feed only the port gates
+  // and the first stage of a clocked copy.
   always_ff @(posedge clk or negedge reset_in_n) begin
     if (!reset_in_n) begin
       meta     <= 1'b0;
