@@ -23,19 +23,9 @@ set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
 set_case_analysis $test_mode_value [get_ports test_mode]
 set_case_analysis $scan_en_value   [get_ports scan_en]
 
-# The BIST select is a register bit written over APB, so it is held on the
-# register's output pin. Its flop has only QN once scan flops are swapped in.
-if {[info exists bist_select_value]} {
-    set bist_select_register [get_cells u_regs*bist_select*]
-    foreach pin [get_pins -of_objects $bist_select_register -filter "direction == output"] {
-        set pin_name [get_property $pin lib_pin_name]
-        if {$pin_name eq "QN"} {
-            set_case_analysis [expr {1 - $bist_select_value}] $pin
-        } else {
-            set_case_analysis $bist_select_value $pin
-        }
-    }
-}
+# The BIST select is a register bit written over APB while traffic runs, and
+# the sequencer reads it, so it is not held: func and bist time its paths at
+# the core period.
 
 # ------------------------------------------------------------------------------
 # Drivers and loads
@@ -75,9 +65,15 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Asynchronous resets
 # ------------------------------------------------------------------------------
 
-# Both resets assert asynchronously into their synchronizers and gate the
-# ready and valid outputs. Each is given to its own clock at the edge, and one
-# core period bounds its wires and gates.
+# Both resets assert asynchronously (interface specification, 7.1 and 7.2).
+# Each reaches only the clear pins of its synchronizers, whose outputs gate the
+# ports and feed a two-flop clocked copy. Every flop takes its reset from a
+# clocked copy. The port gates also gate the incoming valid and ready of each
+# channel, so an asynchronous reset reaches the data pins of the handshake
+# flops behind them, all of which the clocked copy clears within three edges.
+# The input delay of 0 gives each port an arrival time for the bound below and
+# stands for no clock edge: one core period bounds the wires to the clear pins
+# and the gates on to the ports.
 set_input_delay 0 -clock clk  [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay 694 -ignore_clock_latency -from [get_ports {rst_n presetn}]

@@ -82,11 +82,11 @@ reason = "line addresses have bits 5:0 zero and APB addresses are word aligned, 
 
 # The APB bridge passes each transfer with a four-phase request and
 # acknowledge; each level crosses through a two-flop synchronizer whose
-# stages are reset by the synchronized reset of their own domain.
+# stages are reset by the clocked reset copy of their own domain.
 [[crossing]]
 scheme   = "synchroniser"
 from     = ["u_apb_bridge.request", "u_apb_bridge.ack"]
-gated_by = ["u_apb_reset_sync.released", "u_bridge_reset_sync.released"]
+gated_by = ["u_apb_reset_clocked.q", "u_bridge_reset_clocked.q"]
 reason   = "four-phase request and acknowledge of the APB bridge"
 
 [[crossing]]
