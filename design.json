@@ -61,8 +61,8 @@
   "bench": {
     "top": "ime_tb",
     "files": [
-      "tb/ime_tb_pkg.sv",
-      "tb/ime_tb.sv"
+      "build/src/tb/ime_tb_pkg.sv",
+      "build/src/tb/ime_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -81,7 +81,11 @@
       "+test=bist_entry",
       "+test=test_mode",
       "+test=random +seed=1",
-      "+test=resets_together"
+      "+test=resets_together",
+      "+test=bist_drain_data",
+      "+test=bist_drain_request",
+      "+test=region_attr_tear",
+      "+test=reset_skew"
     ],
     "timescale": "1ns/1ps"
   },
