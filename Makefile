@@ -296,7 +296,7 @@ doc/layout.png: $(BUILD)/final.odb flow/picture.tcl
 # scan_out is taken off both sides and scan_en is held at 0 by the job.
 EQUIV_DROPPED_PORTS := scan_out
 
-# The ECO compares its own netlist with the patched RTL through these.
+# A derivative gives its own RTL and build folder through these.
 EQUIV_RTL     = $(RTL)
 EQUIV_NETLIST = $(BUILD)/final.v
 EQUIV_STAGES  = $(BUILD)/stages
@@ -334,15 +334,11 @@ clean:
 SIGNOFF_CONFIG := signoff/ime.toml
 SIGNOFF_JOBS   ?= 8
 
-.PHONY: bench early ci signoff signoff-run signoff-1.0 signoff-1.1 signoff-ime5 signoff-eco-run eco-bench
+.PHONY: bench early ci signoff signoff-run signoff-ime signoff-ime5
 
 # Lock, design, the testbench on the RTL, its coverage, and mutants.
-bench:
+bench: sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(SIGNOFF_JOBS)
-
-# Lock, design and the patched testbench on the patched RTL of the ECO.
-eco-bench: eco-sources
-	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench -j $(SIGNOFF_JOBS)
 
 # Constraints and taps on the placed layout, in every mode and corner.
 early: $(BUILD)/3_3_detail_place.odb
@@ -353,27 +349,22 @@ early: $(BUILD)/3_3_detail_place.odb
 # target fails at the end if any step failed or the verdict is not SIGNOFF
 # PASS. SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run, and
 # SIGNOFF_FLAGS=--release runs the release bars against it. make signoff
-# signs off every released configuration: release 1.1, the ECO on the
-# layout of release 1.0, and the five-unit derivative ime5. make
-# signoff-1.0, signoff-1.1 and signoff-ime5 sign off one alone.
+# signs off both configurations: the two-unit block and the five-unit
+# derivative ime5. make signoff-ime and signoff-ime5 sign off one alone.
 # Eight jobs take about 20 GB, which the 47 GB of a 15-core host allows for
 # one sign-off at a time.
 SIGNOFF_WHOLE_JOBS ?= 8
 SIGNOFF_FLAGS      ?=
-SIGNOFF_ECO_CONFIG := signoff/ime_eco.toml
-OWN_CHECKS     := check-floorplan check-final check-clock check-route check-fast-arcs check-scan-inputs scan-sim x-check \
-                  eqcheck ir-bist
-ECO_OWN_CHECKS := check-floorplan eco-check-final eco-check-clock eco-check-route eco-check-fast-arcs \
-                  eco-check-scan-inputs eco-scan-sim eco-x-check eco-eqcheck eco-ir-bist pad-gen-bench
+OWN_CHECKS := check-floorplan check-final check-clock check-route check-fast-arcs check-scan-inputs scan-sim x-check \
+              eqcheck ir-bist pad-gen-bench
 
-signoff-run: $(BUILD)/final.gds
+signoff-run: $(BUILD)/final.gds sources
 	@mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/ime -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
 	    | tee build/signoff/ime.log
 	@tail -1 build/signoff/ime.log | grep -q '^SIGNOFF PASS'
 
-# The ECO's run, signoff-eco-run, stands in mk/eco.mk beside the ECO's
-# files, and the derivative's, ime5-signoff-run, in mk/ime5.mk.
+# The derivative's run, ime5-signoff-run, stands in mk/ime5.mk.
 
 # Runs every step in turn, then fails if any failed: $(call run_steps,NAME,STEPS)
 define run_steps
@@ -385,35 +376,31 @@ if [ -n "$$failed" ]; then echo "make $(1): failed:$$failed"; exit 1; fi; \
 echo "make $(1): SIGNOFF PASS and every own check passed"
 endef
 
-# The layouts of release 1.0 and ime5 are built side by side, at eight and
-# seven threads. The sign-off runs follow one at a time, because each takes
-# most of the memory.
+# The two layouts are built side by side, at eight and seven threads. The
+# sign-off runs follow one at a time, because each takes most of the memory.
 signoff:
-	$(MAKE) -j 2 eco-gds ime5-gds || true
-	$(call run_steps,signoff,gds eco-gds signoff-eco-run $(ECO_OWN_CHECKS) ime5-gds ime5-signoff-run $(IME5_OWN_CHECKS))
+	$(MAKE) -j 2 gds ime5-gds || true
+	$(call run_steps,signoff,gds signoff-run $(OWN_CHECKS) ime5-gds ime5-signoff-run $(IME5_OWN_CHECKS))
 
-signoff-1.1:
-	$(call run_steps,signoff-1.1,gds eco-gds signoff-eco-run $(ECO_OWN_CHECKS))
+signoff-ime:
+	$(call run_steps,signoff-ime,gds signoff-run $(OWN_CHECKS))
 
-signoff-1.0:
-	$(call run_steps,signoff-1.0,gds signoff-run $(OWN_CHECKS))
-
-# The drop-in check of ime5 reads release 1.1's layout, so both layouts are
+# The drop-in check of ime5 reads the two-unit layout, so both layouts are
 # built here too.
 signoff-ime5:
-	$(MAKE) -j 2 eco-gds ime5-gds || true
-	$(call run_steps,signoff-ime5,eco-gds ime5-gds ime5-signoff-run $(IME5_OWN_CHECKS))
+	$(MAKE) -j 2 gds ime5-gds || true
+	$(call run_steps,signoff-ime5,gds ime5-gds ime5-signoff-run $(IME5_OWN_CHECKS))
 
 # The test command of the README: every step must pass. The sources come
 # first, since several streams copy from them. The benches then run beside
-# the layouts of release 1.0 and ime5 (eight and seven threads) and the ECO
-# layout of release 1.1, and once these are done the checks of the releases
-# and of ime5 run side by side. Within a stream the steps run in order.
-CI_BENCHES := bench eco-bench pad-gen-bench pad-gen-bench-bad
+# the two layouts (eight and seven threads), and once these are done the
+# checks of both configurations run side by side. Within a stream the steps
+# run in order.
+CI_BENCHES := bench bench-before-repairs pad-gen-bench pad-gen-bench-bad
 CI_BENCHES_IME5 := ime5-bench ime5-pad-gen-bench ime5-pad-gen-bench-bad ime5-ring-check ime5-ring-check-bad \
                    ime5-extra-bench ime5-extra-bench-bad
 CI_CHECKS := timing-place check-floorplan check-route check-final check-clock check-fast-arcs check-scan-inputs gds \
-             scan-sim x-check early eqcheck eco-check-route eco-eqcheck
+             scan-sim x-check early eqcheck
 CI_CHECKS_IME5 := ime5-timing-place ime5-ring-hops ime5-gate-enables ime5-gate-enables-bad ime5-check-floorplan \
                   ime5-check-route ime5-check-final ime5-check-clock ime5-check-dropin ime5-check-dropin-bad \
                   ime5-scan-sim ime5-early ime5-eqcheck
@@ -421,7 +408,7 @@ CI_CHECKS_IME5 := ime5-timing-place ime5-ring-hops ime5-gate-enables ime5-gate-e
 .PHONY: ci-stream-benches ci-stream-benches-ime5 ci-stream-layouts ci-stream-checks ci-stream-checks-ime5
 
 ci:
-	$(MAKE) eco-sources ime5-sources power-views
+	$(MAKE) sources ime5-sources power-views
 	$(MAKE) -j 3 ci-stream-benches ci-stream-benches-ime5 ci-stream-layouts
 	$(MAKE) -j 2 ci-stream-checks ci-stream-checks-ime5
 
@@ -431,11 +418,10 @@ ci-stream-benches:
 ci-stream-benches-ime5:
 	set -e; for step in $(CI_BENCHES_IME5); do $(MAKE) $$step; done
 
-# The drop-in check of ime5 reads release 1.1's layout, so the ECO layout
-# is done before the checks start.
+# The drop-in check of ime5 reads the two-unit layout, so both layouts are
+# done before the checks start.
 ci-stream-layouts:
 	$(MAKE) -j 2 final ime5-final
-	$(MAKE) eco-layout
 
 ci-stream-checks:
 	set -e; for step in $(CI_CHECKS); do $(MAKE) $$step; done

@@ -2,9 +2,9 @@
 # ime5.mk: derivative with five round units
 # =============================================================================
 
-# The derivative is release 1.1 with ROUND_UNITS set to 5 on a copy of the
-# patched sources. Its layout runs the release's stages in a build folder of
-# its own, with the outline and drop-in settings of flow/ime5.tcl.
+# The derivative is the two-unit block with ROUND_UNITS set to 5 on a copy of
+# the sources. Its layout runs the same stages in a build folder of its own,
+# with the outline and drop-in settings of flow/ime5.tcl.
 IME5_DIR      := build/ime5
 IME5_SRC      := $(IME5_DIR)/src
 IME5_FLOW     := $(IME5_DIR)/flow
@@ -29,14 +29,14 @@ IME5_POWER            := signoff/ime5_power.toml
 # -----------------------------------------------------------------------------
 
 # One line of the copy changes: the default of ROUND_UNITS at the top level.
-# The copy replaces the old one only when it differs, as the ECO's does.
-$(IME5_SRC)/copied: $(ECO_SRC)/patched mk/ime5.mk
+# The copy replaces the old one only when it differs, as the bench copy does.
+$(IME5_SRC)/copied: $(SRC)/patched mk/ime5.mk
 	rm -rf $(IME5_SRC).new
 	mkdir -p $(IME5_SRC).new
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(IME5_SRC).new/
+	cp -r $(SRC)/rtl $(SRC)/tb $(IME5_SRC).new/
 	sed -i 's/^\(  parameter int ROUND_UNITS = \)2$$/\1$(IME5_UNITS)/' $(IME5_SRC).new/rtl/ime.sv
-	test $$(diff $(ECO_SRC)/rtl/ime.sv $(IME5_SRC).new/rtl/ime.sv | grep -c '^>') -eq 1
-	diff -r -q -x ime.sv $(ECO_SRC)/rtl $(IME5_SRC).new/rtl
+	test $$(diff $(SRC)/rtl/ime.sv $(IME5_SRC).new/rtl/ime.sv | grep -c '^>') -eq 1
+	diff -r -q -x ime.sv $(SRC)/rtl $(IME5_SRC).new/rtl
 	if diff -r -q -x copied $(IME5_SRC) $(IME5_SRC).new > /dev/null 2>&1; then \
 	    rm -rf $(IME5_SRC).new; \
 	else \
@@ -97,7 +97,7 @@ doc/ime5_layout.png: $(IME5_FLOW)/final.odb flow/picture.tcl
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Lock, design and the release 1.1 bench on the derivative's RTL
+# Lock, design and the bench on the derivative's RTL
 ime5-bench: ime5-sources power-views
 	signoff run $(IME5_CONFIG) --only lock,design,bench --out build/signoff/ime5_bench -j $(SIGNOFF_JOBS)
 
@@ -106,7 +106,7 @@ ime5-early: ime5-place power-views
 	signoff run $(IME5_CONFIG) --early $(IME5_FLOW)/3_place.def --out build/signoff/ime5_early -j $(SIGNOFF_JOBS)
 
 # Coverage and mutants of the derivative run only here, because its RTL
-# differs from release 1.1's by one parameter.
+# differs from the two-unit block's by one parameter.
 ime5-signoff-run: ime5-gds ime5-sources power-views
 	@mkdir -p build/signoff
 	signoff run $(IME5_CONFIG) --out build/signoff/ime5 -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) 2>&1 \

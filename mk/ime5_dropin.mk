@@ -1,8 +1,8 @@
 # =============================================================================
-# ime5_dropin.mk: drop-in check of ime5 against release 1.1
+# ime5_dropin.mk: drop-in check of ime5 against the two-unit block
 # =============================================================================
 
-DROPIN_REFERENCE ?= build/eco/flow/final.def
+DROPIN_REFERENCE ?= build/flow/final.def
 DROPIN_DEF       ?= build/ime5/flow/final.def
 DROPIN_BAD       ?= build/ime5/checks/dropin_bad
 

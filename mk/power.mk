@@ -27,7 +27,7 @@ power-views: $(POWER_VIEWS)
 
 # The sign-off configuration names these views for the typical corner, which
 # every sign-off run reads, so each run needs them first.
-bench early signoff-run eco-bench signoff-eco-run: power-views
+bench early signoff-run: power-views
 
 power-ir: power-views
 	signoff run $(SIGNOFF_CONFIG) --only power,ir --out $(POWER_SIGNOFF) -j $(POWER_JOBS)

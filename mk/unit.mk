@@ -5,11 +5,11 @@
 UNIT_BUILD   ?= build/unit
 UNIT_TIMEOUT ?= 120
 
-# The bench runs on the ECO copy of the sources, which make eco-sources
+# The bench runs on the copy of the sources, which make sources
 # writes. PAD_GEN_RTL may name another copy of the RTL.
-PAD_GEN_TB      ?= $(ECO_SRC)/tb/ime_pad_gen_tb.sv
-PAD_GEN_PACKAGE ?= $(ECO_SRC)/tb/ime_tb_pkg.sv
-PAD_GEN_RTL     ?= $(ECO_SRC)/rtl
+PAD_GEN_TB      ?= $(SRC)/tb/ime_pad_gen_tb.sv
+PAD_GEN_PACKAGE ?= $(SRC)/tb/ime_tb_pkg.sv
+PAD_GEN_RTL     ?= $(SRC)/rtl
 PAD_GEN_LOG     ?= $(UNIT_BUILD)/pad_gen/sim.log
 PAD_GEN_MODULES := ime_aes_sbox ime_aes_sub_bytes ime_aes_sub_word ime_aes_key_step ime_aes_round \
                    ime_fill_fifo ime_pad_gen
@@ -32,7 +32,7 @@ round_units = $$(sed -n 's/^ *parameter int ROUND_UNITS *= *\([0-9][0-9]*\).*/\1
 pad-gen-bench:
 	@test -n "$(SIMULATE_RTL)" || { echo "pad-gen-bench: FAIL, SIMULATE_RTL is not defined"; exit 1; }
 	@for file in $(PAD_GEN_SOURCES) $(PAD_GEN_RTL)/ime.sv; do \
-	    test -f $$file || { echo "pad-gen-bench: FAIL, no $$file (make eco-sources writes the copy)"; exit 1; }; \
+	    test -f $$file || { echo "pad-gen-bench: FAIL, no $$file (make sources writes the copy)"; exit 1; }; \
 	done
 	@design=$(call round_units,$(PAD_GEN_RTL)/ime.sv); \
 	    bench=$(call round_units,$(PAD_GEN_TB)); \

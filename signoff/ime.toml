@@ -1,5 +1,5 @@
 # ==============================================================================
-# ime.toml: sign-off configuration of release 1.0
+# ime.toml: sign-off configuration of the two-unit block
 # ==============================================================================
 
 include = ["signoff/ime.limits.toml", "signoff/ime_power.toml", "signoff/ime_common.toml"]
