@@ -105,7 +105,8 @@ Write beats are matched to write requests in request order. On the north side
 the fabric may send a write's data before, with or after its request. Data
 ahead of its request is accepted up to the free space of the write-data buffer,
 which holds 32 lines (128 beats). Beyond that, ``n_wdata_ready`` stays low
-until space is freed.
+until space is freed. A beat's space is freed when the write stream reads it
+out, at most four beats before it is taken on ``s_wdata``.
 
 On the south side the engine may likewise present a write's data before, with
 or after its request, and it never holds back a request because its data has
@@ -172,7 +173,8 @@ controller's, as it would be without the engine.
 
 The latency and throughput figures of the engine are given in the following
 table. A latency is the number of ``clk`` edges from the first handshake to the
-second, with every neighbour ready and no older line waiting in the engine.
+second, with every neighbour ready and under the conditions given below the
+table.
 
 =====================================  ========================  ==========================================
 Figure                                 Value                     Measured from, to
@@ -186,23 +188,24 @@ BIST run                               under 40,000 cycles       ``BIST_CYCLES``
 =====================================  ========================  ==========================================
 
 The write hit latency holds for every write whose pads are resident under its
-slot and whose first beat is presented with its request, while no older
-request waits at the lookup (a set with every way pinned, a full miss table, a
-same-set request looked up again as in section 6, a key rotation or the drain
-before BIST). Requests to one set do not wait for each other, so it also holds
-for a write accepted in the cycle after a read of its set, whether the read
-hits or misses, unless that miss evicts the write's own line. The tag entries
-that a miss invalidates and a fill validates are written in cycles that the
-engine announces two cycles ahead, and ``n_req_ready`` is low in the cycle
+slot and whose first beat is presented with its request, when every older write
+has had its last beat taken on ``s_wdata`` when the write is accepted, and no
+older request waits at the lookup (a set with every way pinned, a full miss
+table, a same-set request looked up again as in section 6, a key rotation or
+the drain before BIST). Requests to one set do not wait for each other, so it
+also holds for a write accepted in the cycle after a read of its set, whether
+the read hits or misses, unless that miss evicts the write's own line. The tag
+entries that a miss invalidates and a fill validates are written in cycles that
+the engine announces two cycles ahead, and ``n_req_ready`` is low in the cycle
 before each such write. A request is therefore never accepted into a lookup
 that must wait for a tag write, at the cost of one request cycle for each tag
-write, two for every miss. The read hit latency holds for a read
-whose pads are resident, which waits behind no read that lacks its pads, and
-whose first beat arrives at least 16 cycles after its request left south, so
-that its pads have been prefetched. Plaintext lines meet the same bounds. The
-block is built with ``ROUND_UNITS`` = 2, which gives 0.2 pad blocks per cycle
-on misses (0.5 at 5 units). A read miss sends its request south at once, and
-its data leaves north once both the data and its four pad blocks have arrived.
+write, two for every miss. The read hit latency holds for a read whose pads are
+resident, which waits behind no read that lacks its pads, and whose first beat
+arrives at least 16 cycles after its request left south, so that its pads have
+been prefetched. Plaintext lines meet the same bounds. The block is built with
+``ROUND_UNITS`` = 2, which gives 0.2 pad blocks per cycle on misses (0.5 at 5
+units). A read miss sends its request south at once, and its data leaves north
+once both the data and its four pad blocks have arrived.
 
 2.6 South requests
 ------------------
@@ -456,11 +459,13 @@ Memory BIST runs March C- over all 44 macros at the ``clk`` rate. Software runs
 it with the following sequence:
 
 1. Write ``BIST_CTRL.BIST_SELECT`` = 1, and ``BIST_BUSY`` rises.
-2. The engine drains its traffic as in 5.2 and then starts BIST.
+2. The engine drains its traffic as in 5.2, after any tag walk or key
+   rotation that is running, and then starts BIST.
 3. Read ``STATUS`` until ``BIST_DONE`` is 1, then read ``BIST_FAIL``,
    ``BIST_CYCLES`` and the 44 ``BIST_RESULTm``.
 4. Write ``BIST_SELECT`` = 0, after which the tag walker writes every tag entry
-   invalid (256 cycles) and ``READY`` rises.
+   invalid (256 cycles). ``READY`` rises and the ports open within 270 ``clk``
+   cycles of that write.
 
 ``READY`` falls when BIST starts. ``BIST_BUSY`` falls and ``BIST_DONE`` rises
 together when the run ends. The channel ports stay closed from BIST start until
@@ -482,21 +487,24 @@ are the four blocks of one way and one half of the sets. ``BIST_CYCLES`` reads
 
 Data ahead of its request must survive BIST, and the drain must not deadlock on
 a line that is partly sent or on a read ahead of a write. From the write of
-``BIST_SELECT`` = 1 the ports behave as follows:
+``BIST_SELECT`` = 1, or from the end of a tag walk or key rotation running at
+that write, the ports behave as follows:
 
 1. Every request is accepted in order, reads and writes alike.
 2. Write beats are accepted only for a write request already accepted, or to
    complete a line whose first beat has been accepted.
 3. Once every buffered beat belongs to an accepted request, ``n_req_ready``
-   falls and stays low.
+   falls within 2 ``clk`` cycles and stays low.
 4. The beats of accepted write requests are still accepted, and read data is
    still returned, until every request has completed.
 5. BIST starts when every buffer, the miss table and the pad generator are
    empty, with ``n_req_ready``, ``n_wdata_ready`` and ``s_rdata_ready`` low.
 
-The fabric must send the request of every line whose data it has started, and
-the data of every write request it has sent, or the drain does not end. The
-controller must return the data of every read sent south.
+Rules 2 and 3 apply from the third ``clk`` edge after the register takes the
+write, which is before the APB transfer completes. The fabric must send the
+request of every line whose data it has started, and the data of every write
+request it has sent, or the drain does not end. The controller must return the
+data of every read sent south.
 
 5.3 Results
 -----------
@@ -555,8 +563,8 @@ eviction, then the victim's write-back     The victim's line counts as absent fr
 pad macro wanted by several streams        Fixed priority (write stream, fills, read prefetcher). A write takes its
                                            macro only in a cycle in which it issues a beat, so a fill waits at
                                            most one cycle for the write stream, and neither a fill nor a
-                                           prefetch waits for ``s_wdata_ready``. The write hit latency bound
-                                           holds under any traffic.
+                                           prefetch waits for ``s_wdata_ready``. Fills and prefetches never
+                                           delay a write hit beyond the bound of 2.5.
 read pad prefetch                          Strictly in read order, skipping plaintext lines and stopping at the
                                            first read whose pads are not resident. A miss followed by hits never
                                            blocks the read channel.
@@ -676,8 +684,8 @@ The 24 chains hold at most 600 flops each. The scan enable seen by the flops and
 clock gates is ``scan_en`` AND ``test_mode`` AND clear-done, so ``scan_en``
 has no effect before the clear has finished or outside test mode. ``scan_out``
 is held at 0 while ``test_mode`` is 0. The ``pclk`` flops form a chain of their
-own. Dropping ``test_mode`` clears the clear-done flag, and a new rise of
-``test_mode`` runs the clear again.
+own. Dropping ``test_mode`` clears the clear-done flag at the next ``clk``
+edge, and a new rise after that runs the clear again.
 
 After the clear, with ``scan_en`` low, the channels work as in functional
 operation, so that capture cycles between shifts see the functional logic.
