@@ -72,8 +72,10 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # channel, so an asynchronous reset reaches the data pins of the handshake
 # flops behind them, all of which the clocked copy clears within three edges.
 # The input delay of 0 gives each port an arrival time for the bound below and
-# stands for no clock edge: one core period bounds the wires to the clear pins
-# and the gates on to the ports.
+# stands for no clock edge: one core period bounds the wires to the clear pins.
+# The timer does not follow the clear arcs, so the assertion through the gates
+# is not timed, while their release, launched at a clock edge, is timed by the
+# port budgets.
 set_input_delay 0 -clock clk  [get_ports rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay 694 -ignore_clock_latency -from [get_ports {rst_n presetn}]
