@@ -42,7 +42,7 @@ foreach {low high} [list $band_bottom [expr {$band_bottom + $strip}] [expr {$ban
     lappend strips $blockage
 }
 
-global_placement -timing_driven -density 0.70
+global_placement -timing_driven -density [setting place_density 0.70]
 
 foreach blockage $strips {
     odb::dbBlockage_destroy $blockage

@@ -25,6 +25,16 @@ dict set settings pad_row_width 375.030
 dict set settings second_m5_m7_sets 1
 
 # ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+# At 70% the ring's hop buses left the routing over its half of the band so
+# full that the pad read trees' nets from the far macros detoured round it
+# (179 um of wire for 30 um, -25.6 ps, run 61). The target is the outline's
+# own utilization.
+dict set settings place_density 0.62
+
+# ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 
