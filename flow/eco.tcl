@@ -405,4 +405,49 @@ if {$inferred_gates > 0} {
     report_check_types -max_slew -max_capacitance -violators
 }
 
+# ------------------------------------------------------------------------------
+# Last repair
+# ------------------------------------------------------------------------------
+
+# Threshold swaps alone can leave a setup violation where a wire is long: the
+# comparator of one pad macro, placed 65 um from its macro, kept -11.6 ps
+# (run 67). Where setup is still negative, the data paths are repaired once
+# more with every move, and the nets that changed are routed again.
+if {[sta::worst_slack -max -scene slow] < 0} {
+    set before [record_nets $block]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 5
+    repair_timing -hold -hold_margin 3
+    detailed_placement
+    check_placement -verbose
+
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr rerouted
+    }
+    puts "eco: last repair, nets routed again $rerouted"
+
+    global_route -end_incremental
+    detailed_route \
+        -bottom_routing_layer M2 \
+        -top_routing_layer M7 \
+        -output_drc $build_dir/reports/eco_last_drc.rpt \
+        -verbose 1
+    check_wiring
+
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    report_scenes $scenes
+    report_check_types -max_slew -max_capacitance -violators
+}
+
 write_db $build_dir/5_3_eco.odb
