@@ -252,8 +252,12 @@ groups of sets.
 ----------
 
 A lookup reads the four ways of its set. A hit needs a valid entry with an
-equal tag and the slot that the region table gives at this lookup. A request
-keeps that slot, or its plaintext decision, until its last beat has left. A
+equal tag and the slot that the region table gives at this lookup. The range
+match, the choice of the lowest matching entry, its slot and the enable are
+all taken from one sample of the registers before the issue edge, so a request
+sees either the old or the new value of a register written at that edge. A
+request keeps that slot, or its plaintext decision, until its last beat has
+left. A
 line can be resident under two slots in two ways of one set, and a hit and a
 miss-table match both need the line and the slot.
 
@@ -264,9 +268,9 @@ from the north input registers, and stage n is the cycle that follows edge n.
 ====  ==============================================================================
 Edge  Registered at this edge
 ====  ==============================================================================
-1     request, set address in the tag macros, region range matches and
+1     request, set address in the tag macros, slot or plaintext decision and
       miss-table line matches
-2     hit, miss-table match with its entry and way, slot or plaintext decision
+2     hit, miss-table match with its entry and way
 3     pin, miss-table allocation or join, lookup result
 4     pseudo-LRU update
 5     victim invalidation in the tag macro
@@ -398,18 +402,34 @@ the interface document, sections 4 and 5.
 
 ``rst_n`` is the reset of the channel and is asserted together with the resets
 of the fabric port and the controller. It asserts asynchronously and is
-released through a two-flop synchronizer, whose output is the synchronous core
-reset of every other flop. Two more copies of that synchronizer, released at
-the same edge, drive the gates of the north and south ports, which keeps the
+released through a two-flop synchronizer. The synchronizer's output rises at
+any time within a cycle and reaches its loads at different times, so it feeds
+only a two-flop clocked copy (``u_core_reset_clocked``), which asserts and
+releases at a ``clk`` edge and is the synchronous core reset of every other
+flop. The logic is in reset from the third ``clk`` edge after ``rst_n`` falls
+(the fourth if the first edge falls within the synchronizer's setup window)
+and leaves it two edges after the synchronizer releases. Two more copies of
+the synchronizer drive the gates of the north and south ports, which keeps the
 fanout of each small. Only the synchronizers use an asynchronous reset,
 because the kit's scan flops have none. Every ready and valid output of the
-channel ports is gated by the synchronizer output after the last flop, so the
-ports close at once when ``rst_n`` falls. After the release the tag walker
-writes every tag entry invalid in 256 cycles before the ports open.
+channel ports, and the valid and ready that enter from each port, are gated by
+the synchronizer output after the last flop, so the ports close at once when
+``rst_n`` falls and the logic takes no transfer in the edges before the clocked
+copy lands. The handshake flops behind these gates are the only ones that see
+an asynchronous reset on their data pins, and the clocked copy clears all of
+them. The port gates release two edges before the clocked copy, while every
+gated ready and valid is still a flop held at 0. After the release the tag
+walker writes every tag entry invalid in 256 cycles before the ports open.
 
 ``presetn`` is synchronized into both domains and resets both halves of the APB
-bridge, never the core registers. The core half answers every transfer with
-``apb_pslverr`` and no effect while the core is in reset.
+bridge, never the core registers. Each half takes it from a clocked copy of its
+own domain (``u_apb_reset_clocked``, ``u_bridge_reset_clocked``), so every flop
+of a half sees it at the same edge and a register write cut by the reset either
+reaches the register block whole or not at all. ``apb_pready`` and
+``apb_pslverr`` are gated by the ``pclk`` synchronizer's output and fall at once.
+The core half answers every transfer with ``apb_pslverr`` and no effect while
+the core is in reset, deciding from the same clocked copy of the core reset
+that clears the register block's acknowledge.
 
 Each reset's minimum length is derived in the following table. The behaviour
 of each reset alone is given in the interface document, section 7.
@@ -520,7 +540,15 @@ and write mask. The wrappers take the enables as active high and mask bit 1 as
 a write.
 
 BIST entry first drains the traffic, by the rule in the interface document
-(section 5.2), and BIST starts only when every buffer and table is empty.
+(section 5.2), and BIST starts only when every buffer and table is empty. The
+sequencer passes BIST_DRAIN, BIST_CLOSING and BIST_CLOSED. Each port ready is a
+flop loaded from the previous state, so a port can still take one transfer at
+the edge after the state that closes it. The close decision in BIST_DRAIN
+(no write data ahead of its request) and the start decision in BIST_CLOSED
+(the registered idle flag) are therefore taken only from the second cycle of
+each state (``drain_settled``), when that transfer shows in the registered
+status, and BIST_CLOSING holds the ports closed for the one cycle between
+them.
 BIST leaves pad and tag contents undefined, so the tag walker invalidates every
 entry on the return to function.
 
@@ -683,16 +711,18 @@ Each timing mode has its own constraint set, as given in the following table.
 =========  ===========  ===========  ==================================================
 Mode       ``clk``      ``pclk``     Case analysis
 =========  ===========  ===========  ==================================================
-``func``   0.694 ns     10 ns        ``test_mode`` 0, ``scan_en`` 0, BIST select 0
+``func``   0.694 ns     10 ns        ``test_mode`` 0, ``scan_en`` 0
 ``shift``  10 ns        10 ns        ``test_mode`` 1, ``scan_en`` 1, clear-done 1
-``bist``   0.694 ns     10 ns        ``test_mode`` 0, ``scan_en`` 0, BIST select 1
+``bist``   0.694 ns     10 ns        ``test_mode`` 0, ``scan_en`` 0
 =========  ===========  ===========  ==================================================
 
 The BIST select is the ``BIST_CTRL.BIST_SELECT`` register bit
-(``u_regs.bist_select``), so the case analysis names the output pin of that
-register. The select of the wrappers' multiplexers (``u_mbist.bist_mode``) is
-not set by case analysis, so both sides of those multiplexers are timed in the
-``func`` and ``bist`` modes. Clear-done is set through the output pin of
+(``u_regs.bist_select``). It is written over APB while traffic runs and the
+sequencer reads it, so no case analysis holds it, and every path from it is
+timed at 0.694 ns in the ``func`` and ``bist`` modes. The select of the
+wrappers' multiplexers (``u_mbist.bist_mode``) is not set by case analysis
+either, so both sides of those multiplexers are timed in both modes, and the
+two modes time the same paths. Clear-done is set through the output pin of
 ``u_test_ctrl.clear_done``. The ``clk`` to ``pclk``
 crossings are bounded by maximum delays and exempt from hold, each with its
 reason in the constraints. Uncertainty is 21 ps for setup and 8 ps for hold on
@@ -979,73 +1009,93 @@ independently of the RTL, with an AES model of its own. It compares the
 ports with a reference model and runs in the sign-off bench check. Its runs are
 listed in the following table.
 
-========================  ============================================================================
-Run                       Content
-========================  ============================================================================
-``test=workload``         sustained hit streams in both directions, a mixed hit stream to one set,
-                          then miss streams from an idle ring. Prints ``write_hit_bytes_per_cycle``,
-                          ``read_hit_bytes_per_cycle`` and ``miss_pad_blocks_per_cycle``, and gives
-                          the activity for power.
-``test=latency``          directed write and read hits, a read and a write-back of one set one cycle
-                          apart with the read hitting and missing, collisions of the streams on
-                          one pad macro, and write hits in every way of sets in both halves of the
-                          set range after their fills. In 64 sets whose four lines were filled and
-                          one of them read again, a fifth line must evict the line that the
-                          pseudo-LRU tree points at. Lone writes then find the three other lines
-                          resident (within the write hit bound) and the victim missing (its first
-                          beat more than 10 cycles after the request, the ring time of one pad
-                          block). Prints ``write_hit_latency_cycles`` (worst)
-                          and ``read_hit_latency_cycles``. Then judges write and read hits accepted
-                          1 to 40 cycles behind a read miss, and 1 to 60 behind two back-to-back
-                          read misses of other sets, and prints the worst write hit among them as
-                          ``write_hit_latency_behind_miss_cycles``. Behind a write miss the read
-                          hits are judged for latency. A write hit there waits for the miss's
-                          beats (interface, section 2.4) and has no latency bound, so its data
-                          and the order of the eight beats on ``s_wdata`` are judged instead.
-``test=ordering``         back-to-back requests to one line and one set in both orders, eviction
-                          followed by the victim's write-back and read, all ways pinned, a fill
-                          completing against a lookup, one miss followed by two hits, a read miss
-                          held in every position of the south request queue while older fills
-                          complete, and the models' counterexamples: a second read of a line 1
-                          to 8 cycles behind its miss, and a write or read of an evicted line 1
-                          to 8 cycles behind the read that evicts it. Lone writes, judged as in
-                          ``test=latency``, show that the fifth line of a fresh set evicts the
-                          first (in a set of its own with the same history), and that after each
-                          such case the evicted line, on its return, has evicted the second line
-                          and the other three lines are resident. Then ``s_wdata_ready`` is
-                          held low for 200 and 400 cycles behind a write hit, with four read
-                          misses sent, and all four must return north during the hold (10.3).
-                          A miss stream follows, judged against the miss pad rate and printed as
-                          ``miss_pad_blocks_per_cycle_after_write_hold``. Last, a controller
-                          that takes a write's beats only after its request, and takes no
-                          request while a read that it has taken is still owed north, meets a
-                          read miss whose victim way holds a line with two write hits behind
-                          the miss. Release 1.0 hangs there.
-``test=rdata_stall``      ``n_rdata_ready`` dropped in every beat position, with pads resident and
-                          not, and held low while 32 reads fill the read-return buffer, with a
-                          second read of a missing line waiting behind them and released after
-                          holds that span the first read's fill (``doc/models.rst``, section
-                          4.1). Then ``s_wdata_ready`` is held low for 400 cycles behind eight
-                          write hits of one line, with 20 read misses sent 20 cycles in. At
-                          least 15 must return during the hold, at 0.195 pad blocks a cycle or
-                          more, printed as ``miss_pad_blocks_per_cycle_during_write_hold``.
-``test=rotate``           key rotation under traffic, a region remap with a read and then a write of
-                          one line, and an enable change under traffic
-``test=core_reset``       ``rst_n`` alone in mid-traffic at its minimum length, in every ``clk``
-                          cycle of an APB write and read, and an access in the first cycle after
-``test=apb_reset``        ``presetn`` alone in mid-transfer at its minimum length, and an access in
-                          the first cycle after
-``test=bist``             BIST over all 44 macros with injected macro faults, checking each result.
-                          Prints ``bist_cycles``.
-``test=bist_entry``       BIST requested with a line waiting for its request, with a line partly
-                          sent, and with a read ahead of a buffered write
-``test=test_mode``        test-mode entry in mid-traffic with a known key, checking that every key,
-                          round-key and pad register and every pad and buffer macro word is cleared,
-                          then traffic in test mode with ``scan_en`` low after the clear
-``test=random``           random traffic, regions and key changes against the reference model
-``test=resets_together``  both resets at their minimum lengths from a random start state, in each
-                          cycle of a transfer between the clocks
-========================  ============================================================================
+============================  ============================================================================
+Run                           Content
+============================  ============================================================================
+``test=workload``             sustained hit streams in both directions, a mixed hit stream to one set,
+                              then miss streams from an idle ring. Prints ``write_hit_bytes_per_cycle``,
+                              ``read_hit_bytes_per_cycle`` and ``miss_pad_blocks_per_cycle``, and gives
+                              the activity for power.
+``test=latency``              directed write and read hits, a read and a write-back of one set one cycle
+                              apart with the read hitting and missing, collisions of the streams on
+                              one pad macro, and write hits in every way of sets in both halves of the
+                              set range after their fills. In 64 sets whose four lines were filled and
+                              one of them read again, a fifth line must evict the line that the
+                              pseudo-LRU tree points at. Lone writes then find the three other lines
+                              resident (within the write hit bound) and the victim missing (its first
+                              beat more than 10 cycles after the request, the ring time of one pad
+                              block). Prints ``write_hit_latency_cycles`` (worst)
+                              and ``read_hit_latency_cycles``. Then judges write and read hits accepted
+                              1 to 40 cycles behind a read miss, and 1 to 60 behind two back-to-back
+                              read misses of other sets, and prints the worst write hit among them as
+                              ``write_hit_latency_behind_miss_cycles``. Behind a write miss the read
+                              hits are judged for latency. A write hit there waits for the miss's
+                              beats (interface, section 2.4) and has no latency bound, so its data
+                              and the order of the eight beats on ``s_wdata`` are judged instead.
+``test=ordering``             back-to-back requests to one line and one set in both orders, eviction
+                              followed by the victim's write-back and read, all ways pinned, a fill
+                              completing against a lookup, one miss followed by two hits, a read miss
+                              held in every position of the south request queue while older fills
+                              complete, and the models' counterexamples: a second read of a line 1
+                              to 8 cycles behind its miss, and a write or read of an evicted line 1
+                              to 8 cycles behind the read that evicts it. Lone writes, judged as in
+                              ``test=latency``, show that the fifth line of a fresh set evicts the
+                              first (in a set of its own with the same history), and that after each
+                              such case the evicted line, on its return, has evicted the second line
+                              and the other three lines are resident. Then ``s_wdata_ready`` is
+                              held low for 200 and 400 cycles behind a write hit, with four read
+                              misses sent, and all four must return north during the hold (10.3).
+                              A miss stream follows, judged against the miss pad rate and printed as
+                              ``miss_pad_blocks_per_cycle_after_write_hold``. Last, a controller
+                              that takes a write's beats only after its request, and takes no
+                              request while a read that it has taken is still owed north, meets a
+                              read miss whose victim way holds a line with two write hits behind
+                              the miss. Release 1.0 hangs there.
+``test=rdata_stall``          ``n_rdata_ready`` dropped in every beat position, with pads resident and
+                              not, and held low while 32 reads fill the read-return buffer, with a
+                              second read of a missing line waiting behind them and released after
+                              holds that span the first read's fill (``doc/models.rst``, section
+                              4.1). Then ``s_wdata_ready`` is held low for 400 cycles behind eight
+                              write hits of one line, with 20 read misses sent 20 cycles in. At
+                              least 15 must return during the hold, at 0.195 pad blocks a cycle or
+                              more, printed as ``miss_pad_blocks_per_cycle_during_write_hold``.
+``test=rotate``               key rotation under traffic, a region remap with a read and then a write of
+                              one line, and an enable change under traffic
+``test=core_reset``           ``rst_n`` alone in mid-traffic at its minimum length, in every ``clk``
+                              cycle of an APB write and read, and an access in the first cycle after
+``test=apb_reset``            ``presetn`` alone in mid-transfer at its minimum length, and an access in
+                              the first cycle after
+``test=bist``                 BIST over all 44 macros with injected macro faults, checking each result.
+                              Prints ``bist_cycles``.
+``test=bist_entry``           BIST requested with a line waiting for its request, with a line partly
+                              sent, and with a read ahead of a buffered write
+``test=test_mode``            test-mode entry in mid-traffic with a known key, checking that every key,
+                              round-key and pad register and every pad and buffer macro word is cleared,
+                              then traffic in test mode with ``scan_en`` low after the clear
+``test=random``               random traffic, regions and key changes against the reference model
+``test=resets_together``      both resets at their minimum lengths from a random start state, in each
+                              cycle of a transfer between the clocks
+``test=bist_drain_data``      the four beats of a new write line offered ahead of its request at each
+                              edge around the start of the drain, after a write of ``BIST_SELECT`` and
+                              after a key rotation during which it was written. The drain must end
+                              with the line sent south, then BIST runs.
+``test=bist_drain_request``   one read or write request, hit or miss, with its beats with or after it,
+                              offered at each edge around the close of the request port. It must
+                              complete before BIST starts, with ``s_rdata_ready`` high while its read
+                              beats are owed and ``STATUS.IDLE`` 1 at the start.
+``test=region_attr_tear``     ``REGION_ATTR0`` rewritten between values that differ in EN and SLOT under
+                              reads and writes of its pages, then ``CTRL.ENABLE``, ``REGION_BASE0``
+                              and ``REGION_LIMIT0`` in turn. Each line must use the old or the new
+                              value, judged from the pad seen at the ports.
+``test=reset_skew``           each reset alone across every ``clk`` cycle of an APB transfer, with the
+                              reset reaching the bridge's flops and the register block at different
+                              edges wherever it asserts between edges. Every transfer must complete
+                              within 8 ``pclk`` cycles and a cut register write must land whole or
+                              not at all. A reset that asserts at a ``clk`` edge is left as it is.
+============================  ============================================================================
+
+``make bench-before-repairs`` runs the last four on the RTL of release 2.0,
+where each fails with the check line of its rule.
 
 15.2 Results
 ------------
