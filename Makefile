@@ -356,7 +356,7 @@ early: $(BUILD)/3_3_detail_place.odb
 SIGNOFF_WHOLE_JOBS ?= 8
 SIGNOFF_FLAGS      ?=
 OWN_CHECKS := check-floorplan check-final check-clock check-route check-fast-arcs check-scan-inputs scan-sim x-check \
-              eqcheck ir-bist pad-gen-bench
+              eqcheck ir-bist pad-gen-bench reset-skew-bench
 
 signoff-run: $(BUILD)/final.gds sources
 	@mkdir -p build/signoff
@@ -396,8 +396,8 @@ signoff-ime5:
 # the two layouts (eight and seven threads), and once these are done the
 # checks of both configurations run side by side. Within a stream the steps
 # run in order.
-CI_BENCHES := bench bench-before-repairs pad-gen-bench pad-gen-bench-bad
-CI_BENCHES_IME5 := ime5-bench ime5-pad-gen-bench ime5-pad-gen-bench-bad ime5-ring-check ime5-ring-check-bad \
+CI_BENCHES := bench bench-before-repairs reset-skew-bench pad-gen-bench pad-gen-bench-bad
+CI_BENCHES_IME5 := ime5-bench ime5-reset-skew-bench ime5-pad-gen-bench ime5-pad-gen-bench-bad ime5-ring-check ime5-ring-check-bad \
                    ime5-extra-bench ime5-extra-bench-bad
 CI_CHECKS := timing-place check-floorplan check-route check-final check-clock check-fast-arcs check-scan-inputs gds \
              scan-sim x-check early eqcheck

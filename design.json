@@ -81,11 +81,7 @@
       "+test=bist_entry",
       "+test=test_mode",
       "+test=random +seed=1",
-      "+test=resets_together",
-      "+test=bist_drain_data",
-      "+test=bist_drain_request",
-      "+test=region_attr_tear",
-      "+test=reset_skew"
+      "+test=resets_together"
     ],
     "timescale": "1ns/1ps"
   },

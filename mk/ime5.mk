@@ -115,7 +115,7 @@ ime5-signoff-run: ime5-gds ime5-sources power-views
 
 IME5_OWN_CHECKS := ime5-check-floorplan ime5-check-final ime5-check-clock ime5-check-route ime5-check-fast-arcs \
                    ime5-check-scan-inputs ime5-scan-sim ime5-x-check ime5-eqcheck ime5-ir-bist ime5-check-dropin \
-                   ime5-pad-gen-bench ime5-ring-check ime5-extra-bench
+                   ime5-pad-gen-bench ime5-ring-check ime5-extra-bench ime5-reset-skew-bench
 
 # Each round unit's cells in a colour of their own, at placement
 doc/ime5_ring.png: $(IME5_FLOW)/3_3_detail_place.odb scripts/ring_picture.py
