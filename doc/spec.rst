@@ -1060,7 +1060,8 @@ Run                           Content
                               least 15 must return during the hold, at 0.195 pad blocks a cycle or
                               more, printed as ``miss_pad_blocks_per_cycle_during_write_hold``.
 ``test=rotate``               key rotation under traffic, a region remap with a read and then a write of
-                              one line, and an enable change under traffic
+                              one line, and an enable change under traffic, then the cases of
+                              ``test=region_attr_tear``
 ``test=core_reset``           ``rst_n`` alone in mid-traffic at its minimum length, in every ``clk``
                               cycle of an APB write and read, and an access in the first cycle after
 ``test=apb_reset``            ``presetn`` alone in mid-transfer at its minimum length, and an access in
@@ -1068,11 +1069,13 @@ Run                           Content
 ``test=bist``                 BIST over all 44 macros with injected macro faults, checking each result.
                               Prints ``bist_cycles``.
 ``test=bist_entry``           BIST requested with a line waiting for its request, with a line partly
-                              sent, and with a read ahead of a buffered write
+                              sent, and with a read ahead of a buffered write, then the cases of
+                              ``test=bist_drain_data``
 ``test=test_mode``            test-mode entry in mid-traffic with a known key, checking that every key,
                               round-key and pad register and every pad and buffer macro word is cleared,
                               then traffic in test mode with ``scan_en`` low after the clear
-``test=random``               random traffic, regions and key changes against the reference model
+``test=random``               random traffic, regions and key changes against the reference model, then
+                              the cases of ``test=bist_drain_request``
 ``test=resets_together``      both resets at their minimum lengths from a random start state, in each
                               cycle of a transfer between the clocks
 ``test=bist_drain_data``      the four beats of a new write line offered ahead of its request at each
@@ -1087,15 +1090,19 @@ Run                           Content
                               reads and writes of its pages, then ``CTRL.ENABLE``, ``REGION_BASE0``
                               and ``REGION_LIMIT0`` in turn. Each line must use the old or the new
                               value, judged from the pad seen at the ports.
-``test=reset_skew``           each reset alone across every ``clk`` cycle of an APB transfer, with the
-                              reset reaching the bridge's flops and the register block at different
-                              edges wherever it asserts between edges. Every transfer must complete
-                              within 8 ``pclk`` cycles and a cut register write must land whole or
-                              not at all. A reset that asserts at a ``clk`` edge is left as it is.
 ============================  ============================================================================
 
-``make bench-before-repairs`` runs the last four on the RTL of release 2.0,
-where each fails with the check line of its rule.
+The sign-off bench takes at most 12 runs and 400,000 cycles a run, so the
+last three cases run inside the runs named above, and each can also be run
+alone by its name. A bench of its own, ``tb/ime_reset_skew_tb.sv`` (``make
+reset-skew-bench``), drives each reset alone across every ``clk`` cycle of an
+APB transfer and models a reset that asserts between edges reaching the
+bridge's flops and the register block at different edges. Every transfer
+must complete within 8 ``pclk`` cycles, and a cut register write must land
+whole or not at all. It reaches inside the design, so it runs on the RTL only
+and outside the sign-off bench. ``make bench-before-repairs`` runs the three
+cases and that bench on the RTL of release 2.0, where each fails with the
+check line of its rule.
 
 15.2 Results
 ------------
