@@ -108,18 +108,13 @@ PIN_REFERENCE ?=
 export FLOW_SETTINGS_FILE = $(if $(FLOW_SETTINGS),$(CURDIR)/$(FLOW_SETTINGS))
 export PIN_REFERENCE_DEF  = $(if $(PIN_REFERENCE),$(CURDIR)/$(PIN_REFERENCE))
 
-# The block's pins are those of its hand-off pin list, which release 1.1
-# fixed. A derivative's release pin placement takes its place.
-PIN_LIST ?= $(if $(PIN_REFERENCE),,doc/tables/pins.rst)
-export PIN_LIST_FILE = $(if $(PIN_LIST),$(CURDIR)/$(PIN_LIST))
-
 # The last input of each stage is its script.
 SETUP = flow/setup.tcl flow/settings.tcl $(FLOW_SETTINGS)
 SETUP_CORNERS = flow/setup_corners.tcl flow/settings.tcl $(FLOW_SETTINGS)
 
 INPUTS_2_1_floorplan   = $(BUILD)/1_synth.v $(FUNC_SDC) $(SETUP) flow/floorplan.tcl
 INPUTS_2_2_macro_place = $(BUILD)/2_1_floorplan.odb $(SETUP) flow/macro_place.tcl
-INPUTS_2_3_pin_place   = $(BUILD)/2_2_macro_place.odb $(PIN_REFERENCE) $(PIN_LIST) $(SETUP) flow/pin_place.tcl
+INPUTS_2_3_pin_place   = $(BUILD)/2_2_macro_place.odb $(PIN_REFERENCE) $(SETUP) flow/pin_place.tcl
 INPUTS_2_4_pdn         = $(BUILD)/2_3_pin_place.odb $(SETUP) flow/pdn.tcl
 INPUTS_2_5_scan_swap   = $(BUILD)/2_4_pdn.odb $(SETUP) flow/scan_swap.tcl
 INPUTS_3_1_global_place = $(BUILD)/2_5_scan_swap.odb $(FUNC_SDC) $(SETUP) flow/global_place.tcl

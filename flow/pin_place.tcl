@@ -93,50 +93,6 @@ if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
 }
 
 # ------------------------------------------------------------------------------
-# Pins of the hand-off
-# ------------------------------------------------------------------------------
-
-# The pin list handed to integration fixes every pin of the block. Without it
-# the pins below follow the netlist, and a change of the netlist moved 719 of
-# the 763 pins (runs 60 and 61). Each section of the list gives the shape of
-# its pins, and each row a pin's layer and centre.
-proc place_pins_from_list {list_file} {
-    set handle [open $list_file]
-    set text [read $handle]
-    close $handle
-
-    set placed {}
-    set size {}
-    foreach line [split $text "\n"] {
-        if {[regexp {Each pin is a ([0-9.]+) x ([0-9.]+) um shape} $line -> width height]} {
-            set size [list $width $height]
-        }
-        if {![regexp {^\d+\s+(\S+)\s+(?:in|out)\s+(M\d)\s+([0-9.]+)\s+([0-9.]+)\s*$} $line -> name layer x y]} {
-            continue
-        }
-        if {$size eq ""} {
-            error "pin_place: no pin shape before $name in $list_file"
-        }
-        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
-        dict set placed $name 1
-    }
-
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {![dict exists $placed [$bterm getName]]} {
-            error "pin_place: [$bterm getName] has no pin in $list_file"
-        }
-    }
-    puts "pin_place: [dict size $placed] pins placed as in $list_file"
-}
-
-if {[info exists ::env(PIN_LIST_FILE)] && $::env(PIN_LIST_FILE) ne ""} {
-    place_pins_from_list $::env(PIN_LIST_FILE)
-    write_db  $build_dir/2_3_pin_place.odb
-    write_def $build_dir/2_3_pin_place.def
-    exit
-}
-
-# ------------------------------------------------------------------------------
 # North and south edges
 # ------------------------------------------------------------------------------
 
