@@ -117,7 +117,9 @@ those of the specification, section 3.
      - BIST starts only after a drain that leaves no buffered data without its
        request and empties every buffer (refined by R15).
      - ``test=bist_entry``
-     - ``test=bist_entry`` passed in the sign-off bench check of 20:29.
+     - ``test=bist_entry`` passed in the sign-off bench check of 20:29. A
+       beat or request taken at the edge after a drain state change was
+       still missed until the repair of F1 (section 5).
    * - R9
      - ``n_wdata_ready`` is a synchronously reset flop and stays high at the
        edge where the reset arrives, so a beat is taken by logic in reset and
@@ -587,7 +589,90 @@ of section 1.
        side. Releases 1.0 and 1.1 and ``ime5`` came out byte for byte as
        runs 26, 30 and 49.
 
-5 Budgets found consistent
+5 Repairs after release 2.0
+===========================
+
+Four faults were found in the RTL and the constraints of release 2.0, which
+the two-unit block and ``ime5`` share. Each was mended at its cause, and both
+configurations were laid out again by the flow (``runs/repairs.rst``). Each
+bench run below fails on release 2.0's RTL, which ``make
+bench-before-repairs`` rebuilds from git and runs, and passes on the
+repaired RTL. The findings are given in the following table, in the form of
+section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 24 16 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - F1
+     - Each port ready is a flop loaded from the sequencer's previous state.
+       A beat of a new line taken at the edge after RUN became BIST_DRAIN
+       was missed by the close decision, which read the data-ahead count
+       before it, and the drain hung with the line's request refused. A
+       request taken at the edge after the request port closed started BIST
+       with its line open. A read's data was then refused for 20,484 cycles,
+       and a write went south later with the wrong pad or none. The drain after a key
+       rotation or a tag walk met both.
+     - high
+     - The close decision in BIST_DRAIN and the start decision in
+       BIST_CLOSED are taken only from the second cycle of each state, and
+       BIST_CLOSING keeps the ports closed between them (specification,
+       section 9.3). No flop is added. This also closes the partly sent line
+       of R8.
+     - ``test=bist_drain_data``, ``test=bist_drain_request``
+     - On release 2.0's RTL the drain hangs at the fifth offset after the
+       write of ``BIST_SELECT`` and BIST starts with a read open at the
+       sixth, after the write and after a rotation. Both pass on the
+       repaired RTL in the sign-off bench of both configurations (runs 72 and 73).
+   * - F2
+     - The lookup registered the range match, with each entry's EN, at
+       issue, and read the entry's SLOT one cycle later. A ``REGION_ATTR``
+       write that cleared EN and changed SLOT at once encrypted a line under
+       a slot that neither value gives.
+     - high
+     - The lowest matching entry's slot and the plaintext decision are
+       chosen before the issue edge and registered with the range match, so
+       the enable, base, limit and slot come from one sample (specification,
+       section 5.2). Five flops fewer.
+     - ``test=region_attr_tear``
+     - On release 2.0's RTL 7 to 12 lines of the first phase used slot 2,
+       for every seed from 1 to 7. Passes on the repaired RTL (runs 72 and 73).
+   * - F3
+     - The synchronized resets assert through an asynchronous clear at any
+       time in a cycle, and flops that the reset did not clear sampled them
+       as data. With ``rst_n`` alone the bridge's core half and the register
+       block's acknowledge could see it at different edges and hang the APB
+       port. With ``presetn`` alone a register write could land with part of
+       its word cleared.
+     - high
+     - Every flop takes its reset from a two-flop clocked copy that asserts
+       at an edge of its own clock. The asynchronous outputs drive only the
+       copies and the port gates, which also gate the incoming valid and
+       ready (specification, section 8). The constraints say what the RTL
+       relies on.
+     - ``test=reset_skew``
+     - On release 2.0's RTL a write hangs unanswered after 12 ``pclk``
+       cycles and CTRL, REGION_ATTR3 and STAGE_KEY2 hold neither value
+       after a cut write. On the repaired RTL no reset asserts between edges
+       at those flops, and the test passes (runs 72 and 73).
+   * - F4
+     - Case analysis held the output of ``u_regs.bist_select`` in func and
+       bist, so no path from that flop was timed at the core period, though
+       the bit is written under traffic and feeds the sequencer.
+     - medium
+     - No case analysis holds it. Func and bist time every path from it at
+       694 ps (specification, section 12.1).
+     - sign-off slack in func and bist
+     - Met in runs 60 and 61 at placement and after routing, and in the
+       sign-off of both configurations (runs 72 and 73).
+
+6 Budgets found consistent
 ==========================
 
 The review recomputed the following and found them sound: the write hit in 6

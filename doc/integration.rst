@@ -13,16 +13,14 @@ fabric connects to its north edge, and APB, test, clocks and resets enter from
 the west. The outline was fixed at RTL freeze: a core of 375.030 x 250.020 um
 inside a die of 377.190 x 252.180 um (95,119.8 um2).
 
-Release 1.1 adds one gate to the routed layout of release 1.0 and lets the
-channel controller wait for a write's request before it takes that write's
-beats (IME Inline Memory Encryption: Interface, section 2.2). Its abstract,
-pins, outline, placement, clock tree and M7 reservation equal those of
-release 1.0, and its sign-off figures of power, IR drop and slack at SS and
-FF are the same (run 32). Its timing models differ from release 1.0's by at
-most 0.02 ps in any arc at SS and 0.01 ps at FF, and its area by the gate's
-0.088 um2. The generated tables below name run 30, the ECO's layout, which
-run 32 rebuilt byte for byte. The other figures come from release 1.0 (run
-26), and release 1.1 shares them.
+Release 2.2 repairs the RTL and the constraints that the block and ``ime5``
+share (IME Inline Memory Encryption: Design Review, section 5), and both were
+laid out again by the flow. The outline, the pad macros, the pin channels and
+the M7 reservation are those of release 1.1, but the pin stage places pins by
+the netlist, and 719 of the 763 pins lie elsewhere than in release 1.1, on
+the same edges and layers. A top built around release 1.1 must take the pin
+list of section 9 again. The generated tables below name run 71, the layout,
+and run 72, its sign-off.
 
 1 Pins
 ======
@@ -126,6 +124,12 @@ belongs to the APB subsystem. The sequencing rules are the following:
 A reset of one side alone is allowed. ``presetn`` alone leaves the registers and
 the traffic as they were, and ``rst_n`` alone clears the registers and keys,
 which software must then load again.
+
+The channel ports close as soon as ``rst_n`` falls, and ``apb_pready`` and
+``apb_pslverr`` as soon as ``presetn`` falls. The logic behind them takes
+each reset from a copy clocked in its own domain, at the third edge of that
+clock after the fall (the fourth if the first edge meets the synchronizer's
+setup window), so neither reset needs a relation to any clock edge.
 
 In functional operation ``test_mode`` and ``scan_en`` must be held low. Test
 mode, its entry sequence and the resets that must follow it are given in
@@ -631,19 +635,21 @@ south list is the block's own order, which the abutted controller follows.
 ==================
 
 The derivative ``ime5`` is the same block at five round units (IME Inline
-Memory Encryption: Specification, section 16). It replaces release 1.1
-beside the same controller and under the same PHY buses, and differs from
-it at the boundary only where the following table says.
+Memory Encryption: Specification, section 16). It replaces the two-unit
+block of the same release beside the same controller and under the same PHY
+buses, and differs from it at the boundary only where the following table
+says. In release 2.2 both carry the pins of section 9, not those of release
+1.1.
 
 ===============================  ==============================  ==============================
-Item                             Release 1.1                     ``ime5``
+Item                             Two-unit block                  ``ime5``
 ===============================  ==============================  ==============================
 die (um)                         377.190 x 252.180               385.290 x 257.580
 core (um)                        375.030 x 250.020               383.130 x 255.420
 north pins, y of the centre      252.138 um                      257.538 um
-north, south and west pins, x    as section 9                    as release 1.1, each pin
-west pins, y                     as section 9                    as release 1.1, each pin
-pad macros, pin channels         as section 4                    as release 1.1, extra width east
+north, south and west pins, x    as section 9                    as section 9, each pin
+west pins, y                     as section 9                    as section 9, each pin
+pad macros, pin channels         as section 4                    as section 4, extra width east
 M7 channels                      16 of 123 tracks (7.872 um)     16 of 126 tracks (8.064 um)
 M7 tracks reserved               1,968 of 5,894                  2,016 of 6,020
 M8 and M9 straps                 68, at a 20 um pitch            the same 68 straps

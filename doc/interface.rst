@@ -19,6 +19,7 @@ Release  Date              Change
 =======  ================  ==================================================================================================
 1.0      2026-12-26        first release, at commit 382cc35
 1.1      2026-12-26        the controller may wait for a write's request before taking its beats (2.2, 6), at commit a1c8db4
+2.2      2026-12-28        the drain after a walk or rotation and its bounds (5.1, 5.2), write-hit conditions (2.5, 6), buffer space (2.2), clear-done (8.2)
 =======  ================  ==================================================================================================
 
 1 Ports

@@ -33,7 +33,8 @@ Release  Date              Change
 1.0      2026-12-26        first release, at commit 382cc35
 1.1      2026-12-26        a write reserves its pad macro only in a cycle in which it issues (10.3), at commit a1c8db4
 2.0      2026-12-27        derivative ``ime5`` at five round units (16), at commit 523186b
-2.1      2026-12-27        ``ime5`` revision 2.1, clock gating and spare cells (17), signed off with the release bars by run 59, not yet released
+2.1      2026-12-27        ``ime5`` revision 2.1, clock gating and spare cells (17), signed off with the release bars by run 59, not released
+2.2      2026-12-28        repairs of the BIST drain, the region decision, the resets and the BIST select's timing (5.2, 8, 9.3, 12.1), both configurations laid out anew, signed off by runs 72 and 73 at commit f35e2f0, not yet with the release bars
 =======  ================  ============================================================================================
 
 1.1 Context
@@ -1165,6 +1166,17 @@ refuse the request port instead (5.2), and the probe is judged against the
 
 The coverage check of run 26 passed, with 99.2% of lines and 98.8% of
 branches covered, and that of run 27 with 99.2% and 99.0%.
+
+The bench of release 2.2, the bench copy with the cases of the repairs, passed
+its twelve runs on the repaired RTL in run 72, and on both netlists at gate
+level (24 of 24), with the figures of the table above unchanged. Coverage was
+99.2% of lines and 98.8% of branches. The mutant check caught 28 of 30
+mutants and 19 of 20 in control. Besides the clock gate's test enable above,
+one survivor holds the first flop of the south port gates' reset synchronizer
+at 1. The gates then release one edge earlier after ``rst_n``, while every
+ready and valid behind them is still a flop held at 0 by the clocked core
+reset, so no port differs. The other holds the write-stream select of pad
+macro 4 at 1, the mutant of the earlier draw above.
 
 15.3 Other checks
 -----------------

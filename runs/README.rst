@@ -109,6 +109,36 @@ Run   Date (UTC)          Stage        RU    WNS (ps)           TNS (ps)      Ho
                                                                                                                     clean clone; disk full)
 59    2026-12-27 18:51    sign-off     5     func, bist +16.7,  0             +8.0       n/a       0    14,354      ``ime5_power.rst``, section 9 (SIGNOFF PASS
                                              shift +247.5                                                           with the release bars, 76.75 mW)
+60    2026-12-28 03:29    final        2, 5  flow func +6.4,    0             +8.5,      32, 15    0    not read    ``repairs.rst``, section 1 (release 2.0's
+                                             +9.1                             +8.0 (FF)                             RTL, BIST select timed)
+61    2026-12-28 03:38    final        2, 5  flow func +21.7,   0, -185.5     +7.6,      6, 28     0    not read    ``repairs.rst``, section 2 (repaired RTL;
+                                             -25.6                            +7.3 (FF)                             two-unit checks pass, eqcheck proved)
+62    2026-12-28 03:54    global       5     -157.8             -3,079.7      n/a        527       n/a  not read    ``repairs.rst``, section 3 (response
+                          route                                                                                     registers fenced; stopped)
+63    2026-12-28 03:59    global       5     -191.1             -35,512.7     n/a        676       n/a  not read    ``repairs.rst``, section 3 (ring fenced
+                          route                                                                                     east of 52%; stopped)
+64    2026-12-28 04:07    tree         5     -104.6             -86,691.3     n/a        5,276     n/a  not read    ``repairs.rst``, section 3 (ring fenced
+                                                                                                                    east of 28%; stopped)
+65    2026-12-28 04:13    tree         5     as run 61          as run 61     n/a        n/a       n/a  not read    ``repairs.rst``, section 3 (routability-
+                                                                                                                    driven placement; stopped)
+66    2026-12-28 04:17    placement    5     n/a                n/a           n/a        n/a       n/a  not read    ``repairs.rst``, section 3 (ring started
+                                                                                                                    east; stopped)
+67    2026-12-28 04:21    final        5     flow func -11.6    -67.4         +6.5 (FF)  18        0    not read    ``repairs.rst``, section 3 (62% density)
+68    2026-12-28 04:31    final        5     flow func +7.8     0             +6.5 (FF)  18        0    not read    ``repairs.rst``, section 3 (last repair)
+69    2026-12-28 04:34    CI trial     2, 5  n/a                n/a           n/a        n/a       n/a  n/a         ``repairs.rst``, section 4 (failed:
+                                                                                                                    design check of the bench)
+70    2026-12-28 04:53    CI trial     2, 5  as runs 61 and 68  0             as 61, 68  n/a       0    n/a         ``repairs.rst``, section 4 (passed,
+                                                                                                                    21 min 35 s)
+71    2026-12-28 05:20    make         2, 5  as runs 61 and 68  0             as 61, 68  n/a       0    n/a         ``repairs.rst``, section 5 (sign-off
+                          signoff                                                                                   refused --release with --record)
+72    2026-12-28 05:33    sign-off     2     func, bist +27.6,  0             +7.4 (FF)  n/a       0    11,438      ``repairs.rst``, section 5 (SIGNOFF PASS,
+                                             shift +201.8                                                           record)
+73    2026-12-28 06:13    sign-off     5     func, bist +20.0,  0             +6.4 (FF)  n/a       0    14,491      ``repairs.rst``, section 5 (SIGNOFF PASS,
+                                             shift +140.7                                                           record)
+74    2026-12-28 06:26    final        2, 5  flow func +12.9,   0             +7.2,      n/a       0    not read    ``repairs.rst``, section 6 (release 1.1's
+                                             +5.9                             +8.3 (FF)                             pins)
+75    2026-12-28 06:36    layouts,     2, 5  as run 74          0             as 74      n/a       0    n/a         ``repairs.rst``, section 6 (ime5 insertion
+                          checks                                                                                    431.0 ps; taken back)
 ====  ==================  ===========  ====  =================  ============  =========  ========  ===  ==========  ==================================
 
 Runs 8 to 12 used the reworked floorplan of ``clock_route.rst``, and the
