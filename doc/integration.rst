@@ -713,21 +713,23 @@ ports, pins, pad macros, M7 channels, M8 and M9 straps, modes and port
 budgets are those of release 2.0, and ``make ime5-check-dropin`` passes on
 it. The figures that concern the top differ from release 2.0's as the
 following table gives, from the layout of run 58, built from a clean
-checkout, and the whole sign-off of run 59 on it.
+checkout, and the whole sign-off of run 59 on it. Release 2.2 carries the
+repaired RTL on a new layout of ``ime5`` (run 71, signed off by run 73), whose
+pins follow the two-unit block of the same release (section 1).
 
-=======================================  =====================  =====================
-Figure                                   Release 2.0 (run 42)   Revision 2.1 (run 59)
-=======================================  =====================  =====================
-power at the workload, TT                85.70 mW               76.75 mW
-of which SRAMs                           45.52 mW               45.54 mW
-static IR drop, VDD                      1.40% (9.8 mV)         1.10% (7.7 mV)
-static IR drop, VSS                      1.32% (9.2 mV)         1.08% (7.6 mV)
-largest clk insertion, SS                394.9 ps               391.6 ps
-clk register skew, SS (limit 40)         20.7 ps                32.2 ps
-pclk insertion, SS                       185.7 to 188.0 ps      109.9 to 112.6 ps
-setup slack, SS, func and bist           +16.8 ps               +16.7 ps
-hold slack, FF                           +7.2 ps                +8.0 ps
-=======================================  =====================  =====================
+=======================================  =====================  =====================  =====================
+Figure                                   Release 2.0 (run 42)   Revision 2.1 (run 59)  Release 2.2 (run 73)
+=======================================  =====================  =====================  =====================
+power at the workload, TT                85.70 mW               76.75 mW               76.66 mW
+of which SRAMs                           45.52 mW               45.54 mW               45.53 mW
+static IR drop, VDD                      1.40% (9.8 mV)         1.10% (7.7 mV)         1.27% (8.9 mV)
+static IR drop, VSS                      1.32% (9.2 mV)         1.08% (7.6 mV)         1.14% (8.0 mV)
+largest clk insertion, SS                394.9 ps               391.6 ps               392.5 ps
+clk register skew, SS (limit 40)         20.7 ps                32.2 ps                31.3 ps
+pclk insertion, SS                       185.7 to 188.0 ps      109.9 to 112.6 ps      176.9 to 181.1 ps
+setup slack, SS, func and bist           +16.8 ps               +16.7 ps               +20.0 ps
+hold slack, FF                           +7.2 ps                +8.0 ps                +6.4 ps
+=======================================  =====================  =====================  =====================
 
 11.1 Power and IR drop
 ----------------------
@@ -739,7 +741,8 @@ budget for the partition can drop by that much. The drop is lower than in
 release 2.0, and its worst point is still at the write-data buffer macro 0
 in the centre band. With four pad macros of a BIST pass, or the worst four
 of any pad macros, at 3.5 mW each, the drop stays at most 1.17% on either rail
-(``make ime5-ir-bist`` in run 59).
+(``make ime5-ir-bist`` in run 59), and at most 1.33% on the layout of release
+2.2.
 
 11.2 Clocks and timing models
 -----------------------------
@@ -752,9 +755,9 @@ north output arc is 48.7 ps later than in release 2.0 and the earliest 30.3
 ps later, while the south outputs change by -8.4 and +31.5 ps. The pclk
 tree is 76 ps shorter. The tables below replace release 2.0's
 (``timing_model_2_0.rst`` and ``clock_insertion_2_0.rst``, section 10) and
-are written by ``make ime5-timing-model-table LAYOUT_RUN=58
-SIGNOFF_RUN=59``. The views came out of ``make ime5-views`` on the layout of
-run 58 with their checks passing.
+are written by ``make ime5-timing-model-table``, now from the layout of
+release 2.2 (run 71) and its sign-off (run 73). The views came out of ``make
+ime5-views`` on that layout with their checks passing.
 
 .. include:: tables/ime5/timing_model.rst
 
