@@ -20,7 +20,8 @@ the M7 reservation are those of release 1.1, but the pin stage places pins by
 the netlist, and 719 of the 763 pins lie elsewhere than in release 1.1, on
 the same edges and layers. A top built around release 1.1 must take the pin
 list of section 9 again. The generated tables below name run 71, the layout,
-and run 72, its sign-off.
+and run 72, its sign-off. Run 76 rebuilt both configurations from a clean
+checkout and passed the release bars against that record.
 
 1 Pins
 ======

@@ -34,7 +34,7 @@ Release  Date              Change
 1.1      2026-12-26        a write reserves its pad macro only in a cycle in which it issues (10.3), at commit a1c8db4
 2.0      2026-12-27        derivative ``ime5`` at five round units (16), at commit 523186b
 2.1      2026-12-27        ``ime5`` revision 2.1, clock gating and spare cells (17), signed off with the release bars by run 59, not released
-2.2      2026-12-28        repairs of the BIST drain, the region decision, the resets and the BIST select's timing (5.2, 8, 9.3, 12.1), both configurations laid out anew, signed off by runs 72 and 73 at commit f35e2f0, not yet with the release bars
+2.2      2026-12-28        repairs of the BIST drain, the region decision, the resets and the BIST select's timing (5.2, 8, 9.3, 12.1), both configurations laid out anew, signed off by runs 72 and 73 at commit f35e2f0, with the release bars by run 76
 =======  ================  ============================================================================================
 
 1.1 Context

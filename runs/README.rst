@@ -139,6 +139,13 @@ Run   Date (UTC)          Stage        RU    WNS (ps)           TNS (ps)      Ho
                                              +5.9                             +8.3 (FF)                             pins)
 75    2026-12-28 06:36    layouts,     2, 5  as run 74          0             as 74      n/a       0    n/a         ``repairs.rst``, section 6 (ime5 insertion
                           checks                                                                                    431.0 ps; taken back)
+76    2026-12-28 08:59    make         2, 5  as runs 72 and 73  0             as 72, 73  n/a       0    11,438,     ``repairs.rst``, section 5 (release bars,
+                          signoff                                                                         14,491      SIGNOFF PASS both, every own check)
+77    2026-12-28 09:18    tree         5     n/a                n/a           n/a        n/a       n/a  n/a         ``repairs.rst``, section 7 (insertion 447.4
+                                                                                                                    ps, 362.8 ps with BUFx16f)
+78    2026-12-28 09:28    final,       2, 5  flow func +28.3,   0             +7.8,      n/a       0    not read    ``repairs.rst``, section 7 (release 1.1's
+                          sign-off           +2.5; ime5                       +7.0 (FF)                             pins; ime5 sign-off setup -4.6 ps)
+                          slack              sign-off -4.6
 ====  ==================  ===========  ====  =================  ============  =========  ========  ===  ==========  ==================================
 
 Runs 8 to 12 used the reworked floorplan of ``clock_route.rst``, and the

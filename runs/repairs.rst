@@ -127,8 +127,8 @@ issues to any macro. The read goes to the address of the fill or prefetch
 that wants the macro, whose grants do not change, so only the macro's power
 differs.
 
-5 Release run and the record (runs 71 to 73)
-============================================
+5 Release run and the record (runs 71 to 73, 76)
+================================================
 
 Run 71 was ``make signoff SIGNOFF_FLAGS='--release --record'`` in a fresh
 clone of commit f35e2f0 with an empty HOME. Both layouts came out byte for
@@ -187,6 +187,22 @@ caught 28 of 30 and 19 of 20 in control for ``ime``, 27 of 30 and 19 of 20 for
 ``ime5``, whose fourth survivor is the fill completion of
 ``rtl/ime_req_out.sv`` that ``make ime5-extra-bench`` catches.
 
+Run 76 was ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
+commit 4bc3a44, whose code is that of f35e2f0, with an empty HOME. It rebuilt
+both layouts and compared both sign-off runs with the record of runs 72 and
+73. Every figure equalled the record, and the make target ended as follows:
+
+.. code-block:: text
+
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS ime: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ime5: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   make signoff: SIGNOFF PASS and every own check passed
+
+The IR check per pad macro group passed for both (every group within 2.5%).
+The run took 2 h 40 min, sharing the host with the layout trials of runs 77
+and 78.
+
 6 Release 1.1's pins (runs 74 and 75)
 =====================================
 
@@ -210,3 +226,52 @@ flop. The second is real: the tree of ``ime5`` reached its registers from
 398.7 to 437.1 ps before the ECO stage, whose balance passes speed up late
 leaves but do not shorten the tree. The change was taken back, and the pins
 stay open.
+
+7 Release 1.1's pins with a stronger clock trunk (runs 77 and 78)
+=================================================================
+
+Run 77 read the tree of ``ime5`` built on the placement with release 1.1's
+pins. Every register arrived about 45 ps later than in run 68, evenly over
+the die. A clock gate of the lookup (``u_lookup.clockgate$_38``), whose
+bank was spread from y = 6 um to y = 148 um, was not copied and kept a
+subtree of two more levels below it, and the builder balanced the whole tree
+to that branch. The trunk used BUFx8 where run 68's had BUFx16f and BUFx12.
+The tree stage alone was run again on the same placement with three buffer
+lists, at four threads:
+
+==============================================  =================  ===========
+Buffer list (root)                              Largest insertion  Gate copies
+==============================================  =================  ===========
+BUFx4, BUFx8, BUFx12 (BUFx16f), as released     447.4 ps           604
+BUFx4, BUFx8, BUFx12, BUFx16f (BUFx16f)         362.8 ps           866
+BUFx8, BUFx12, BUFx16f, BUFx24 (BUFx24)         359.3 ps           887
+==============================================  =================  ===========
+
+Run 78 laid out both configurations with the pins from release 1.1's pin
+list and BUFx16f in the buffer list. The pin table written from its routed
+DEF equals release 1.1's in every row. Every layout check passed: floorplan,
+final (with the scan tracer passing CKINV cells), clock, route gate and the
+drop-in check. The figures are given in the following table.
+
+==========================  ================  ================
+Figure                      ``ime``           ``ime5``
+==========================  ================  ================
+``clk`` largest insertion   325.8 ps          375.5 ps
+flow setup, func, SS        +28.3 ps          +2.5 ps
+flow hold, FF               +7.8 ps           +7.0 ps
+router violations           0                 0
+==========================  ================  ================
+
+The sign-off's slack group on ``ime5`` failed in func and bist:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.004586 ns (at least 0), n_req_valid to u_write_path.no_data_ahead$_SDFF_PP1_/D; 6 of 33948 endpoints miss, by 0.009989 ns in all
+
+The capture flop's clock arrives 48 ps before the mean register arrival that
+the port budgets refer to, and a hold buffer of 56 ps sits on the path. The
+flow read +2.5 ps on the same layout, so its last repair, which runs only
+below 0 ps, did not run. A last repair below a margin of 10 ps, with a setup
+margin of 12 ps, is the next step. None of these changes is in release 2.2,
+whose layouts keep the pins of run 71.
+

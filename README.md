@@ -13,16 +13,16 @@ the planned five (`ime5`, `signoff/ime5.toml`).
 
 ![Routed layout of the two-unit block of release 2.2 (run 71): pad macro rows north and south, the centre band between them, signal wires on M1 to M7 without the supply grid](doc/layout.png)
 
-**Release 2.2, signed off, not yet released with the release bars**: both
+**Release 2.2, signed off and released with the release bars**: both
 configurations carry the repairs of section "Release 2.2". In a fresh clone of
 commit f35e2f0, `make signoff` built both layouts (run 71), and `signoff run
---record` in that clone gave SIGNOFF PASS for `signoff/ime.toml` (run 72, 28
-passed) and `signoff/ime5.toml` (run 73, 28 passed) in the func, shift and bist
-modes, and every own check of both passed on the same layouts. The run with
-the release bars, `make signoff SIGNOFF_FLAGS=--release` against that record,
-has not been run: the sign-off refuses to write the record in a release run,
-so run 71 stopped its sign-off steps and the record took runs of their own.
-The pins of both layouts differ from release 1.1's (section "Open items").
+--record` in that clone gave SIGNOFF PASS for `signoff/ime.toml` (run 72) and
+`signoff/ime5.toml` (run 73) in the func, shift and bist modes. `make signoff
+SIGNOFF_FLAGS=--release` from a fresh clone of commit 4bc3a44, whose code is
+that of f35e2f0, rebuilt both layouts, gave SIGNOFF PASS with 29 checks
+passed for each configuration, every figure of the record among them, and
+every own check of both passed (run 76). The pins of both layouts differ from
+release 1.1's (section "Open items").
 Later commits change only documents, the record and the generated tables.
 
 The releases are listed in the next table. Each builds from its commit with
@@ -34,7 +34,7 @@ the command given, from a clean checkout.
 | 1.1 | a1c8db4 | functional ECO 1 on release 1.0's layout (a write reserves its pad macro only when it issues) | `make signoff` | run 32 |
 | 2.0 | 523186b | release 1.1 beside the derivative `ime5` | `make signoff` | run 44 |
 | 2.1 | 5267330 | `ime5` revision 2.1, clock gating and spare cells, not released | `make signoff-ime5` | run 59 |
-| 2.2 | f35e2f0 | repairs of the RTL and constraints, both configurations laid out anew | `make signoff` | runs 72 and 73, without the release bars |
+| 2.2 | f35e2f0 | repairs of the RTL and constraints, both configurations laid out anew | `make signoff` | runs 72 and 73, release bars run 76 |
 
 ## Release 2.2
 
@@ -198,7 +198,7 @@ the time each took on this machine at its pinned thread count.
 | Target | What it does | Threads | Time |
 |---|---|---|---|
 | `make ci` | the test command, which CI runs through `.ci/run` | 8 and 7 (layouts), `-j 8` (benches) | 21 min 35 s (run 70, `.ci/run` in a fresh clone of commit f35e2f0 with an empty HOME) |
-| `make signoff` | both layouts side by side from a clean checkout, the whole sign-off of `signoff/ime.toml` and then of `signoff/ime5.toml`, each followed by its own checks; fails unless both give SIGNOFF PASS and every check passes | 8 and 7 (layouts), `-j 8` (sign-off, `SIGNOFF_WHOLE_JOBS`) | layouts 8 min (run 71); sign-off 41 min for `ime` (run 72) and 49 min for `ime5` (run 73); own checks about 6 min without the IR per pad macro group, which took 14 min for `ime` |
+| `make signoff` | both layouts side by side from a clean checkout, the whole sign-off of `signoff/ime.toml` and then of `signoff/ime5.toml`, each followed by its own checks; fails unless both give SIGNOFF PASS and every check passes | 8 and 7 (layouts), `-j 8` (sign-off, `SIGNOFF_WHOLE_JOBS`) | layouts 8 min (run 71); sign-off 41 min for `ime` (run 72) and 49 min for `ime5` (run 73); own checks about 6 min without the IR per pad macro group, which took 14 min for `ime`; 2 h 40 min in all with `--release` (run 76, beside other layout runs) |
 | `make signoff-ime`, `make signoff-ime5` | the same for one configuration (`ime5` builds the two-unit layout too, for its drop-in check) | as above | not timed alone |
 | `make bench-before-repairs` | the bench cases of the repairs and the reset skew bench on release 2.0's RTL from git, each of which must fail | 4 | 4 s |
 | `make reset-skew-bench`, `make ime5-reset-skew-bench` | the reset skew bench on the RTL at two and five units | 4 | 2 s |
@@ -241,9 +241,6 @@ whole sign-off or its timing and would take CI far past its aim.
 
 ## Open items
 
-- Release 2.2 has not been run with the release bars. `make signoff
-  SIGNOFF_FLAGS=--release` from a clean checkout, compared with the record of
-  runs 72 and 73, is the next step.
 - The pins of both layouts differ from release 1.1's and release 2.0's: the
   pin stage places pins by the netlist, and 719 of the 763 pins moved, on the
   same edges and layers (`doc/tables/pins.rst` of run 71). Neither
@@ -251,7 +248,13 @@ whole sign-off or its timing and would take CI far past its aim.
   `ime5` is one for the two-unit block of the same release. Placing the pins
   as release 1.1's pin list gives them kept the two-unit block within its
   limits, but the clock tree of `ime5` then reached 431.0 ps of insertion
-  against 400 ps (runs 74 and 75), and that change was taken back.
+  against 400 ps (runs 74 and 75), and that change was taken back. With
+  BUFx16f allowed in the trunk, the same placement gives 362.8 ps after the
+  tree (run 77), and both layouts with release 1.1's pins met every layout
+  check, but sign-off read -4.6 ps of setup in `ime5` on an input path from
+  `n_req_valid` where the flow read +2.5 ps (run 78). A last repair of the
+  ECO stage below a margin of 10 ps is the next step; none of these changes
+  is in the released layouts (`runs/repairs.rst`, section 7).
 - In run 75 the routed-layout check of the two-unit block stopped tracing a
   chain at a clock inverter cell (CKINVDCx20) that repair had put on a
   flop's output, and reported 359 flops off the chains. Its tracer follows
