@@ -146,6 +146,8 @@ Run   Date (UTC)          Stage        RU    WNS (ps)           TNS (ps)      Ho
 78    2026-12-28 09:28    final,       2, 5  flow func +28.3,   0             +7.8,      n/a       0    not read    ``repairs.rst``, section 7 (release 1.1's
                           sign-off           +2.5; ime5                       +7.0 (FF)                             pins; ime5 sign-off setup -4.6 ps)
                           slack              sign-off -4.6
+79    2026-12-28 14:31    final        2, 5  flow func +28.3,   0             +7.8,      n/a       0    not read    ``repairs.rst``, section 7 (last repair
+                                             +2.6                             +7.8 (FF)                             below 10 ps; sign-off not run)
 ====  ==================  ===========  ====  =================  ============  =========  ========  ===  ==========  ==================================
 
 Runs 8 to 12 used the reworked floorplan of ``clock_route.rst``, and the

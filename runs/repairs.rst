@@ -227,8 +227,8 @@ flop. The second is real: the tree of ``ime5`` reached its registers from
 leaves but do not shorten the tree. The change was taken back, and the pins
 stay open.
 
-7 Release 1.1's pins with a stronger clock trunk (runs 77 and 78)
-=================================================================
+7 Release 1.1's pins with a stronger clock trunk (runs 77 to 79)
+================================================================
 
 Run 77 read the tree of ``ime5`` built on the placement with release 1.1's
 pins. Every register arrived about 45 ps later than in run 68, evenly over
@@ -271,7 +271,12 @@ The sign-off's slack group on ``ime5`` failed in func and bist:
 The capture flop's clock arrives 48 ps before the mean register arrival that
 the port budgets refer to, and a hold buffer of 56 ps sits on the path. The
 flow read +2.5 ps on the same layout, so its last repair, which runs only
-below 0 ps, did not run. A last repair below a margin of 10 ps, with a setup
-margin of 12 ps, is the next step. None of these changes is in release 2.2,
-whose layouts keep the pins of run 71.
+below 0 ps, did not run.
+
+Run 79 ran that last repair below a margin of 10 ps, with a setup margin of
+12 ps. It routed 229 nets again and ended the flow at +2.6 ps, 0.1 ps better,
+so repair of the data path cannot close the 48 ps of early clock. The tree
+must keep the registers behind the ports near the mean arrival, which is the
+next step. Sign-off was not run on run 79. None of these changes is in
+release 2.2, whose layouts keep the pins of run 71.
 

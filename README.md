@@ -252,9 +252,11 @@ whole sign-off or its timing and would take CI far past its aim.
   BUFx16f allowed in the trunk, the same placement gives 362.8 ps after the
   tree (run 77), and both layouts with release 1.1's pins met every layout
   check, but sign-off read -4.6 ps of setup in `ime5` on an input path from
-  `n_req_valid` where the flow read +2.5 ps (run 78). A last repair of the
-  ECO stage below a margin of 10 ps is the next step; none of these changes
-  is in the released layouts (`runs/repairs.rst`, section 7).
+  `n_req_valid` where the flow read +2.5 ps (run 78). Its capture flop is
+  clocked 48 ps before the mean register arrival to which the port budgets
+  refer, and a last repair of the ECO stage gained only 0.1 ps (run 79), so
+  the tree must keep the registers behind the ports near that mean. None of
+  these changes is in the released layouts (`runs/repairs.rst`, section 7).
 - In run 75 the routed-layout check of the two-unit block stopped tracing a
   chain at a clock inverter cell (CKINVDCx20) that repair had put on a
   flop's output, and reported 359 flops off the chains. Its tracer follows
