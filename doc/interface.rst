@@ -502,10 +502,11 @@ that write, the ports behave as follows:
    empty, with ``n_req_ready``, ``n_wdata_ready`` and ``s_rdata_ready`` low.
 
 Rules 2 and 3 apply from the third ``clk`` edge after the register takes the
-write, which is before the APB transfer completes. The fabric must send the
-request of every line whose data it has started, and the data of every write
-request it has sent, or the drain does not end. The controller must return the
-data of every read sent south.
+write, which is before the APB transfer completes, or, when a tag walk or key
+rotation runs at that write, from the third ``clk`` edge after it ends. The
+fabric must send the request of every line whose data it has started, and the
+data of every write request it has sent, or the drain does not end. The
+controller must return the data of every read sent south.
 
 5.3 Results
 -----------

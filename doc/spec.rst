@@ -628,8 +628,7 @@ write credit (at most four beats are issued ahead of ``s_wdata``). A write
 that waits for its beat or for a credit holds no macro, so neither a fill nor
 the prefetcher waits for ``s_wdata_ready``. The issue decision is taken from
 flops only (the front line's state, the buffered-beat flag and the credit
-flag). The write stream is never delayed, and the write hit latency holds
-under any traffic.
+flag). Fills and prefetches never delay the write stream.
 
 The write stream issues the four blocks of a line in order and starts the next
 line at block 0, so two issues in consecutive cycles always use different
@@ -1233,10 +1232,10 @@ synthesized total nearest the planned 80,000 cells, and a miss then gets 0.2
 pad blocks a cycle. The derivative ``ime5`` is the same block at the planned
 five units, which gives one pad block every two cycles. Its ports, pin
 sides, clocks, modes, memories, port budgets and targets are those of
-release 1.1. Its RTL is a copy of release 1.1's patched sources in which the
-default of ``ROUND_UNITS`` in ``rtl/ime.sv`` is 5 (``make ime5-sources``),
-and it is tested with release 1.1's bench. The frozen files are unchanged,
-and releases 1.0 and 1.1 still build byte for byte from the same checkout.
+release 1.1. Its RTL is a copy of ``rtl/``, repairs included, in which the
+default of ``ROUND_UNITS`` in ``rtl/ime.sv`` is 5 (``make ime5-sources``).
+It is tested with the two-unit block's bench, the copy of ``tb/`` with both
+of its patches (``eco/tb.patch`` and ``tb/repairs.patch``).
 
 16.2 Size and outline
 ---------------------

@@ -22,7 +22,7 @@ SIGNOFF_FLAGS=--release` from a fresh clone of commit 4bc3a44, whose code is
 that of f35e2f0, rebuilt both layouts, gave SIGNOFF PASS with 29 checks
 passed for each configuration, every figure of the record among them, and
 every own check of both passed (run 76). The pins of both layouts differ from
-release 1.1's (section "Open items").
+release 1.1's (section "Release 2.2").
 Later commits change only documents, the record and the generated tables.
 
 The releases are listed in the next table. Each builds from its commit with
@@ -76,13 +76,17 @@ one (`make bench-before-repairs`).
 
 The changes reach the netlist, so both configurations were laid out again
 by the flow from `rtl/`, not by an ECO (`runs/repairs.rst`). The two-unit
-block's layout scripts are release 1.0's, and its outline and pins are
-unchanged. `ime5` keeps revision 2.1's clock gating and spare cells. With
-the repaired RTL its placer put the ring in the band's west half, and the
-pad read trees of the west macros detoured round it (-25.6 ps). Global
-placement of `ime5` now aims at the outline's utilization of 62% instead of
-70%, and the ECO stage repairs once more, with every move, where setup is
-still negative after the clock balance on the final routes.
+block keeps release 1.0's outline and pin sides. Its pin stage places the
+pins by the netlist, so 719 of the 763 pins lie elsewhere than in release
+1.1 and release 2.0, on the same edges and layers (`doc/tables/pins.rst` of
+run 71), and neither configuration is a drop-in for a top built around those
+releases. `ime5`'s pins are those of the two-unit block. `ime5` keeps
+revision 2.1's clock gating and spare cells. With the repaired RTL its placer
+put the ring in the band's west half, and the pad read trees of the west
+macros detoured round it (-25.6 ps). Global placement of `ime5` now aims at
+the outline's utilization of 62% instead of 70%, and the ECO stage repairs
+once more, with every move, where setup is still negative after the clock
+balance on the final routes.
 
 The ECO of release 1.1 (`eco/rtl.patch`, `flow/eco_function.tcl`,
 `eco/eco.mk`, `signoff/ime_eco.toml`, `design_eco.json`) is no longer
@@ -241,22 +245,18 @@ whole sign-off or its timing and would take CI far past its aim.
 
 ## Open items
 
-- The pins of both layouts differ from release 1.1's and release 2.0's: the
-  pin stage places pins by the netlist, and 719 of the 763 pins moved, on the
-  same edges and layers (`doc/tables/pins.rst` of run 71). Neither
-  configuration is a drop-in for a top built around release 1.1 or 2.0;
-  `ime5` is one for the two-unit block of the same release. Placing the pins
-  as release 1.1's pin list gives them kept the two-unit block within its
-  limits, but the clock tree of `ime5` then reached 431.0 ps of insertion
-  against 400 ps (runs 74 and 75), and that change was taken back. With
-  BUFx16f allowed in the trunk, the same placement gives 362.8 ps after the
-  tree (run 77), and both layouts with release 1.1's pins met every layout
+- The pins of both layouts differ from release 1.1's (section "Release 2.2").
+  Placing the pins as release 1.1's pin list gives them kept the two-unit block
+  within its limits, but the clock tree of `ime5` then reached 431.0 ps of
+  insertion against 400 ps (runs 74 and 75), and that change was taken back.
+  With BUFx16f allowed in the trunk, the same placement gives 362.8 ps after
+  the tree (run 77), and both layouts with release 1.1's pins met every layout
   check, but sign-off read -4.6 ps of setup in `ime5` on an input path from
   `n_req_valid` where the flow read +2.5 ps (run 78). Its capture flop is
   clocked 48 ps before the mean register arrival to which the port budgets
-  refer, and a last repair of the ECO stage gained only 0.1 ps (run 79), so
-  the tree must keep the registers behind the ports near that mean. None of
-  these changes is in the released layouts (`runs/repairs.rst`, section 7).
+  refer, and a last repair of the ECO stage gained only 0.1 ps (run 79), so the
+  tree must keep the registers behind the ports near that mean. None of these
+  changes is in the released layouts (`runs/repairs.rst`, section 7).
 - In run 75 the routed-layout check of the two-unit block stopped tracing a
   chain at a clock inverter cell (CKINVDCx20) that repair had put on a
   flop's output, and reported 359 flops off the chains. Its tracer follows
